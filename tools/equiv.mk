@@ -1,0 +1,57 @@
+# EQUIVALENCE
+# eqcheck proves a level's netlist equal to its RTL, against a reference that gatesyn writes
+# from the RTL files of designs/LEVEL.json. Hardened levels and kit macros are compared at their pins.
+EQUIV := eqcheck
+EQUIV_REFERENCE := gatesyn
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+EQUIV_LEVELS := dint_channel dint_top
+EQUIV_THREADS ?= 8
+EQUIV_WALL ?= 1800
+EQUIV_MEMORY ?= 16
+
+# LIBRARIES
+# The slow-corner views that synthesis reads, in its order.
+EQUIV_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz fakeram_256x128.lib)
+
+# $(1) is the level. NAME_EQUIV_NETLIST is the netlist under proof, the synthesized one unless set;
+# NAME_EQUIV_SCAN = yes marks a netlist with stitched scan chains. The checker refuses paths through
+# a link and inputs in its own folder, so it runs in the real run folder with both designs one folder down.
+define equiv_rules
+$(1)_EQUIV_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
+$(1)_EQUIV_HINTS ?= $(BUILD)/$(1)/synth/stages
+$(1)_EQUIV_SCAN ?=
+$(1)_EQUIV_DIR ?= $(BUILD)/$(1)/equiv
+$(1)_EQUIV_SOURCES = $$(shell python3 tools/equiv.py sources designs/$(1).json)
+$(1)_EQUIV_BOXES = $$(shell python3 tools/equiv.py boxes designs/$(1).json)
+
+.PHONY: equiv-$(1)
+equiv-$(1): $$($(1)_EQUIV_NETLIST)
+	rm -rf $$($(1)_EQUIV_DIR)
+	mkdir -p $$($(1)_EQUIV_DIR)/reference $$($(1)_EQUIV_DIR)/netlist
+
+	$(EQUIV_REFERENCE) ref --top $(1) $$(addprefix --lib ,$(EQUIV_LIBS)) $$(addprefix --blackbox ,$$($(1)_EQUIV_BOXES)) \
+	  $$(if $$($(1)_EQUIV_SCAN),--remove-port scan_out) --threads $(EQUIV_THREADS) \
+	  --findings $$($(1)_EQUIV_DIR)/reference/findings.txt -o $$($(1)_EQUIV_DIR)/reference/ref.v $$($(1)_EQUIV_SOURCES) \
+	  > $$($(1)_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $$($(1)_EQUIV_DIR)/reference.log; exit 1; }
+
+	$$(if $$($(1)_EQUIV_SCAN),python3 tools/equiv.py remove-ports --top $(1) --ports scan_out --,cp) \
+	  $$($(1)_EQUIV_NETLIST) $$($(1)_EQUIV_DIR)/netlist/$(1).v
+	if [ -d $$($(1)_EQUIV_HINTS) ]; then cp -r $$($(1)_EQUIV_HINTS) $$($(1)_EQUIV_DIR)/netlist/stages; fi
+
+	python3 tools/equiv.py job designs/$(1).json --folder $$($(1)_EQUIV_DIR) --reference reference/ref.v \
+	  $$(if $$($(1)_MACRO_LIBS),,--boxes reference/ref.v.boxes) --netlist netlist/$(1).v --hints netlist/stages \
+	  --libraries $(EQUIV_LIBS) $$($(1)_MACRO_LIBS) $$(if $$($(1)_EQUIV_SCAN),--scan) \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY)
+
+	cd $$$$(readlink -f $$($(1)_EQUIV_DIR)) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$$$status; }
+endef
+
+.PHONY: equiv
+equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
+
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_rules,$(level))))

@@ -1,0 +1,43 @@
+# TOOLS
+# Synthesis runs gatesyn, placement and routing laypnr. Both are held to THREADS threads.
+THREADS ?= 8
+SYNTH := gatesyn
+PNR := laypnr
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+
+# SYNTHESIS
+# $(1) is the level. The netlist is rebuilt when the RTL, the constraints, the script or the tool change.
+define synth_rules
+$(BUILD)/$(1)/synth.inputs: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl FORCE
+	$$(call hash_inputs,$(SYNTH_VERSION))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.inputs
+	mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
+	SYNTH_THREADS=$(THREADS) SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  $(SYNTH) --run-record $(BUILD)/$(1)/logs/synth.json tools/synth.tcl $(1) $(BUILD)/$(1)/synth $$($(1)_SDC) $$($(1)_RTL) \
+	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/synth.log
+endef
+
+# LAYOUT STAGES
+# $(1) is the level, $(2) the stage and $(3) what it starts from: the netlist for the first stage,
+# else the previous stage's database. Each stage script reads it and writes STAGE.odb and STAGE.def.
+define stage_rules
+$(BUILD)/$(1)/$(2).inputs: $(3) $$($(1)_FLOW)/$(2).tcl $$($(1)_FLOW)/libraries.tcl $$($(1)_SDC) FORCE
+	$$(call hash_inputs,$(PNR_VERSION))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	DESIGN=$(1) NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) RESULTS=$(BUILD)/$(1) NUM_CORES=$(THREADS) \
+	  $(PNR) -exit $$($(1)_FLOW)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@grep -h "LPN-0001\|^Floorplan:\|^Scan:\|^Placement:" $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+# $(1) is the level, $(2) the file that the next stage starts from, $(3) the stages left.
+define chain_stages
+$(if $(3),$(eval $(call stage_rules,$(1),$(firstword $(3)),$(2)))$(call chain_stages,$(1),$(BUILD)/$(1)/$(firstword $(3)).odb,$(wordlist 2,$(words $(3)),$(3))))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(call chain_stages,$(level),$($(level)_NETLIST),$($(level)_STAGES)))
