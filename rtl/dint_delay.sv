@@ -1,0 +1,22 @@
+// Plain register delay that carries a bus across one or more wire hops.
+module dint_delay #(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 1
+) (
+  input  logic             clock,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage [DEPTH];
+
+  always_ff @(posedge clock) begin
+    stage[0] <= data_in;
+    for (int i = 1; i < DEPTH; i++) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign data_out = stage[DEPTH-1];
+
+endmodule

@@ -1,0 +1,456 @@
+// Input queue, header decode and codeword bookkeeping of one channel.
+module dint_input
+  import dint_pkg::*;
+(
+  input  logic                  clock,
+  input  logic                  reset,
+  input  logic                  reset_request,       // reset pin level, holds dm_ready low
+  input  logic                  scan_en,
+
+  // DEMAPPER PORT
+  input  logic                  dm_valid,
+  input  logic                  dm_header,
+  input  logic [3:0]            dm_count,
+  input  logic [BEAT_WIDTH-1:0] dm_data,
+  output logic                  dm_ready,
+
+  // CONFIGURATION AND STATISTICS
+  input  logic                  cfg_enable,
+  input  logic [15:0]           cfg_profiles,
+  output logic                  cw_req,
+  output logic                  stat_dropped,
+  output logic                  stat_errored,
+
+  // SLOT TABLE
+  input  logic [1:0]            slot_free,
+  output logic                  allocate,
+  output logic                  allocate_slot,
+  output logic [3:0]            allocate_profile,
+  output logic                  allocate_info_empty,
+  output logic                  allocate_parity_empty,
+  output logic                  commit,
+  output logic                  open_slot,
+  output logic                  discard,             // decided this cycle
+  output logic                  discard_pulse,       // registered, for the gated units
+  output logic                  discard_pulse_slot,
+
+  // GEARBOX
+  input  logic                  gearbox_room,
+  output logic                  advance,
+  output logic [BEAT_WIDTH-1:0] beat_soft,
+  output logic [3:0]            beat_count,
+  output logic [3:0]            parity_count,
+  output logic [3:0]            info_left_low,
+  output logic [15:0]           info_left_select,    // one-hot copy of info_left_low
+  output logic                  in_info,
+  output logic                  info_near_end,
+  output logic                  info_end,
+  output logic                  codeword_end,
+
+  // WAKE
+  output logic                  wake
+);
+
+  typedef enum logic [1:0] {
+    MODE_IDLE,
+    MODE_HUNT,
+    MODE_OPEN
+  } mode_t;
+
+  // CONFIGURATION REGISTERS
+  logic        enable_q;
+  logic [15:0] profiles_q;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      enable_q <= 1'b0;
+      profiles_q <= '0;
+    end else begin
+      enable_q <= cfg_enable;
+      profiles_q <= cfg_profiles;
+    end
+  end
+
+  // INPUT QUEUE
+  // The head always sits in the same register, so the beat decode starts
+  // from a flop; a second beat waits in the skid register behind it.
+  logic                  push;
+  logic                  pop;
+  logic [1:0]            queue_count;
+  logic [1:0]            queue_count_next;
+  logic                  ready_q;
+  logic                  load_head;
+  logic                  load_skid;
+  logic                  head_clock;
+  logic                  skid_clock;
+  logic                  head_header;
+  logic [3:0]            head_count;
+  logic [BEAT_WIDTH-1:0] head_data;
+  logic                  skid_header;
+  logic [3:0]            skid_count;
+  logic [BEAT_WIDTH-1:0] skid_data;
+
+  assign push = dm_valid & ready_q;
+  assign load_head = (push & (queue_count == 2'd0)) | (pop & ((queue_count == 2'd2) | push));
+  assign load_skid = push & (queue_count == 2'd1) & !pop;
+
+  dint_clock_gate u_head_gate (
+    .clock       (clock),
+    .enable      (load_head),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .gated_clock (head_clock)
+  );
+
+  dint_clock_gate u_skid_gate (
+    .clock       (clock),
+    .enable      (load_skid),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (queue_count == 2'd2) begin
+      head_header <= skid_header;
+      head_count <= skid_count;
+      head_data <= skid_data;
+    end else begin
+      head_header <= dm_header;
+      head_count <= dm_count;
+      head_data <= dm_data;
+    end
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_header <= dm_header;
+    skid_count <= dm_count;
+    skid_data <= dm_data;
+  end
+
+  // The pin valid only selects between two precomputed counts.
+  logic [1:0] count_after_pop;
+
+  assign count_after_pop = queue_count - {1'b0, pop};
+  assign queue_count_next = push ? count_after_pop + 2'd1 : count_after_pop;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count_next;
+    end
+  end
+
+  // Ready is registered, so it promises room for one more beat. It falls at
+  // the edge that clears enable_q and stays low until the disable has acted.
+  logic halt_next;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !reset_request & cfg_enable & !halt_next
+               & (push ? (count_after_pop != 2'd1) : (count_after_pop != 2'd2));
+    end
+  end
+
+  assign dm_ready = ready_q;
+
+  // HEAD OF QUEUE
+  logic head_valid;
+
+  assign head_valid = queue_count != 2'd0;
+  assign beat_soft = head_data;
+
+  // HEADER DECODE
+  logic [3:0]  header_profile;
+  logic [13:0] header_shortened;
+  logic [10:0] header_punctured;
+  logic        header_legal;
+
+  assign header_profile = head_data[3:0];
+  assign header_shortened = head_data[17:4];
+  assign header_punctured = head_data[28:18];
+  assign header_legal = (header_shortened <= 14'(INFO_BITS))
+                      & (header_punctured <= 11'(PARITY_BITS))
+                      & !((header_shortened == 14'(INFO_BITS)) & (header_punctured == 11'(PARITY_BITS)));
+
+  // Counter values and flags of a new codeword come straight from S and P.
+  logic [13:0] header_info_bits;
+  logic [13:0] header_total_bits;
+  logic [14:0] header_filler_bits;
+  logic        header_info_empty;
+  logic        header_parity_empty;
+  logic        header_info_small;
+  logic        header_total_small;
+  logic        header_accepted;
+
+  assign header_info_bits = 14'(INFO_BITS) - header_shortened;
+  assign header_filler_bits = {1'b0, header_shortened} + {4'b0, header_punctured};
+  assign header_total_bits = 14'(INFO_BITS + PARITY_BITS) - header_filler_bits[13:0];
+  assign header_info_empty = header_shortened == 14'(INFO_BITS);
+  assign header_parity_empty = header_punctured == 11'(PARITY_BITS);
+  assign header_info_small = header_shortened > 14'(INFO_BITS - 16);
+  assign header_total_small = header_filler_bits > 15'(INFO_BITS + PARITY_BITS - 16);
+  assign header_accepted = profiles_q[header_profile];
+
+  // POSITION COUNTERS
+  logic [13:0] info_left;
+  logic [13:0] total_left;
+  logic        info_small;                       // info_left below 16
+  logic        total_small;                      // total_left below 16
+  logic        info_active;                      // info_left not zero
+  logic        count_bad;
+  logic        overflow;
+  logic [13:0] info_left_next;
+  logic [13:0] total_left_next;
+  logic [3:0]  info_count;
+
+  assign count_bad = (head_count == 4'd0) | (head_count == 4'd15);
+  assign overflow = total_small & (head_count > total_left[3:0]);
+  assign codeword_end = total_small & (head_count == total_left[3:0]);
+  assign info_end = info_active & info_small & (head_count >= info_left[3:0]);
+  assign info_count = !info_active ? 4'd0 : (info_end ? info_left[3:0] : head_count);
+  assign parity_count = head_count - info_count;
+  assign info_left_next = info_left - 14'(info_count);
+  assign total_left_next = total_left - 14'(head_count);
+  assign info_left_low = info_left[3:0];
+  assign beat_count = head_count;
+  assign in_info = info_active;
+  assign info_near_end = info_active & info_small;
+
+  // DISABLE
+  // Beats taken before the enable fell are handled first, so a last beat taken
+  // at that edge still commits. The disable acts once the queue is empty.
+  logic halt;
+  logic stopping;
+  logic halt_act;
+
+  assign stopping = !enable_q | halt;
+  assign halt_act = stopping & !head_valid;
+  assign halt_next = stopping & head_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      halt <= 1'b0;
+    end else begin
+      halt <= halt_next;
+    end
+  end
+
+  // BEAT HANDLING
+  mode_t mode;
+  mode_t mode_next;
+  logic  stored;
+  logic  stored_next;
+  logic  slot;
+  logic  slot_next;
+  logic  load_counters;
+  logic  count_beat;
+  logic  drop_pulse;
+  logic  error_pulse;
+  logic  free_slot;
+  logic  open_stored;
+
+  assign free_slot = !slot_free[0];
+  assign open_stored = (mode == MODE_OPEN) & stored;
+
+  always_comb begin
+    mode_next = mode;
+    stored_next = stored;
+    slot_next = slot;
+    pop = 1'b0;
+    advance = 1'b0;
+    allocate = 1'b0;
+    commit = 1'b0;
+    discard = 1'b0;
+    drop_pulse = 1'b0;
+    error_pulse = 1'b0;
+    load_counters = 1'b0;
+    count_beat = 1'b0;
+
+    if (halt_act) begin
+      // disabled and drained, drop the open codeword
+      mode_next = MODE_HUNT;
+      drop_pulse = open_stored;
+      discard = open_stored;
+    end else if (head_valid & head_header) begin
+      if (!header_legal) begin
+        // one error for the beat, also when it ends an open codeword
+        pop = 1'b1;
+        error_pulse = 1'b1;
+        discard = open_stored;
+        mode_next = MODE_HUNT;
+      end else if (mode == MODE_OPEN) begin
+        // header inside a codeword, the open one is the errored one
+        error_pulse = 1'b1;
+        discard = stored;
+        if (!header_accepted) begin
+          pop = 1'b1;
+          drop_pulse = 1'b1;
+          load_counters = 1'b1;
+          stored_next = 1'b0;
+        end else if (slot_free != 2'b00) begin
+          pop = 1'b1;
+          allocate = 1'b1;
+          load_counters = 1'b1;
+          stored_next = 1'b1;
+          slot_next = free_slot;
+        end else begin
+          // taken next cycle, in the slot freed now
+          mode_next = MODE_IDLE;
+        end
+      end else if (!header_accepted) begin
+        // filtered, its beats are counted and discarded
+        pop = 1'b1;
+        drop_pulse = 1'b1;
+        load_counters = 1'b1;
+        mode_next = MODE_OPEN;
+        stored_next = 1'b0;
+      end else if (slot_free != 2'b00) begin
+        pop = 1'b1;
+        allocate = 1'b1;
+        load_counters = 1'b1;
+        mode_next = MODE_OPEN;
+        stored_next = 1'b1;
+        slot_next = free_slot;
+      end else if (stopping) begin
+        // waiting for a slot when the enable fell
+        pop = 1'b1;
+        drop_pulse = 1'b1;
+        mode_next = MODE_HUNT;
+      end
+    end else if (head_valid) begin
+      case (mode)
+        MODE_HUNT: begin
+          pop = 1'b1;
+        end
+        MODE_IDLE: begin
+          // stray data beat
+          pop = 1'b1;
+          error_pulse = 1'b1;
+          mode_next = MODE_HUNT;
+        end
+        default: begin
+          if (count_bad | overflow) begin
+            pop = 1'b1;
+            error_pulse = 1'b1;
+            discard = stored;
+            mode_next = MODE_HUNT;
+          end else if (!stored | gearbox_room) begin
+            pop = 1'b1;
+            advance = stored;
+            count_beat = 1'b1;
+            if (codeword_end) begin
+              commit = stored;
+              mode_next = MODE_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // MODE AND COUNTER REGISTERS
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      mode <= MODE_HUNT;
+      stored <= 1'b0;
+      slot <= 1'b0;
+    end else begin
+      mode <= mode_next;
+      stored <= stored_next;
+      slot <= slot_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      info_active <= 1'b0;
+      info_small <= 1'b0;
+      total_small <= 1'b0;
+    end else if (load_counters) begin
+      info_active <= !header_info_empty;
+      info_small <= header_info_small;
+      total_small <= header_total_small;
+    end else if (count_beat) begin
+      info_active <= info_left_next != '0;
+      info_small <= info_left_next[13:4] == '0;
+      total_small <= total_left_next[13:4] == '0;
+    end
+  end
+
+  // The one-hot copy drives the parity bit shift in the gearbox directly.
+  always_ff @(posedge clock) begin
+    if (load_counters) begin
+      info_left_select <= 16'b1 << header_info_bits[3:0];
+    end else if (count_beat) begin
+      info_left_select <= 16'b1 << info_left_next[3:0];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (load_counters) begin
+      info_left <= header_info_bits;
+      total_left <= header_total_bits;
+    end else if (count_beat) begin
+      info_left <= info_left_next;
+      total_left <= total_left_next;
+    end
+  end
+
+  // SLOT TABLE REQUESTS
+  assign allocate_slot = free_slot;
+  assign allocate_profile = header_profile;
+  assign allocate_info_empty = header_info_empty;
+  assign allocate_parity_empty = header_parity_empty;
+  assign open_slot = slot;
+
+  // PULSES
+  logic req_q;
+  logic dropped_q;
+  logic errored_q;
+  logic discard_q;
+  logic discard_slot_q;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      req_q <= 1'b0;
+      dropped_q <= 1'b0;
+      errored_q <= 1'b0;
+      discard_q <= 1'b0;
+    end else begin
+      req_q <= commit;
+      dropped_q <= drop_pulse;
+      errored_q <= error_pulse;
+      discard_q <= discard;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    discard_slot_q <= slot;
+  end
+
+  assign cw_req = req_q;
+  assign stat_dropped = dropped_q;
+  assign stat_errored = errored_q;
+  assign discard_pulse = discard_q;
+  assign discard_pulse_slot = discard_slot_q;
+
+  // WAKE
+  assign wake = head_valid | push | discard | discard_q;
+
+  // ASSERTIONS
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!(push & (queue_count == 2'd2)))
+        else $error("input queue overrun");
+      assert (!(advance & !gearbox_room))
+        else $error("beat advanced without staging room");
+      assert (!(push & stopping))
+        else $error("beat accepted while a disable waits");
+    end
+  end
+
+endmodule

@@ -1,0 +1,170 @@
+// Two-entry collector register slice owned by one source at a time.
+module dint_slice #(
+  parameter int SOURCES = 4,
+  parameter int WIDTH = 441,
+  parameter int LAST_BIT = 432,
+  parameter int GROUP_WIDTH = 64,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0
+) (
+  input  logic                     clock,
+  input  logic                     reset_n,
+  input  logic                     scan_en,
+  input  logic                     open_valid,   // grant for this port
+  input  logic [SOURCES-1:0]       open_select,  // one-hot source of the grant
+  input  logic [SOURCES-1:0]       source_valid,
+  input  logic [SOURCES*WIDTH-1:0] source_word,
+  output logic [SOURCES-1:0]       ready_taken,  // sender's next ready if the output word is taken
+  output logic [SOURCES-1:0]       ready_held,   // sender's next ready if the output word is held
+  output logic                     closed,       // last word accepted
+  output logic                     delivered,    // last word taken downstream
+  output logic                     out_valid,
+  output logic [WIDTH-1:0]         out_word,
+  input  logic                     out_ready
+);
+
+  localparam int GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
+
+  logic [SOURCES-1:0] select;
+  logic [SOURCES-1:0] select_next;
+  logic               ready;
+  logic               skid_valid;
+  logic               skid_valid_next;
+  logic               out_valid_next;
+  logic [SOURCES-1:0] source_last;
+  logic               in_valid;
+  logic               accept;
+  logic               fill;
+  logic               last_accepted;
+
+  // Copies of the control registers for each group of data bits
+  logic [SOURCES-1:0] group_select [GROUPS];
+  logic [GROUPS-1:0]  group_skid_valid;
+  logic [GROUPS-1:0]  group_out_valid;
+
+  // SOURCE CONTROL
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      source_last[s] = source_word[s*WIDTH + LAST_BIT];
+    end
+  end
+
+  assign in_valid = |(source_valid & select);
+  assign accept = in_valid & ready;
+  assign last_accepted = ready & (|(source_valid & source_last & select));
+
+  // OWNERSHIP
+  always_comb begin
+    if (open_valid) begin
+      select_next = open_select;
+    end else if (last_accepted) begin
+      select_next = '0;
+    end else begin
+      select_next = select;
+    end
+  end
+
+  // ENTRY CONTROL
+  // Every next state is formed for a taken and for a held output word, and out_ready picks one last, so that the
+  // ready from downstream passes only the final multiplexer.
+  // The ready flops assume that a ready slice takes a word, so that the far valid of the sender stays out of their
+  // paths. That costs a one-cycle bubble only when the slice is stalled and its sender has nothing.
+  assign fill = skid_valid | accept;
+  assign skid_valid_next = out_ready ? 1'b0 : (out_valid & fill);
+  assign out_valid_next = out_ready ? fill : (out_valid | fill);
+  assign ready_taken = select_next;
+  assign ready_held = select_next & {SOURCES{~(out_valid & (skid_valid | ready))}};
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      select <= '0;
+      ready <= 1'b0;
+      skid_valid <= 1'b0;
+      out_valid <= 1'b0;
+      closed <= 1'b0;
+      delivered <= 1'b0;
+    end else begin
+      select <= select_next;
+      ready <= out_ready ? |ready_taken : |ready_held;
+      skid_valid <= skid_valid_next;
+      out_valid <= out_valid_next;
+      closed <= last_accepted;
+      delivered <= out_valid & out_ready & out_word[LAST_BIT];
+    end
+  end
+
+  // Each copy loads from the same next state as its main register and is placed beside its group.
+  always_ff @(posedge clock) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!reset_n) begin
+        group_select[g] <= '0;
+        group_skid_valid[g] <= 1'b0;
+        group_out_valid[g] <= 1'b0;
+      end else begin
+        group_select[g] <= select_next;
+        group_skid_valid[g] <= skid_valid_next;
+        group_out_valid[g] <= out_valid_next;
+      end
+    end
+  end
+
+  // ENTRY DATA
+  // The output register takes its load enable as a clock gate for each group, so that the ready from downstream
+  // reaches a few gates and no wide multiplexer. A gate stays shut while the slice is closed and empty.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    localparam int LOW = g * GROUP_WIDTH;
+    localparam int SIZE = (WIDTH - LOW < GROUP_WIDTH) ? WIDTH - LOW : GROUP_WIDTH;
+    localparam logic [SIZE-1:0] GROUP_RESET = RESET_MASK[LOW +: SIZE];
+
+    logic [SIZE-1:0] in_part;
+    logic [SIZE-1:0] skid_part;
+    logic [SIZE-1:0] out_part;
+    logic            group_open;
+    logic            out_enable;
+    logic            skid_enable;
+    logic            out_clock;
+    logic            skid_clock;
+
+    // Source select
+    always_comb begin
+      in_part = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        in_part = in_part | (source_word[s*WIDTH + LOW +: SIZE] & {SIZE{group_select[g][s]}});
+      end
+    end
+
+    // Gates
+    assign group_open = (|group_select[g]) | group_skid_valid[g];
+    assign out_enable = (out_ready | ~group_out_valid[g]) & group_open;
+    assign skid_enable = (|group_select[g]) & ~group_skid_valid[g];
+
+    dint_clock_gate u_out_gate (
+      .clock       (clock),
+      .enable      (out_enable),
+      .reset       (~reset_n),
+      .scan_en     (scan_en),
+      .gated_clock (out_clock)
+    );
+
+    dint_clock_gate u_skid_gate (
+      .clock       (clock),
+      .enable      (skid_enable),
+      .reset       (1'b0),
+      .scan_en     (scan_en),
+      .gated_clock (skid_clock)
+    );
+
+    // Entries
+    always_ff @(posedge skid_clock) begin
+      skid_part <= in_part;
+    end
+
+    // Only the sideband bits named in RESET_MASK are cleared, so that the port shows no unknown flag after reset
+    // and the reset reaches no data bit.
+    always_ff @(posedge out_clock) begin
+      out_part <= (group_skid_valid[g] ? skid_part : in_part) & ~(GROUP_RESET & {SIZE{~reset_n}});
+    end
+
+    assign out_word[LOW +: SIZE] = out_part;
+  end
+
+endmodule
