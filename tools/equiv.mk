@@ -1,9 +1,7 @@
 # EQUIVALENCE
-# eqcheck proves a level's netlist equal to its RTL, against a reference that gatesyn writes
-# from the RTL files of designs/LEVEL.json. Hardened levels and kit macros are compared at their pins.
+# gatesyn writes the reference from the RTL of designs/LEVEL.json and eqcheck proves the netlist against it.
 EQUIV := eqcheck
 EQUIV_REFERENCE := gatesyn
-EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 EQUIV_LEVELS := dint_channel dint_top
 EQUIV_THREADS ?= 8
 EQUIV_WALL ?= 1800
@@ -17,9 +15,15 @@ EQUIV_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SEQ_RVT_SS_nldm_2
   asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
   asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz fakeram_256x128.lib)
 
+# Kit cells without function
+EQUIV_PHYSICAL_CELLS := $(foreach flavour,R SL,$(addsuffix _ASAP7_75t_$(flavour),TAPCELL TAPCELL_WITH_FILLER \
+  FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10))
+
 # $(1) is the level. NAME_EQUIV_NETLIST is the netlist under proof, the synthesized one unless set;
-# NAME_EQUIV_SCAN = yes marks a netlist with stitched scan chains. The checker refuses paths through
-# a link and inputs in its own folder, so it runs in the real run folder with both designs one folder down.
+# NAME_EQUIV_SCAN = yes marks a netlist with stitched scan chains. A hardened level inside takes its pins
+# from NAME_MACRO_LIBS where synthesis has them, so that the synthesis stages can guide the proof, and
+# from the reference's box file otherwise. The checker refuses paths through a link and inputs in its
+# own folder, so it runs in the real run folder with both designs one folder down.
 define equiv_rules
 $(1)_EQUIV_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
 $(1)_EQUIV_HINTS ?= $(BUILD)/$(1)/synth/stages
@@ -29,7 +33,7 @@ $(1)_EQUIV_SOURCES = $$(shell python3 tools/equiv.py sources designs/$(1).json)
 $(1)_EQUIV_BOXES = $$(shell python3 tools/equiv.py boxes designs/$(1).json)
 
 .PHONY: equiv-$(1)
-equiv-$(1): $$($(1)_EQUIV_NETLIST)
+equiv-$(1): $$($(1)_EQUIV_NETLIST) $$($(1)_MACRO_LIBS)
 	rm -rf $$($(1)_EQUIV_DIR)
 	mkdir -p $$($(1)_EQUIV_DIR)/reference $$($(1)_EQUIV_DIR)/netlist
 
@@ -44,7 +48,7 @@ equiv-$(1): $$($(1)_EQUIV_NETLIST)
 
 	python3 tools/equiv.py job designs/$(1).json --folder $$($(1)_EQUIV_DIR) --reference reference/ref.v \
 	  $$(if $$($(1)_MACRO_LIBS),,--boxes reference/ref.v.boxes) --netlist netlist/$(1).v --hints netlist/stages \
-	  --libraries $(EQUIV_LIBS) $$($(1)_MACRO_LIBS) $$(if $$($(1)_EQUIV_SCAN),--scan) \
+	  --libraries $(EQUIV_LIBS) $$($(1)_MACRO_LIBS) --physical $(EQUIV_PHYSICAL_CELLS) $$(if $$($(1)_EQUIV_SCAN),--scan) \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY)
 
 	cd $$$$(readlink -f $$($(1)_EQUIV_DIR)) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \

@@ -33,6 +33,12 @@ def boxes(arguments):
     print(" ".join(levels))
 
 
+def used_cells(path, cells):
+    with open(path) as file:
+        text = file.read()
+    return [cell for cell in cells if re.search(r"^\s*" + re.escape(cell) + r"\s", text, re.M)]
+
+
 # JOB FILE
 # Paths other than the libraries are relative to the run folder, which holds the reference
 # and the netlist one folder down. Libraries are given by their real path, since the checker
@@ -62,14 +68,19 @@ def job(arguments):
         "clock: " + listed(clocks),
     ]
 
-    # Pulses on clocks and resets are judged for one clock only. Crossings are closed by the
-    # synchronizer rules of the design, not by this check.
+    # The guard against pulses on clocks and resets takes one clock. With more it is off, and
+    # glitches and crossings are left to timing and simulation.
     if len(clocks) > 1:
         lines.append("control_rule: off")
 
     # Scan enable low puts each scan flop on its functional data input.
     if arguments.scan:
         lines.append("constants: {scan_en: 0}")
+
+    # Taps, fill and decaps of a placed netlist have no function and no view in the libraries.
+    physical = used_cells(os.path.join(arguments.folder, arguments.netlist), arguments.physical)
+    if physical:
+        lines.append("ignored_cells: " + listed(physical))
 
     if arguments.hints and os.path.isdir(os.path.join(arguments.folder, arguments.hints)):
         lines.append("hints: " + listed([arguments.hints]))
@@ -134,6 +145,7 @@ command.add_argument("--boxes")
 command.add_argument("--netlist", required=True)
 command.add_argument("--hints")
 command.add_argument("--libraries", nargs="+", required=True)
+command.add_argument("--physical", nargs="*", default=[])
 command.add_argument("--scan", action="store_true")
 command.add_argument("--threads", type=int, required=True)
 command.add_argument("--wall", type=int, required=True)

@@ -32,9 +32,10 @@ foreach file [concat $lib_dir/fakeram_256x128.lib $macro_libs] {
 
 # CELL CHOICE
 # Weak xp and x1p cells crowd the pins of M1 and M2, as in the kit's own flow.
-# Scan flops come in by layout. DFFHQx4 has no scan twin, and the partition needs no latch,
-# falling-edge or asynchronous flop, so all of these stay out.
-set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# Scan flops come in by layout. DFFHQx4 has no scan twin, and no level needs a latch or a
+# falling-edge flop, so all of these stay out. DFFASRHQN stays in for the top's reset synchronizer,
+# the only register asserted asynchronously.
+set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_layout_estimate -figures {leak_price 0.3 derate 0.05}
 

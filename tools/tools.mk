@@ -9,7 +9,7 @@ PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 # SYNTHESIS
 # $(1) is the level. The netlist is rebuilt when the RTL, the constraints, the script or the tool change.
 define synth_rules
-$(BUILD)/$(1)/synth.inputs: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl FORCE
+$(BUILD)/$(1)/synth.inputs: $$($(1)_RTL) $$($(1)_SDC) $$($(1)_VIEWS) tools/synth.tcl FORCE
 	$$(call hash_inputs,$(SYNTH_VERSION))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.inputs
@@ -24,7 +24,7 @@ endef
 # $(1) is the level, $(2) the stage and $(3) what it starts from: the netlist for the first stage,
 # else the previous stage's database. Each stage script reads it and writes STAGE.odb and STAGE.def.
 define stage_rules
-$(BUILD)/$(1)/$(2).inputs: $(3) $$($(1)_FLOW)/$(2).tcl $$($(1)_FLOW)/libraries.tcl $$($(1)_SDC) FORCE
+$(BUILD)/$(1)/$(2).inputs: $(3) $$($(1)_FLOW)/$(2).tcl $$($(1)_FLOW)/libraries.tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
 	$$(call hash_inputs,$(PNR_VERSION))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
@@ -41,3 +41,22 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(call chain_stages,$(level),$($(level)_NETLIST),$($(level)_STAGES)))
+
+# PARTITION VIEWS
+# $(1) is the level. Each corner's Liberty view is written in a session of its own, from the database
+# named by $(1)_VIEWS_FROM; the slow corner's session also writes the abstract LEF.
+VIEW_CORNERS := slow fast typical
+define view_rules
+$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/$$($(1)_VIEWS_FROM).odb $$($(1)_FLOW)/views.tcl $$($(1)_FLOW)/libraries.tcl $$($(1)_SDC) FORCE
+	$$(call hash_inputs,$(PNR_VERSION))
+
+$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.inputs
+	mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	for corner in $(VIEW_CORNERS); do \
+	  CORNERS=$$$$corner DESIGN=$(1) VIEWS_DB=$(BUILD)/$(1)/$$($(1)_VIEWS_FROM).odb SDC=$$($(1)_SDC) \
+	    RESULTS=$(BUILD)/$(1) NUM_CORES=$(THREADS) $(PNR) -exit $$($(1)_FLOW)/views.tcl \
+	    > $(BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
+	  grep -h "^Views:" $(BUILD)/$(1)/logs/views_$$$$corner.log; \
+	done
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
