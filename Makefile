@@ -7,10 +7,26 @@ dint_channel_RTL := $(addprefix rtl/,dint_pkg.sv dint_clock_gate.sv dint_sram.sv
   dint_stage.sv dint_slots.sv dint_bank.sv dint_readout.sv dint_channel.sv)
 dint_channel_SDC := constraints/dint_channel.sdc
 dint_channel_FLOW := flow/channel
-dint_channel_STAGES := floorplan pdn scan place
+dint_channel_STAGES := floorplan pdn scan place cts route
 dint_channel_NETLIST ?= $(BUILD)/dint_channel/synth/dint_channel.v
+dint_channel_VIEWS_FROM := place
+VIEW_LEVELS := dint_channel
 
-LEVELS := dint_channel
+# TOP
+# The partition is a hardened cell here: synthesis links gen_channel[c].u_channel to its slow view.
+dint_top_RTL := $(addprefix rtl/,dint_top.sv dint_arbiter.sv dint_cfg_cdc.sv dint_collector.sv \
+  dint_count_cdc.sv dint_counter.sv dint_delay.sv dint_regfile.sv dint_reset_pipe.sv dint_reset_sync.sv \
+  dint_slice.sv dint_sync.sv dint_clock_gate.sv)
+dint_top_SDC := constraints/dint_top.sdc
+dint_top_FLOW := flow/top
+dint_top_STAGES := floorplan pdn scan place
+dint_top_NETLIST ?= $(BUILD)/dint_top/synth/dint_top.v
+CHANNEL_VIEWS := $(BUILD)/dint_channel/views
+export CHANNEL_VIEWS
+dint_top_MACRO_LIBS := $(abspath $(CHANNEL_VIEWS))/dint_channel_slow.lib
+dint_top_VIEWS := $(CHANNEL_VIEWS)/dint_channel.lef $(CHANNEL_VIEWS)/dint_channel_slow.lib
+
+LEVELS := dint_channel dint_top
 
 # A stage's inputs are hashed into STAGE.inputs, which is rewritten only when their content changes,
 # so a touched but unchanged file redoes nothing. $(1) is a line that joins the hash, such as a version.
@@ -24,21 +40,43 @@ endef
 FORCE:
 
 include tools/tools.mk
+include tools/equiv.mk
 
 # PARTITION TARGETS
-.PHONY: synth-channel floorplan-channel pdn-channel scan-channel place-channel picture-channel clean
+.PHONY: synth-channel floorplan-channel pdn-channel scan-channel place-channel views-channel cts-channel \
+  route-channel gds-channel picture-channel clean
 
 synth-channel: $(BUILD)/dint_channel/synth/dint_channel.v
 floorplan-channel: $(BUILD)/dint_channel/floorplan.odb
 pdn-channel: $(BUILD)/dint_channel/pdn.odb
 scan-channel: $(BUILD)/dint_channel/scan.odb
 place-channel: $(BUILD)/dint_channel/place.odb
-picture-channel: $(BUILD)/dint_channel/place.png
+views-channel: $(BUILD)/dint_channel/views/dint_channel.lef
+cts-channel: $(BUILD)/dint_channel/cts.odb
+route-channel: $(BUILD)/dint_channel/route.odb
+gds-channel: $(BUILD)/dint_channel/final/dint_channel.gds
+picture-channel: $(BUILD)/dint_channel/place.png $(BUILD)/dint_channel/route.png
 
-# LAYOUT PICTURE
+# LAYOUT PICTURES
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/place.def IMAGE=$@ \
 	  openroad -no_init -exit $($*_FLOW)/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+
+$(BUILD)/%/route.png: $(BUILD)/%/route.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/route.def IMAGE=$@ \
+	  openroad -no_init -exit $($*_FLOW)/picture.tcl > $(BUILD)/$*/logs/picture_route.log 2>&1
+
+# GDS
+# The kit's cell layouts are merged into the routed DEF; the SRAM abstracts have no layout.
+KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+KIT_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(BUILD)/dint_channel/final/dint_channel.gds: $(BUILD)/dint_channel/route.odb flow/channel/gds.py
+	klayout -zz -r flow/channel/gds.py -rd def_file=$(BUILD)/dint_channel/final/dint_channel.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" -rd cell_gds_files="$(KIT_GDS)" \
+	  -rd allow_empty="fakeram*" > $(BUILD)/dint_channel/logs/gds.log 2>&1 || { tail -20 $(BUILD)/dint_channel/logs/gds.log; exit 1; }
+	@grep -h "^GDS:" $(BUILD)/dint_channel/logs/gds.log
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

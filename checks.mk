@@ -41,4 +41,12 @@ check-floorplan-fault: $(BUILD)/dint_channel/place.odb
 	  --start $(BUILD)/dint_channel/floorplan.def --flow flow/channel $(FLOORPLAN_LEFS) > $(BUILD)/checks/turned_macro.log
 	grep "FAIL  dint_channel macro_orientation" $(BUILD)/checks/turned_macro.log
 
-ci-flow: place-channel check-floorplan-channel check-floorplan-fault early-channel
+ci-flow: place-channel check-floorplan-channel check-floorplan-fault early-channel place-top check-floorplan-top early-top equiv
+
+# TOP TARGETS
+.PHONY: synth-top floorplan-top pdn-top place-top picture-top
+synth-top: $(BUILD)/dint_top/synth/dint_top.v
+floorplan-top: $(BUILD)/dint_top/floorplan.odb
+pdn-top: $(BUILD)/dint_top/pdn.odb
+place-top: $(BUILD)/dint_top/place.odb
+picture-top: $(BUILD)/dint_top/place.png

@@ -20,6 +20,7 @@ CHANNEL = {
     "signal_layer": "M5",
     "supply_layer": "M5",
     "chains": 4,
+    "core_chains": 4,
 }
 TOP = {
     "partitions": 8,
@@ -28,6 +29,7 @@ TOP = {
     "signal_layer": "M7",
     "supply_layer": "M9",
     "chains": 5,
+    "core_chains": 4,
 }
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -142,7 +144,7 @@ def check_layers(report, flow_dir, design, rules):
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 
-def check_chains(report, design, count):
+def check_chains(report, design, chains, core_chains):
     nets = design.nets()
     masters = {name: master for name, (master, _) in design.components.items()}
     scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
@@ -165,7 +167,7 @@ def check_chains(report, design, count):
     port_net = {pin: net for net, pins in nets.items() for instance, pin in pins if instance == "PIN"}
     seen = set()
     lengths = []
-    for index in range(count):
+    for index in chains:
         net = port_net.get(f"scan_in[{index}]")
         out_net = port_net.get(f"scan_out[{index}]")
         if net is None or out_net is None:
@@ -191,8 +193,11 @@ def check_chains(report, design, count):
         report.item(f"chain{index}", closed and length > 0, f"{length} flops from scan_in[{index}]" + ("" if closed else f", not closed at scan_out[{index}]"))
     loose = len(scan_flops - seen)
     report.item("chains_complete", loose == 0, f"{len(scan_flops)} scan flops, {loose} on no chain")
-    if lengths and min(lengths) > 0:
-        report.item("chains_balanced", max(lengths) - min(lengths) <= 0.1 * max(lengths) + 1, f"chain lengths {min(lengths)} to {max(lengths)}")
+    # Only the core chains are balanced. The spine's hclk chain holds the hclk flops alone, so its length is
+    # set by their count.
+    core = lengths[:core_chains]
+    if core and min(core) > 0:
+        report.item("chains_balanced", max(core) - min(core) <= 0.1 * max(core) + 1, f"core chain lengths {min(core)} to {max(core)}")
 
 
 # PARTITION
@@ -252,18 +257,18 @@ def check_channel(report, placed, start, sizes, flow_dir):
             wrong.append(name)
     report.item("pin_sides", not wrong, f"{len(placed.pins)} pins, {len(wrong)} off their edge" + (f" ({wrong[0]})" if wrong else ""))
     check_layers(report, flow_dir, placed, rules)
-    check_chains(report, placed, rules["chains"])
+    check_chains(report, placed, range(rules["chains"]), rules["core_chains"])
 
 
 # TOP
 def check_top(report, placed, sizes, flow_dir, channels):
     rules = TOP
     partitions = sorted((name for name, (master, _) in placed.components.items() if master == "dint_channel"),
-                        key=lambda name: int(re.search(r"\[(\d+)\]", name)[1]))
+                        key=lambda name: int(re.search(r"\[(\d+)\\?\]", name)[1]))
     report.item("partition_count", len(partitions) == channels, f"{len(partitions)} partitions")
     boxes = {}
     for name in partitions:
-        channel = int(re.search(r"\[(\d+)\]", name)[1])
+        channel = int(re.search(r"\[(\d+)\\?\]", name)[1])
         boxes[channel] = box_of(placed, sizes, name)
         orientation = placed.components[name][1][2]
         target = "N" if channel % 2 == 0 else "FN"
@@ -283,7 +288,7 @@ def check_top(report, placed, sizes, flow_dir, channels):
             wrong.append(name)
             continue
         base = name.split("[")[0]
-        index = int(re.search(r"\[(\d+)\]", name)[1]) if "[" in name else None
+        index = int(re.search(r"\[(\d+)\\?\]", name)[1]) if "[" in name else None
         side = edge_of(placed, pin)
         if base in ("dm_valid", "dm_header", "dm_ready", "dm_count", "dm_data", "scan_in", "scan_out"):
             width = {"dm_count": 4, "dm_data": 84, "scan_in": 4, "scan_out": 4}.get(base, 1)
@@ -304,7 +309,8 @@ def check_top(report, placed, sizes, flow_dir, channels):
             wrong.append(name)
     report.item("pin_sides", not wrong, f"{len(placed.pins)} pins, {len(wrong)} off their edge" + (f" ({wrong[0]})" if wrong else ""))
     check_layers(report, flow_dir, placed, rules)
-    check_chains(report, placed, rules["chains"])
+    # The spine's chains take the scan bits after the partitions' four each.
+    check_chains(report, placed, range(4 * channels, 4 * channels + rules["chains"]), rules["core_chains"])
 
 
 def main():

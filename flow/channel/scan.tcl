@@ -40,6 +40,66 @@ foreach inst [$block getInsts] {
 global_connect
 puts "Scan: $swapped flops replaced by scan flops"
 
+# SRAM INTERFACE REGISTERS IN THE PIN CHANNELS
+# Each pin channel is a fence that holds only the registers on its two macros' data pins (with the
+# inverter between pin and register). Logic left free to fill the channels needed
+# 992 wires through the 811 tracks across a channel's mouth, and global routing overflowed.
+set fenced 0
+set pairs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        regexp {gen_macro\\?\[([0-9]+)\\?\]} [$inst getName] -> slice
+        dict lappend pairs $slice $inst
+    }
+}
+dict for {slice macros} $pairs {
+    set west 1e12
+    set east -1e12
+    set bottom 1e12
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set west [expr {min($west, [$box xMax])}]
+        set east [expr {max($east, [$box xMin])}]
+        set bottom [expr {min($bottom, [$box yMin])}]
+    }
+    set region [odb::dbRegion_create $block "sram_channel_$slice"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $west $bottom $east [[$block getDieArea] yMax]
+    set group [odb::dbGroup_create $region "sram_channel_$slice"]
+    set members {}
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![regexp {^(wd_in|rd_out)} [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $macro} {
+                    continue
+                }
+                set master [[$cell getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    dict set members [$cell getName] $cell
+                } elseif {[string match INV* $master]} {
+                    set far [expr {[$iterm isOutputSignal] ? "Y" : "A"}]
+                    foreach beyond [[[$cell findITerm $far] getNet] getITerms] {
+                        if {[string match SDFH* [[[$beyond getInst] getMaster] getName]]} {
+                            dict set members [$cell getName] $cell
+                            dict set members [[$beyond getInst] getName] [$beyond getInst]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    dict for {name cell} $members {
+        $group addInst $cell
+        incr fenced
+    }
+    puts "Scan: pin channel $slice fences [dict size $members] cells"
+}
+
 # FIRST PLACEMENT
 # A quick wire-length placement gives the flops the places by which the chains are ordered.
 global_placement -skip_io -density 0.6

@@ -1,0 +1,40 @@
+# DESIGN
+read_db $::env(RESULTS)/floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# SPINE AND BANDS
+# Rails on M1 and M2 under the rows, M5 straps over the spine and the bands, and the M8 and M9 mesh over the
+# whole die, which also feeds the partitions. The M9 straps are the block's supply pins.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Vias between M6 and M7 need a cut pitch of 78 nm and vias between M8 and M9 one of 114 nm, or the kit's
+# spacing rules fail; pdngen's default arrays are denser.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# The M8 straps cross each partition's M5 straps, and via stacks join them there.
+define_pdn_grid -name partition -macro -cells dint_channel
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+# CHECKS
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# RESULT
+write_db $::env(RESULTS)/pdn.odb
+write_def $::env(RESULTS)/pdn.def
