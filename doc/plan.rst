@@ -1,0 +1,856 @@
+===========
+Design plan
+===========
+
+Perovskite-DINT is the LDPC receive deinterleaver and codeword dematcher of a DOCSIS 4.0 cable
+modem. It takes the soft bits of eight 192 MHz OFDM channels, puts each channel's codewords back
+into codeword order, restores the shortened and punctured bits and hands full (16200,14400)
+codewords to four LDPC decoder ports in the decoder's layout.
+
+The block is ``dint_top``. It holds ``NUM_CHANNELS`` copies of one hardened partition,
+``dint_channel``, and a spine of standard cells between the two columns of partitions.
+``NUM_CHANNELS`` is 8, and 4 or 6 are also legal. There are always four decoder ports. Everything
+runs on ``core_clk`` (1.4336 GHz, period 697.5 ps) except the AHB-Lite register file, which runs on
+``hclk`` (400 MHz, asynchronous to the core).
+
+The sign-off levels are ``dint_channel`` and ``dint_top``, and the modes are ``func`` and
+``shift``. The ports, register map, handshakes and reset behaviour are given in the Interface
+specification. This plan gives the organisation behind them, the floorplan, the clocking and the
+budgets.
+
+
+Codeword format
+===============
+
+We use these definitions in the specification, the reference model and the testbench.
+
+- A soft bit is a 6-bit two's complement LLR. A positive value means that the bit is more likely 0.
+- A codeword has 16200 positions. Positions 0 to 14399 are information bits and 14400 to 16199
+  are parity bits.
+- A header gives the profile (4 bits), the shortened count S (0 to 14400) and the punctured count
+  P (0 to 1800). The shortened bits are the last S information positions and the punctured bits
+  are the last P parity positions.
+- The transmitted soft bits fill positions 0 to 14399-S and then 14400 to 16199-P, in arrival
+  order. One subcarrier can cross the boundary between information and parity, so the two parts of
+  one beat can land in different groups.
+- Shortened positions are restored as +31 (a certain zero) and punctured positions as 0 (an
+  erasure).
+- Circulant group g (0 to 44) holds positions 360g to 360g+359. Decoder word w = 5g + k (k from 0
+  to 4) carries 72 soft bits, and its lane j (bits 6j+5 to 6j) holds position 360g + 5j + k.
+- Words leave in the order w = 0 to 224, so a codeword takes 225 words.
+
+Within one word the received lanes form a run from lane 0 upwards and the restored lanes the rest,
+because the lane order follows the position order. Each word therefore has one restoration
+threshold, and every lane at or above it is restored.
+
+
+Partition
+=========
+
+Data flow
+---------
+
+The partition accepts one beat per cycle on its demapper port. A beat is either a header or a data
+beat with 1 to 14 soft bits. A beat never spans two codewords, because the demapper splits a
+subcarrier at a codeword boundary. The units below are listed in data-flow order, one file each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``dint_input``
+     - always on
+     - Input queue of two beats, header decode, position counts, protocol checks, profile filter,
+       enable and hunting, commit, ``cw_req`` and the ``stat_`` pulses
+   * - ``dint_slots``
+     - always on
+     - State and records of the two codeword slots, commit order, written and staged flags
+   * - ``dint_gearbox``
+     - root gate
+     - Cuts each beat into chunks of five consecutive positions, aligned to multiples of five, and
+       flushes a partial chunk at position 14400-S and at the end of the codeword
+   * - ``dint_stage``
+     - root gate and a gate for each lane
+     - Three staging buffers of 72 lanes by 30 bits, used in rotation. Chunk j of a group fills
+       lane j, which makes the stride-5 transpose free
+   * - ``dint_bank``
+     - root gate
+     - Two banks of four macros, each with its own writer, macro input registers and read capture
+       registers
+   * - ``dint_readout``
+     - root gate
+     - Reader, restoration pipeline, output FIFO and the output register of the ``cw_`` port
+   * - ``dint_sram``
+     -
+     - Wrapper around ``fakeram_256x128``
+   * - ``dint_clock_gate``
+     -
+     - Wrapper around the kit's integrated clock gate ``ICGx1_ASAP7_75t_R``
+
+A beat is taken into the head register of the input queue, or into the second register when the
+head is busy, and it is decoded in the cycle after it arrives. The gearbox works in the same cycle
+as the decode. It keeps the last zero to four soft bits of the stream as held bits, and cuts them
+with the beat into up to four chunks. When the information part ends inside the beat, the parity
+bits of the beat form a second segment of up to three chunks that starts group 40 at lane 0. The
+chunks reach the chunk register at the next edge and the staging lanes one edge later.
+
+At most five chunks are valid in one beat, for example a flushed information tail of two chunks and
+a parity start of three. Six chunks would need at least 22 positions in the two parts, and a beat
+brings at most 18 (14 soft bits and four held). One beat touches at most three groups (a group it
+completes, the flushed information tail and the first parity group), which is why there are three
+staging buffers. Lane j of a buffer only takes chunks whose lane is congruent to j modulo 5, so the
+routing of the chunks to the buffers is done once for each buffer and residue, and every lane loads
+from one source through its own clock gate.
+
+Restoration is done on read, so the write side never spends cycles on filler positions and the
+macros hold only received soft bits.
+
+Storage
+-------
+
+The partition has eight ``fakeram_256x128`` macros in two banks. Bank 0 is macros 0 to 3 and
+bank 1 is macros 4 to 7. Macro m of a bank holds bits 128m+127 to 128m of a row, and bits 431 to 0
+are used. Group g of every codeword lives in bank g mod 2, so consecutive groups are on different
+ports.
+
+The two banks hold two codeword slots. Slot s keeps word w = 5g + k of group g in row
+128s + 5(g >> 1) + k of bank g mod 2. A slot therefore takes rows 0 to 114 of its half of bank 0
+(23 even groups) and rows 0 to 109 of its half of bank 1 (22 odd groups). A slot is free, filling,
+committed or reading. It keeps the profile, the end points of the information and parity parts
+(group, lane and the positions in the last chunk) and a written flag for each of its 45 groups.
+
+Only groups that hold a received lane are staged and written. Each bank takes at most one access a
+cycle, and the reader has priority. A group that waits for its bank stays in its staging buffer.
+Each bank writes the oldest closed buffer of its own groups first, which puts the older codeword
+first and then the lower group. Ordering by group number alone would be wrong, because a short
+codeword that follows at once would overtake the tail of the codeword before it. Age is the order
+of the buffers in their rotation. A writer issues one word a cycle whenever the reader leaves its
+bank. Word 0 of a group that closes is taken straight
+from the chunks being staged, so the group's writes begin one cycle after its last beat is decoded.
+The written flag is set when the last word enters the macro input register.
+
+A header waits for a free slot at the head of the input queue, and ``dm_ready`` falls while the
+queue cannot take another beat. When a codeword is discarded, its staged groups that have not
+been written are freed without a write. A write already under way stops at the discard pulse. The
+words that it has issued still reach the macro, which does no harm, because the slot's written flags
+are cleared at its next allocation, after the last of those writes. An assertion checks that a slot
+is never allocated in the cycle of its own discard.
+
+Reading
+-------
+
+The reader serves committed slots in commit order, one codeword at a time. Let G1 be the first
+group of a codeword that holds a received lane (group 0, or group 40 when S is 14400). The reader
+starts word 0 when these three conditions hold:
+
+- the codeword is committed,
+- every chunk of the codeword has reached staging,
+- each of the groups G1, G1 + 1 and G1 + 2 that holds a received lane is written.
+
+The slot records whether groups G1 + 1 and G1 + 2 hold received lanes when it records the end of
+the information part, or of the parity part when S is 14400.
+
+The reader then issues words 0 to 224 in order, one a cycle while it holds a FIFO credit, and reads
+the macros only for words that hold a received lane. A read passes the macro input register, the
+macro, the capture register of its bank and the restoration stage into the FIFO or the output
+register. The capture register takes ``rd_out`` with no logic in front of it, and only in the cycle
+after a read, because the macro model gives unknown data in a cycle after ``ce_in`` was low. A word
+with no received lane is made of restored lanes only. An RTL assertion checks on every read that
+the group is written.
+
+The slot goes free when the reader issues word 224. The thresholds and profile of that word are
+read from the slot record in the next cycle, one edge before a new header can write the record, so
+the reader needs no copy of them.
+
+The start rule is enough for the reader never to meet an unwritten group. Let the reader start at
+cycle t0.
+
+- Every group still unwritten at t0 sits in a staging buffer, because every chunk has reached
+  staging. The three buffers are used in rotation, so at most three groups are unwritten, and by
+  the third condition each of them is at least G1 + 3.
+- The received positions form two runs (0 to 14399-S and 14400 to 16199-P), so the groups with a
+  received lane form two runs of consecutive numbers. The only break in the alternation of banks is
+  the step from the last information group to group 40, so at most two unwritten groups share a
+  bank.
+- The groups of older codewords were all written before the reader reached them, and the groups of
+  discarded codewords are released without a write, so none of them waits at t0. Each bank writes
+  the oldest group first, so the groups of younger codewords wait behind ours.
+- Take an unwritten group G in bank b. The reader spends at least one cycle on every word, so it
+  reaches G no earlier than t0 + 5(G - G1), which is at least t0 + 15. Before that it uses bank b
+  only for groups from G1 to G - 1 with the parity of G, five cycles each, which leaves bank b at
+  least 5 ceil((G - G1)/2) free cycles, at least 10.
+- If G is the only unwritten group of bank b, it needs 5 writes of at least 10 free cycles.
+- If an older unwritten group G' of bank b comes first, the two need 10 writes. G' is at least
+  G1 + 3 and G at least G' + 2, so bank b has at least 15 free cycles.
+- Every unwritten group is closed from t0 on, so bank b writes in each of its free cycles.
+
+Every unwritten group is therefore written before the reader reaches it, with at least five
+cycles to spare, so the rule does not depend on the writes starting before the reader. A written
+flag is set when the last word enters the macro input register, one edge before the macro write
+and two before any later read, and a reader pause only frees ports.
+
+The start rule costs no latency. Groups G1 and G1 + 1 lie in different banks and are written side
+by side, and one beat cannot close G1 and G1 + 2, since 360 positions lie between them. A rule that
+waited for the first three groups with a received lane, whatever their index, would wait for group
+40 in the short codeword of the second review (groups 0, 1 and 40). Bank 0 writes group 40 after
+group 0, and word 0 would reach ``cw_data`` about 15 cycles after the last beat. A rule that waited
+only for G1 holds only while the writers start at least one cycle before the reader can, and the
+assertion fails on a copy of the RTL whose writers start two cycles later.
+
+Once a codeword has started, the reader issues one word in each cycle that it holds a credit. It
+holds five credits, one for the output register and four for the FIFO entries, and a credit
+returns at the edge where ``cw_valid`` and ``cw_ready`` are both high. A word reaches the output
+three edges after its issue. When the port opens with word 0 waiting and the FIFO full, credits
+return from the next edge, the next read issues one edge later and its word arrives just as the
+five stored words have left. Five is therefore the smallest depth without a gap, and with
+``cw_ready`` held high the 225 words leave on consecutive cycles. ``cw_ready`` reaches only the FIFO
+pointers and the output register's gate.
+
+A channel streams one codeword at a time, so it delivers at most one codeword in about 230 cycles.
+A codeword shorter than that in beats holds the demapper back, and we count it as contended.
+
+Commit, errors and filtering
+----------------------------
+
+A codeword is committed when its last beat is processed, and ``cw_req`` pulses once for it. A beat
+accepted at the port is always processed, so a last beat accepted while the channel is enabled
+always commits. After commit nothing discards the codeword. Before that, a protocol error, a
+disable or a rejected profile discards it and frees its slot.
+
+The protocol errors are:
+
+#. a header with S above 14400, P above 1800, or S = 14400 together with P = 1800, which leaves no
+   transmitted bit,
+#. a data beat with a count of 0 or 15,
+#. a data beat whose count exceeds the soft bits left in the codeword,
+#. a header while a codeword is open, in which case the open codeword is the errored one and the
+   new header is then taken as a normal header,
+#. a data beat with no open codeword (a stray beat).
+
+An error discards the open uncommitted codeword and gives one ``stat_errored`` pulse. A beat gives
+at most one pulse, so a bad header while a codeword is open counts once, and the channel then hunts
+because the bad header starts no codeword. After errors 1, 2, 3 and 5 the channel hunts.
+
+The profile filter acts at the header. If ``cfg_profiles`` does not accept the profile, the
+codeword is dropped with one ``stat_dropped`` pulse at the header. Its data beats are accepted and
+discarded, it takes no slot, and its header does not wait for one. Its protocol errors are still
+reported. A header with error 1 is never filtered and gives no ``stat_dropped`` pulse. A change of
+``cfg_profiles`` acts at the next header.
+
+Enable and hunting
+------------------
+
+While ``cfg_enable`` is low the channel accepts nothing and holds ``dm_ready`` low. Clearing the
+enable drops an open uncommitted codeword with one ``stat_dropped`` pulse, and committed codewords
+are still delivered. ``dm_ready`` and the enable register load from the same value at the same
+edge, so the beats already accepted are handled first. The outcome for each of them is given in the
+Interface specification, section Requests that meet.
+
+A hunting channel accepts data beats and discards them without a pulse until the next header. The
+channel hunts after errors 1, 2, 3 and 5, when ``cfg_enable`` rises and after a core reset. The
+rest of a codeword that was cut by a disable is therefore discarded quietly after the channel is
+enabled again, and the channel resumes at the next header.
+
+Clock gating
+------------
+
+A root gate at the partition's clock pin drives everything except the always-on part, which is the
+input unit, the slot table, the reset register and the wake register. The always-on part holds the
+configuration input registers, ``dm_ready``, the ``cw_req`` and ``stat_`` flops, the open, hunting
+and filtered flags, the disable state and the slot state, about 255 flops in all, and its two beat registers have
+their own gates. The wake register drives the root gate's enable.
+
+The root gate sees the clock ahead of the leaves, so the wake register is loaded one edge before
+the gated logic must act. For each gated edge it holds the condition of the cycle before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Gated edge
+     - Wake term in the cycle before
+   * - Gearbox and chunk register take a beat
+     - A beat at the head of the queue, or a beat taken at the pin
+   * - Staging lanes take the chunks
+     - A beat at the head of the queue
+   * - Gearbox end points and chunk valids clear
+     - Chunks pending
+   * - A writer starts or issues a word
+     - A closed staging buffer, or a writer active
+   * - Macro write of a word
+     - A writer active
+   * - Read, macro read, capture, FIFO and output register
+     - The reader active, credits out, or ``cw_valid``
+   * - A discard clears buffers, writers and the gearbox
+     - A discard decided, or its registered pulse
+
+The partition's reset also opens every gate. An enable or mask change needs no gated action of its
+own, and a disable that drops a stored codeword raises a discard, which wakes the gate. A partly
+filled codeword with no beat arriving does not hold the gate open, so the partitions stop their
+clocks when the subcarriers stop in the middle of codewords.
+
+The partition has 228 gates, all ``dint_clock_gate`` with the reset ORed into the enable and
+``scan_en`` on the test pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Gate
+     - Count
+     - Enable
+   * - Root
+     - 1
+     - Wake register
+   * - Staging lane
+     - 216
+     - A chunk is routed to the lane in this cycle
+   * - Input head and second register
+     - 2
+     - A beat is loaded into that register
+   * - Bank write data
+     - 2
+     - The writer issues a word
+   * - Read capture
+     - 2
+     - That bank was read at the previous macro edge
+   * - FIFO entry
+     - 4
+     - A restored word arrives and the write pointer is at that entry
+   * - Output register
+     - 1
+     - The output is free and a word is available
+
+Partition reset
+---------------
+
+The partition registers its ``core_rst_n`` once, and that register is the synchronous reset of
+every control register and is ORed into every gate enable. The reset clears the control state,
+including ``cw_first``, ``cw_last`` and ``cw_profile``. The staging lanes, the FIFO data and
+``cw_data`` are not reset, since they are meaningful only with their valid flags. ``dm_ready`` is
+loaded from the unregistered ``core_rst_n`` and ``cfg_enable``, so it falls one edge before the
+partition's logic is cleared and stays low for the whole reset.
+
+
+Spine
+=====
+
+Collector
+---------
+
+Each decoder port has two register slices. Stage A selects among the four partitions of rows 0
+and 1, and stage B among stage A and the four partitions of rows 2 and 3. We planned stage A in the
+spine between rows 1 and 2 and all four ports' stage B at the north end, with only their pin wires
+spread along the north edge. Where the placer puts them is given under Top floorplan.
+
+A word carries 441 bits: data in bits 431 to 0, last in 432, first in 433, the profile in 437 to
+434 and the channel in 440 to 438. The collector adds the channel number from the source index.
+
+A slice is an output register and a second entry. The ready passed upstream is registered, and the
+second entry takes the word in flight. ``dec_ready`` is the load enable of stage B's output
+register in the same cycle, and it also steps that slice's few control flops. No data multiplexer
+sees ``dec_ready``, and every ``dec_`` output is a bit of that register. The data registers of a
+slice sit on their own clock gate, open while the slice is open or its second entry is full.
+Stage B clears its flag bits in reset, so no ``dec_`` flag is unknown after reset.
+
+Ownership
+---------
+
+A slice holds a one-hot source select. The grant loads it, and it clears in the cycle that the
+slice accepts the word with ``cw_last``. While the select is zero the slice accepts nothing.
+Stage A is opened only for channels 0 to 3, and stage B for every grant, from stage A or from the
+channel itself. ``cw_ready`` of a channel is one flop, loaded with "some slice will be open for
+this channel and its second entry will be empty". The slice's own ready flop holds the same value,
+so the channel and the slice always agree on a transfer.
+
+Arbiter
+-------
+
+The arbiter is planned at the north end next to stage B. For each channel it keeps a pending count of 0
+to 2 and a flag for a port open at a first stage, and for each port a busy flag and its owner. It
+gives one grant a cycle, to the first eligible channel after the last one granted, with the lowest
+free port. Eligibility is taken from the pending count alone, which costs a cycle but keeps the
+round-robin choice within one cycle at the slow corner. A port is busy until its last word is taken
+at the decoder port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, counted from the edge that raises ``cw_req``
+     - Edge
+   * - Row register next to the row
+     - 1
+   * - Request register at the arbiter
+     - 2
+   * - Pending count of the channel
+     - 3
+   * - Grant register
+     - 4
+   * - Grant copies at stage A and stage B
+     - 5
+   * - Port open, ``cw_ready`` high
+     - 6
+
+A word at ``cw_data`` with ``cw_ready`` high is in stage A one edge later and in stage B two edges
+later for rows 0 and 1. Rows 2 and 3 go straight to stage B in one edge.
+
+A channel's next codeword waits for the close of the previous one at its first stage, which gives at
+least five idle cycles between codewords on a channel's ``cw_`` port. A freed port can be granted
+two edges after its last word leaves. Four ports give one codeword in about 58 cycles, and eight
+channels at 14 soft bits a beat need one in about 145.
+
+Register file and crossings
+---------------------------
+
+The register file is an AHB-Lite slave on ``hclk``, planned in the south band. It holds the
+channel enables, one profile mask for each channel, and read-only 32-bit counters of stored,
+dropped and errored codewords for each channel and of delivered codewords for each port. The
+counters count in the core domain, each on its own clock gate that opens only for its event or for
+reset. Stored codewords are counted from ``cw_req``.
+
+The enable and mask registers are copied into a held set and sent to the core domain again and
+again, each time the previous set is acknowledged, with a synchronized toggle. The core takes the
+whole set when the synchronized toggle changes, and the set is then relayed by one register to each
+row. A write is carried by the next complete set, and a reset of either side needs no special case.
+The core copies stay disabled until the first complete set after a core reset.
+
+The counters are copied to ``hclk`` shadows by a toggle handshake, one counter at a time in the
+order stored, dropped, errored and delivered, and reads return the shadows. Every synchronizer sits
+behind the ``dint_sync`` wrapper.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously into a synchronizer of two flops at the south end of the
+spine. These flops have an asynchronous clear and are not scanned. A pipeline of three registers
+then carries the reset to each row, to stage A, to the north band and to the south band, with the
+same depth everywhere. ``hresetn`` follows the AMBA convention (asserted asynchronously, released on
+an ``hclk`` edge), and the register file and the ``hclk`` side of both crossings use it as a
+synchronous reset, so the AHB port leaves reset with the pin. All other registers take a
+synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. The synchronized
+reset is ORed into every clock-gate enable, so gated registers see their reset.
+
+The counter handshake sets the core reset's minimum length. Its sender stops while the reset is
+asserted, and a second reset 16 cycles later clears its held word, so the word stays stable for at
+least 17 core cycles (11.9 ns), longer than the 10 ns that the ``hclk`` side can take to sample it.
+The two resets must overlap, so the core reset lasts at least 16 cycles, and the minimum length
+keeps a factor of two over that. The gates, relays and pipelines need far less.
+
+The ``hresetn`` minimum length comes from the configuration sender. It clears only from the second
+low edge, because the core may still sample the last set for up to 4 core edges, and its last
+request must be acknowledged before the release, which takes up to 6 edges.
+
+A core reset alone keeps the register contents and clears all codewords and counters. An ``hclk``
+reset alone restores the register defaults, which disables every channel. The minimum lengths,
+latencies and outcomes are given in the Interface specification, section Resets.
+
+
+Clocks, modes and scan
+======================
+
+- ``core_clk`` and ``hclk`` enter at the south end of the spine. ``hclk`` stays in the south band.
+- Mode ``func`` runs both clocks at speed. Mode ``shift`` runs both at 10 ns (100 MHz) with
+  ``scan_en`` high.
+- Each partition has four core chains. The spine has four core chains and one ``hclk`` chain.
+  No chain crosses clocks or ends on a synchronizer's first stage, and the reset synchronizer flops
+  are not scanned.
+- The scan ports are declared in the RTL and the chains are stitched in layout by location. A
+  partition's chains hold about 2,830 flops each. The spine's core chains hold about 2,240 flops
+  each and its ``hclk`` chain about 1,250. A synchronizer's first stage that would end a chain is
+  moved to its start.
+
+
+Floorplan
+=========
+
+Partition floorplan
+-------------------
+
+The long side of the partition runs east to west, so the data flows from the demapper port on the
+outer (west) edge to the decoder-side bus on the inner (east) edge. The input unit is at the outer
+end, staging in the middle and readout at the inner end.
+
+The eight macros stand in one row along the north edge as four facing pairs. Pair p is macro p of
+bank 0 in MY, a pin channel and macro p of bank 1 in R0, so one channel serves slice p of the write
+and read data of both banks. The macro pins are on one short side, so they face each other across
+the channel, and the pairs abut back to back. Logic fills the band under the macros and the pin
+channels. The outline is sized once from a planned logic area of 5,600 um2, the cell area of the
+first full synthesis, and later netlists are placed in the same outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Macro size
+     - 16.72 by 84.00 um, 1,404.5 um2
+   * - Macro area, 8 macros
+     - 11,235.8 um2
+   * - Core area for 62%, (11,235.8 + 5,600) / 0.62
+     - 27,155 um2
+   * - Width at 1.5:1, sqrt(1.5 x 27,155)
+     - 201.8 um
+   * - Pin channel, (201.8 - 8 x 16.72) / 4
+     - 17.01 um (315 sites), inside the range of 14 to 18 um
+   * - Height, 84 um of macros and a 49.92 um logic band
+     - 133.92 um, a multiple of 2.16 um so every macro pin is on an M4 track
+   * - Outline
+     - 201.852 by 133.920 um, 27,032 um2, 1.51:1
+   * - Utilization of cells and macros
+     - 62.3% planned, 67.8% placed with taps, scan and repair
+
+Pin channels narrower than 14 um would leave rows without tap cells. Each macro has a halo of
+1.08 um, and tap cells stand every 25 um.
+
+The outer edge carries 99 pins (the ``dm_`` port and the scan chains) on M4 at a pitch of 0.432 um.
+The inner edge carries 463 pins (the ``cw_`` bus, ``cw_req``, ``cw_ready``, ``cfg_``, ``stat_``,
+``core_rst_n``, ``scan_en`` and ``core_clk``) on M4 at two tracks (0.096 um), between 1.0 and
+46.76 um from the south edge, with ``core_clk`` in the middle. That band is full, and a taller band
+or pins beside the macros are the ways out if the top's wiring needs more room.
+
+The partition routes signals on M2 to M5, with M1 for cells and rails. Rails run on M1 and M2, and
+M5 straps of 0.12 um stand at a pitch of 10.8 um over the whole partition and are its supply pins.
+The macro grid joins the M5 straps to the macros' M4 supply bars.
+
+The four scan chains cut the flops by height into four bands of equal count. Chain c runs east
+through the lower half of its band and back west through the upper half.
+
+Top floorplan
+-------------
+
+Two columns of four partitions stand on either side of the spine. West copies are R0 and east
+copies MY, so every inner edge faces the spine. Channel c sits in row c/2 (row 0 is the
+southmost), west for even c and east for odd c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Area
+     - Size and contents
+   * - Outer strips
+     - 10 um at the west and east die edges, crossed by the ``dm_`` and partition scan wires
+   * - Spine
+     - 69.9 um wide, between the inner edges
+   * - North band
+     - 40 um, the decoder pins, planned for stage B and the arbiter
+   * - South band
+     - 40 um, the clock, reset, AHB and spine scan pins, planned for the register file and the
+       synchronizers
+   * - Channels between rows
+     - 8.64 um, under the 10 um that the specification allows
+
+Partition corners snap to 0.432 um in x (8 sites, 9 M5 tracks) and 2.16 um in y (8 rows, 45 M4
+tracks), so the partition pins stay on the top's M4 tracks in both orientations. The die follows
+from the partition outline. Two partition widths, the spine and the strips give the width, and four
+partition heights, three channels and the two bands give the height. With the partition outline
+above the die is 493.344 by 643.680 um, and the partition rows stand at y = 41.04, 183.60, 326.16
+and 468.72 um. Each partition column carries a hard placement blockage
+and has no rows, so no cell lands in a channel.
+
+- Every ``dm_`` pin and partition scan pin sits on the west or east die edge on M4, at the height
+  of the partition pin that it feeds, so its wire is one straight run across the strip.
+- The 1,772 decoder pins sit on M5 at a pitch of three tracks (0.144 um) over 255 um centred on the
+  spine. The data of ports 0 and 1 is on the west side, the 44 control pins of all four ports
+  (valid, first, last, ready, channel and profile) in the middle, and the data of ports 2 and 3 on
+  the east side. Placing ``dec_ready`` in the middle gains about 40 ps against the end of its
+  port's group.
+- ``core_clk`` is at the centre of the south edge, and the other 99 south pins are within the
+  spine's width.
+
+The buses are widest just under the north band, where the four stage A outputs and the four
+partitions of rows 2 and 3 run north, 8 x 441 = 3,528 wires. The spine has 1,456 vertical
+M5 tracks and 1,092 vertical M7 tracks, fewer than the wires, so the router takes part of the
+buses on M6 and M7 over the partitions. Forcing the ``cw_`` buses onto M6 and M7 crowded the pin
+edges and was dropped. The spine width is set from the global-route congestion map, whose tightest
+cells lie in the spine at stage A and at the inner edges of the partitions.
+
+The spine units are not fenced, and the placer puts them nearer the middle than planned. Stage A
+stands at y = 320 to 440 um, between rows 1 and 2 and beside row 2, stage B beside row 3, and the
+register file, counters and crossings between rows 0 and 1. Guides to the planned places were
+tried and dropped. The guides for stage A and stage B made global routing overflow by up to 365%
+near the north end of the spine, and a guide for the south band crowded the spine's south entrance
+to 124%. Without guides global routing ends without overflow, and its tightest cells reach 118% of
+what detailed routing can fill. Rows 0 and 1 then reach stage A over 250 to 350 um, and stage B
+reaches the far decoder pins over about 310 um, longer than the hop that the timing budget assumes.
+One more register stage before the decoder pins would cost one of the two cycles left in the
+latency budget.
+
+The top routes signals on M2 to M7 and the clock on M4 to M7. Its rails are on M1 and M2, with M5 straps of 0.12 um at a
+pitch of 10.8 um in the spine and bands. The M8 and M9 straps are 1.6 um wide at a pitch of
+10.8 um over the whole die, and the M9 straps are the block's supply pins. Via stacks join M8 to
+the M5 straps of every partition.
+
+
+Clocking
+========
+
+``core_clk`` enters at the south end of the spine. The top tree is a binary tree along the spine.
+The trunk rises to a tap between rows 1 and 2, and two equal branches go on to taps between rows 0
+and 1 and between rows 2 and 3. Each of these splits into two equal branches to the clock pins of
+its two rows, which face each other across the spine in the middle of each partition's pin band.
+Spine sinks join the nearest tap. The collector slices and the counters have their own gates.
+
+Inside a partition the root clock gate sits at the clock pin, ahead of the partition's own tree,
+and the always-on part takes the clock ahead of it. The SRAM clock pins are on the register tree
+and are balanced with the registers. The root gate sees the clock about 220 ps earlier than the
+leaves, so its enable comes straight from the wake register, which is loaded one edge ahead. The
+lane gates of the staging buffers see the clock before their flops as well, which shortens their
+enable paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slow corner budget
+     - Top
+     - Partition
+     - Target
+   * - Insertion delay
+     - 380 ps
+     - 220 ps
+     - 650 ps
+   * - Skew
+     - 20 ps
+     - 50 ps
+     - 120 ps
+
+The insertion split leaves 50 ps against the target. The skew split leaves about 50 ps for the 5%
+derate on the unshared part of the tree. A row 0 register and a stage A register share the tree
+only up to the centre tap, with about 390 ps of separate path each, and the derate costs about
+40 ps there.
+
+The split is not met yet. The partition's first tree, with the root gate at the clock pin and two
+levels of gates below it, gives 413 to 470 ps of insertion at the slow corner, with the registers
+and SRAM clock pins within about 53 ps of each other. With 380 ps at the top that misses the 650 ps
+target by about 200 ps. The partition tree must come down to its share, or the top's share must be
+cut, before the clock can be signed off.
+
+
+Budgets
+=======
+
+Latency
+-------
+
+The specification allows 14 cycles from a codeword's last soft bit at a partition input to its
+first word at a decoder port without contention. We count a codeword as without contention when a
+decoder port is free and the other slot of its channel holds no codeword. Edges count from the edge
+that accepts the beat holding the last soft bit, and that beat is taken to find the input queue
+otherwise empty, as it does in a steady stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Usual case
+     - Worst case
+   * - Last beat in the head register
+     - 0
+     - 0
+   * - Beat decoded, codeword committed, ``cw_req`` high at the partition pin
+     - 1
+     - 1
+   * - Lanes written, codeword staged
+     - 2
+     - 2
+   * - Macro writes of the first written groups
+     - none
+     - 3 to 7
+   * - Word 0 at ``cw_data`` with ``cw_valid``
+     - 6
+     - 10
+   * - Port open, ``cw_ready`` high at the channel
+     - 7
+     - 7
+   * - ``dec_valid``, rows 0 and 1 (stages A and B)
+     - 9
+     - 12
+   * - ``dec_valid``, rows 2 and 3 (stage B)
+     - 8
+     - 11
+
+The worst case is a codeword whose first written groups close on its last beat. It leaves two
+cycles against the limit. Each register added between the last beat and ``cw_data`` costs one of
+them, so the partition's 10 cycles are a hard budget, and the first-word path of the writers is
+needed to keep it. In the usual case the grant sets the latency. A header that waits for a slot
+leaves a beat in the second queue register and adds its wait, but the other slot then holds a
+codeword, so the codeword is contended. A legal header inside an open codeword takes the free slot
+in its own cycle, so the codeword after a discarded one keeps the worst case of 10 cycles.
+
+Ports
+-----
+
+Port delays count from the mean clock arrival at the registers, which is the sign-off's reference.
+Every register on a port path must lie within 30 ps of that mean, so the ``dm_`` registers inside
+the partitions and the ``dec_`` and ``ahb_`` registers of the spine are clocked at the same
+insertion. Each of these ports has a register at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Top port
+     - External delay
+     - Left in the cycle after uncertainty
+   * - ``dm_`` inputs
+     - 280 ps
+     - 397.5 ps to the input queue
+   * - ``dec_`` outputs
+     - 315 ps
+     - 362.5 ps from stage B's output register
+   * - ``dec_ready``
+     - 350 ps
+     - 327.5 ps, only to the load enable of stage B's output register
+   * - ``ahb_`` inputs and outputs
+     - 1.1 ns
+     - 1.38 ns on ``hclk``
+
+The partition's port budgets share each path between the partition and the spine. The spine's share
+of a ``cw_`` path is a hop of 350 ps and a setup of 25 ps with the 5% derate, and that of an input
+is the spine register's clock to output of 55 ps and its hop. All budgets count from the mean clock
+arrival at the partition's registers, with 20 ps setup uncertainty. In mode ``shift`` every port
+gets a fifth of the 10 ns period outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 8 14 16 16
+
+   * - Partition ports
+     - Edge
+     - Dir
+     - Outside
+     - Constraint
+     - Partition keeps
+   * - ``dm_`` inputs, scan ports
+     - outer
+     - in
+     - specification
+     - 280 ps
+     - 397.5 ps
+   * - ``dm_ready``
+     - outer
+     - out
+     - as its inputs
+     - 280 ps
+     - 397.5 ps
+   * - ``cw_`` outputs, ``cw_req``, ``stat_``
+     - inner
+     - out
+     - 1.05 x (350 + 25)
+     - 395 ps
+     - 282.5 ps
+   * - ``cw_ready``
+     - inner
+     - in
+     - 1.05 x (55 + 290)
+     - 365 ps
+     - 312.5 ps
+   * - ``cfg_``, ``core_rst_n``, ``scan_en``
+     - inner
+     - in
+     - 1.05 x (55 + 350)
+     - 425 ps
+     - 252.5 ps
+
+``cw_ready`` has no select in its hop, so its hop is 290 ps. The inputs are driven by ``BUFx4`` and
+``core_clk`` by ``BUFx8``, and every output sees 5 fF.
+
+Timing
+------
+
+The longest wire hop was planned at about 300 um, from a partition to stage A or B, and is 250 to
+350 um as placed. At 697.5 ps with 20 ps uncertainty and 5% derate, a hop has about 350 ps for wire
+and a 5:1 select. The select, skid and load controls of a slice each drive all 441 bits, so the
+slice keeps a copy of each control for every group of 64 bits, loaded from the same next-state
+logic, which saves two buffer levels. ``dec_ready`` also reaches the ``cw_ready`` flops of rows 2
+and 3 in the same cycle through the slice's load and skid terms, which is the tightest port path. The SRAM gives read data 218 ps after its
+clock, or 240 ps with a 10% derate for its typical-only view, and its 50 ps setup and hold apply at
+every corner.
+
+Hold
+----
+
+A partition has about 1,100 SRAM input pins, each needing 50 ps of hold at every corner. A clock
+lead for the macros would grow from about 35 ps at the fast corner to 70 ps at the slow one and use
+up the partition's skew budget. The SRAM clock pins are therefore balanced with the registers and
+the hold is met with delay cells, two or three per pin, which we estimate at about 3% of cell area.
+All hold buffers must stay under 7% of cell area.
+
+Power and IR drop
+-----------------
+
+The 3% static IR limit of the specification is shared as 1.5% inside a partition and 1.5% at the
+top, because the drops of the two levels add. Each SRAM is taken at 3 mW, 24 mW for a partition.
+
+Cells and threshold voltages
+----------------------------
+
+Synthesis of the partition gives about 30,000 to 32,000 cells, about 11,300 of them registers,
+with 228 clock gates and 8 macros. Placement adds port buffers, scan and repair for about 37,000
+cells, besides 3,616 tap cells. The first plan expected 38,000, with hold multiplexers on the staging
+flops that the lane gates remove. A trial synthesis of the spine alone gives about 34,400 cells and
+9,768 flops, against 35,000 planned. ``NUM_CHANNELS`` stays at 8, which gives the 64 macros. These
+figures are from synthesis and placement without a clock tree or hold repair.
+
+Synthesis maps registers, clock gates and clock buffers to RVT and uses SLVT only where paths need
+it, within 35% of cells. The partition has about 5% SLVT after synthesis and 16% after placement,
+where setup repair moves cells to SLVT.
+
+
+Verification figures
+====================
+
+The top testbench prints these lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Line
+     - Meaning
+   * - ``FIGURE subcarriers_per_cycle X``
+     - In the run named ``workload``, where every channel offers a beat on every cycle and the
+       decoder ports are always ready. X is the number of accepted data beats on all channels
+       divided by the cycles of the measuring window. The goal is at least 7.9.
+   * - ``FIGURE first_word_latency N``
+     - In runs without contention. N is the largest number of cycles from the accepted beat
+       holding a codeword's last soft bit to its first word at a decoder port, at most 14.
+   * - ``FIGURE codeword_cycles N``
+     - Only in runs where ``dec_ready`` stays high. N is the largest number of cycles from a
+       codeword's first word to its last word inclusive, at most 225.
+
+The header beat limits a channel to 1,158 data beats in 1,159 cycles for the longest codeword,
+which gives 7.993 subcarriers a cycle over eight channels.
+
+
+Changes from the first plan
+===========================
+
+The first plan, with the fixes of its first review, was reviewed a second time, and that review
+found four cases that it could not meet. This plan differs from the first plan in these points.
+
+- Groups alternate between the two banks and the two codeword slots share both banks. The first
+  plan gave each codeword its own bank and sent the last three written groups to spare rows of the
+  other bank. A short codeword whose written groups all complete on its last beat (S = 14037,
+  P = 1797, groups 0, 1 and 40) then needed 20 accesses of one port before word 9 was read, so the
+  latency limit and the 225-cycle transfer could not both hold, and the reader could pass an
+  unwritten group.
+- The gearbox emits up to five chunks a beat instead of four. S = 14394 and P = 1788 with beats of
+  4 and then 14 soft bits need five chunks in the second beat.
+- A disable, a later enable and a core reset make the channel hunt for the next header. Without
+  that, the beats of a codeword cut by a disable arrive as stray beats after the enable.
+- A partly filled codeword no longer holds the root clock gate open. When the subcarriers stop in
+  the middle of codewords on every channel, the gates must close for the idle power target.
+
+The changed plan was reviewed in turn, and its findings set these rules, which are stated in the
+sections above: oldest-first bank writes, the reader's start rule over groups G1 to G1 + 2,
+discarded groups freed without a write, a root gate enable that covers every stage up to the SRAM
+pins, a larger always-on part, the order of a disable against the handshake, a slot held until its
+last word is issued, and one error pulse per beat.
