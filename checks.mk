@@ -41,7 +41,7 @@ check-floorplan-fault: $(BUILD)/dint_channel/place.odb
 	  --start $(BUILD)/dint_channel/floorplan.def --flow flow/channel $(FLOORPLAN_LEFS) > $(BUILD)/checks/turned_macro.log
 	grep "FAIL  dint_channel macro_orientation" $(BUILD)/checks/turned_macro.log
 
-ci-flow: place-channel check-floorplan-channel check-floorplan-fault early-channel place-top check-floorplan-top early-top equiv
+ci-flow: place-channel check-floorplan-channel check-floorplan-fault early-channel place-top check-floorplan-top early-top check-slvt check-slvt-fault check-slack equiv
 
 # TOP TARGETS
 .PHONY: synth-top floorplan-top pdn-top place-top picture-top
@@ -50,3 +50,28 @@ floorplan-top: $(BUILD)/dint_top/floorplan.odb
 pdn-top: $(BUILD)/dint_top/pdn.odb
 place-top: $(BUILD)/dint_top/place.odb
 picture-top: $(BUILD)/dint_top/place.png
+
+# PICTURES FOR THE RUN RECORDS
+.PHONY: runs-pictures
+runs-pictures: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/dint_channel/place.def IMAGE=runs/dint_channel_place.png RESOLUTION=0.22 \
+	  openroad -no_init -exit flow/channel/picture.tcl > $(BUILD)/dint_channel/logs/runs_picture.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/dint_top/place.def EXTRA_LEF=$(abspath $(CHANNEL_VIEWS))/dint_channel.lef \
+	  IMAGE=runs/dint_top_place.png WIDTH=800 HEIGHT=1040 $(PYTHON_EXE) scripts/layout_picture.py
+
+# SLVT SHARE
+# The whole block counts: the top's own cells and every copy of the partition.
+.PHONY: check-slvt check-slvt-fault
+check-slvt: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb
+	$(PYTHON) scripts/cell_mix.py $(BUILD)/dint_channel/place.def
+	$(PYTHON) scripts/cell_mix.py $(BUILD)/dint_top/place.def --block $(BUILD)/dint_channel/place.def:8
+
+# The same count must fail against a limit that the partition exceeds.
+check-slvt-fault: $(BUILD)/dint_channel/place.odb
+	! $(PYTHON) scripts/cell_mix.py $(BUILD)/dint_channel/place.def --slvt-limit 5
+
+# PLACED SLACK
+.PHONY: check-slack
+check-slack: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb
+	$(PYTHON) scripts/check_slack.py dint_channel place $(BUILD)/dint_channel/logs/place.log
+	$(PYTHON) scripts/check_slack.py dint_top place $(BUILD)/dint_top/logs/place.log

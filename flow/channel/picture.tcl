@@ -11,4 +11,5 @@ set hidden {}
 foreach layer {M1 V1 M2 V2 M3 V3 M4 V4} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$hidden $::env(IMAGE)
