@@ -19,8 +19,8 @@ module dint_counter (
   );
 
   // The gate opens only for a reset or an event, so every gated edge counts.
-  // The carry into the upper half is registered one event ahead, so each half has its own 16-bit increment and
-  // both change at the same edge, and every copy of count is a value that it really held.
+  // The carry into the upper half is registered one event ahead, so each half has its own 16-bit increment.
+  // Both halves change at the same edge, so a snapshot of count never sees a half-finished carry.
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       count <= '0;

@@ -92,7 +92,8 @@ module dint_slice #(
     end
   end
 
-  // Each copy loads from the same next state as its main register and is placed beside its group.
+  // Each copy loads from the same next state as its main register and drives only its own group of bits, which
+  // keeps the fan-out of a copy near 64.
   always_ff @(posedge clock) begin
     for (int g = 0; g < GROUPS; g++) begin
       if (!reset_n) begin
