@@ -35,10 +35,16 @@ module dint_channel
   assign scan_out = '0;
 
   // RESET
+  // The root and lane gates see the clock early, so they take their own
+  // copies of the reset register, loaded alike, instead of its buffer tree.
   logic reset;
+  logic root_reset;
+  logic lane_reset;
 
   always_ff @(posedge core_clk) begin
     reset <= !core_rst_n;
+    root_reset <= !core_rst_n;
+    lane_reset <= !core_rst_n;
   end
 
   // ROOT CLOCK GATE
@@ -59,7 +65,7 @@ module dint_channel
   dint_clock_gate u_root_gate (
     .clock       (core_clk),
     .enable      (wake_q),
-    .reset       (reset),
+    .reset       (root_reset),
     .scan_en     (scan_en),
     .gated_clock (clock)
   );
@@ -71,6 +77,8 @@ module dint_channel
   logic [3:0]            allocate_profile;
   logic                  allocate_info_empty;
   logic                  allocate_parity_empty;
+  logic [1:0]            allocate_info_chunks;
+  logic [2:0]            allocate_info_tail;
   logic                  commit;
   logic                  open_slot;
   logic                  discard;
@@ -80,7 +88,6 @@ module dint_channel
   logic                  advance;
   logic [BEAT_WIDTH-1:0] beat_soft;
   logic [3:0]            beat_count;
-  logic [3:0]            parity_count;
   logic [3:0]            info_left_low;
   logic [15:0]           info_left_select;
   logic                  in_info;
@@ -110,6 +117,8 @@ module dint_channel
     .allocate_profile      (allocate_profile),
     .allocate_info_empty   (allocate_info_empty),
     .allocate_parity_empty (allocate_parity_empty),
+    .allocate_info_chunks  (allocate_info_chunks),
+    .allocate_info_tail    (allocate_info_tail),
     .commit                (commit),
     .open_slot             (open_slot),
     .discard               (discard),
@@ -119,7 +128,6 @@ module dint_channel
     .advance               (advance),
     .beat_soft             (beat_soft),
     .beat_count            (beat_count),
-    .parity_count          (parity_count),
     .info_left_low         (info_left_low),
     .info_left_select      (info_left_select),
     .in_info               (in_info),
@@ -213,10 +221,9 @@ module dint_channel
   logic [BUFFERS-1:0]     close;
   logic [5:0]             claim_group [BUFFERS];
   logic [1:0]             oldest;
-  logic [CHUNKS-1:0]      chunk_valid;
-  logic [BUFFERS-1:0]     chunk_buffer [CHUNKS];
-  logic [CHUNK_BITS-1:0]  chunk_residue [CHUNKS];
-  logic [3:0]             chunk_quotient [CHUNKS];
+  logic [2:0]             age_slice [MACROS_PER_BANK];
+  logic [CHUNKS-1:0]      route [BUFFERS][CHUNK_BITS];
+  logic [LANES-1:0]       lane_write [BUFFERS];
   logic [CHUNK_WIDTH-1:0] chunk_data [CHUNKS];
   logic                   chunks_pending;
 
@@ -226,7 +233,6 @@ module dint_channel
     .advance           (advance),
     .beat_soft         (beat_soft),
     .beat_count        (beat_count),
-    .parity_count      (parity_count),
     .info_left_low     (info_left_low),
     .info_left_select  (info_left_select),
     .in_info           (in_info),
@@ -235,6 +241,8 @@ module dint_channel
     .codeword_end      (codeword_end),
     .start             (allocate),
     .start_info_empty  (allocate_info_empty),
+    .start_info_chunks (allocate_info_chunks),
+    .start_info_tail   (allocate_info_tail),
     .open_slot         (open_slot),
     .discard           (discard_pulse),
     .busy              (buffer_busy),
@@ -243,10 +251,9 @@ module dint_channel
     .close             (close),
     .claim_group       (claim_group),
     .oldest            (oldest),
-    .chunk_valid       (chunk_valid),
-    .chunk_buffer      (chunk_buffer),
-    .chunk_residue     (chunk_residue),
-    .chunk_quotient    (chunk_quotient),
+    .age_slice         (age_slice),
+    .route             (route),
+    .lane_write        (lane_write),
     .chunk_data        (chunk_data),
     .end_slot          (end_slot),
     .info_end_valid    (info_end_valid),
@@ -265,17 +272,19 @@ module dint_channel
 
   // STAGING
   logic [5:0]            buffer_group [BUFFERS];
+  logic [BUFFERS-1:0]    closed_slice [MACROS_PER_BANK];
+  logic [BUFFERS-1:0]    parity_slice [MACROS_PER_BANK];
   logic                  buffer_slot [BUFFERS];
   logic [BUFFERS-1:0]    release_buffer;
   logic [BUFFERS-1:0]    writing;
-  logic [BUFFERS-1:0]    writer_buffer [2];
-  logic [CHUNK_BITS-1:0] writer_word [2];
+  logic [BUFFERS-1:0][CHUNK_BITS-1:0] writer_select [2][MACROS_PER_BANK];
   logic [WORD_WIDTH-1:0] first_word [BUFFERS];
   logic [WORD_WIDTH-1:0] stored_word [2];
 
   dint_stage u_stage (
     .clock          (clock),
     .reset          (reset),
+    .lane_reset     (lane_reset),
     .scan_en        (scan_en),
     .claim          (claim),
     .close          (close),
@@ -285,19 +294,18 @@ module dint_channel
     .discard_now_slot (open_slot),
     .discard        (discard_pulse),
     .discard_slot   (discard_pulse_slot),
-    .chunk_valid    (chunk_valid),
-    .chunk_buffer   (chunk_buffer),
-    .chunk_residue  (chunk_residue),
-    .chunk_quotient (chunk_quotient),
+    .route          (route),
+    .lane_write     (lane_write),
     .chunk_data     (chunk_data),
     .busy           (buffer_busy),
     .closed         (buffer_closed),
+    .closed_slice   (closed_slice),
+    .parity_slice   (parity_slice),
     .buffer_group   (buffer_group),
     .buffer_slot    (buffer_slot),
     .release_buffer (release_buffer),
     .writing        (writing),
-    .writer_buffer  (writer_buffer),
-    .writer_word    (writer_word),
+    .writer_select  (writer_select),
     .first_word     (first_word),
     .stored_word    (stored_word)
   );
@@ -316,14 +324,16 @@ module dint_channel
     .buffer_group   (buffer_group),
     .buffer_slot    (buffer_slot),
     .oldest         (oldest),
+    .closed_slice   (closed_slice),
+    .parity_slice   (parity_slice),
+    .age_slice      (age_slice),
     .discard        (discard_pulse),
     .discard_slot   (discard_pulse_slot),
     .first_word     (first_word),
     .stored_word    (stored_word),
     .release_buffer (release_buffer),
     .writing        (writing),
-    .writer_buffer  (writer_buffer),
-    .writer_word    (writer_word),
+    .writer_select  (writer_select),
     .written_valid  (written_valid),
     .written_slot   (written_slot),
     .written_group  (written_group),

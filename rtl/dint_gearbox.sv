@@ -9,7 +9,6 @@ module dint_gearbox
   input  logic                   advance,
   input  logic [BEAT_WIDTH-1:0]  beat_soft,
   input  logic [3:0]             beat_count,
-  input  logic [3:0]             parity_count,
   input  logic [3:0]             info_left_low,     // info bits left, equals info_count on the last info beat
   input  logic [15:0]            info_left_select,
   input  logic                   in_info,
@@ -18,6 +17,8 @@ module dint_gearbox
   input  logic                   codeword_end,
   input  logic                   start,
   input  logic                   start_info_empty,
+  input  logic [1:0]             start_info_chunks,
+  input  logic [2:0]             start_info_tail,
   input  logic                   open_slot,
   input  logic                   discard,
 
@@ -28,12 +29,11 @@ module dint_gearbox
   output logic [BUFFERS-1:0]     close,
   output logic [5:0]             claim_group [BUFFERS],
   output logic [1:0]             oldest,            // first buffer in age order
+  output logic [2:0]             age_slice [MACROS_PER_BANK],   // age_pairs of the oldest buffer, one copy for each macro slice
 
   // CHUNK REGISTER
-  output logic [CHUNKS-1:0]      chunk_valid,
-  output logic [BUFFERS-1:0]     chunk_buffer [CHUNKS],
-  output logic [CHUNK_BITS-1:0]  chunk_residue [CHUNKS],
-  output logic [3:0]             chunk_quotient [CHUNKS],
+  output logic [CHUNKS-1:0]      route [BUFFERS][CHUNK_BITS],  // chunk for each buffer and lane residue
+  output logic [LANES-1:0]       lane_write [BUFFERS],
   output logic [CHUNK_WIDTH-1:0] chunk_data [CHUNKS],
 
   // CODEWORD ENDS
@@ -98,13 +98,16 @@ module dint_gearbox
   end
 
   // The segment is the whole beat, or the information bits left when the
-  // information part ends in this beat; both sums are formed side by side.
+  // information part ends in this beat. The chunks up to the information end
+  // are counted from the header on (left_chunks), and its partial chunk is
+  // fixed by S, so only the beat's own sum is formed here.
   logic       segment_end;
   logic       segment_is_left;
   logic [4:0] filled_beat;
-  logic [4:0] filled_left;
   logic [1:0] beat_full;
   logic [2:0] beat_remainder;
+  logic [1:0] left_chunks;                         // (held_count + info bits left) / 5, mod 4
+  logic [2:0] left_tail;                           // (14400 - S) mod 5
   logic [1:0] left_full;
   logic [2:0] left_remainder;
   logic [1:0] full_chunks;
@@ -114,13 +117,12 @@ module dint_gearbox
   assign segment_end = in_info ? info_end : codeword_end;
   assign segment_is_left = in_info & info_end;
   assign filled_beat = {2'b0, held_count} + {1'b0, beat_count};
-  assign filled_left = {2'b0, held_count} + {1'b0, info_left_low};
+  assign left_full = left_chunks;
+  assign left_remainder = left_tail;
 
   always_comb begin
     beat_full = 2'(filled_beat / 5'd5);
     beat_remainder = 3'(filled_beat % 5'd5);
-    left_full = 2'(filled_left / 5'd5);
-    left_remainder = 3'(filled_left % 5'd5);
   end
 
   assign full_chunks = segment_is_left ? left_full : beat_full;
@@ -167,6 +169,7 @@ module dint_gearbox
   localparam int PARITY_POSITIONS = BEAT_SOFT_BITS - 1;
 
   logic [SOFT_WIDTH-1:0] parity_soft [PARITY_POSITIONS];
+  logic [3:0]            parity_count;
   logic                  parity_segment;
   logic [1:0]            parity_full;
   logic [2:0]            parity_remainder;
@@ -186,6 +189,8 @@ module dint_gearbox
     end
   end
 
+  // Parity bits of the beat, valid when the information part ends in it
+  assign parity_count = beat_count - info_left_low;
   assign parity_segment = in_info & info_end & (parity_count != 4'd0);
 
   always_comb begin
@@ -300,27 +305,68 @@ module dint_gearbox
     end
   end
 
+  // OPEN BUFFER
+  logic [1:0] buffer_next;
+  logic       started_next;
+
+  always_comb begin
+    buffer_next = buffer;
+    started_next = started;
+    if (start) begin
+      started_next = 1'b0;
+    end else if (advance) begin
+      if (codeword_end) begin
+        buffer_next = parity_segment ? buffer_plus(buffer, parity_offset + 2'd1) : buffer_plus(buffer, {1'b0, last_crossed} + 2'd1);
+        started_next = 1'b0;
+      end else if (segment_end) begin
+        buffer_next = buffer_plus(buffer, parity_offset);
+        started_next = parity_full != 2'd0;
+      end else if (beat_crossed) begin
+        buffer_next = buffer_plus(buffer, 2'd1);
+        started_next = beat_residue > 3'd2;
+      end else begin
+        started_next = started | (beat_full != 2'd0);
+      end
+    end else if (discard) begin
+      started_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       buffer <= '0;
       started <= 1'b0;
-    end else if (start) begin
-      started <= 1'b0;
-    end else if (advance) begin
-      if (codeword_end) begin
-        buffer <= parity_segment ? buffer_plus(buffer, parity_offset + 2'd1) : buffer_plus(buffer, {1'b0, last_crossed} + 2'd1);
-        started <= 1'b0;
-      end else if (segment_end) begin
-        buffer <= buffer_plus(buffer, parity_offset);
-        started <= parity_full != 2'd0;
-      end else if (beat_crossed) begin
-        buffer <= buffer_plus(buffer, 2'd1);
-        started <= beat_residue > 3'd2;
+    end else begin
+      buffer <= buffer_next;
+      started <= started_next;
+    end
+  end
+
+  // The bank writers take the age order from registered copies, one for
+  // each macro slice, loaded alike.
+  logic [1:0] oldest_next;
+
+  assign oldest_next = started_next ? buffer_plus(buffer_next, 2'd1) : buffer_next;
+
+  for (genvar m = 0; m < MACROS_PER_BANK; m++) begin : gen_slice
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        age_slice[m] <= age_pairs(2'd0);
       end else begin
-        started <= started | (beat_full != 2'd0);
+        age_slice[m] <= age_pairs(oldest_next);
       end
-    end else if (discard) begin
-      started <= 1'b0;
+    end
+  end
+
+  // INFORMATION END
+  // The full chunks up to the information end drop by the full chunks of
+  // each beat. Only the value on the last information beat is used.
+  always_ff @(posedge clock) begin
+    if (start) begin
+      left_chunks <= start_info_chunks;
+      left_tail <= start_info_tail;
+    end else if (advance) begin
+      left_chunks <= left_chunks - beat_full;
     end
   end
 
@@ -348,14 +394,54 @@ module dint_gearbox
   end
 
   // CHUNK REGISTER
-  logic [2:0] step_buffer [3];
+  // Each chunk is routed to a buffer and a lane residue here, and the lane
+  // enables are registered with it, so the lane clock gates start from flops.
+  logic [2:0]            step_buffer [3];
+  logic [BUFFERS-1:0]    held_buffer [4];
+  logic [CHUNK_BITS-1:0] held_residue [4];
+  logic [3:0]            held_quotient [4];
+  logic [BUFFERS-1:0]    parity_buffer;
+  logic [CHUNKS-1:0]     route_next [BUFFERS][CHUNK_BITS];
+  logic [LANES-1:0]      lane_write_next [BUFFERS];
 
   always_comb begin
     for (int d = 0; d < 3; d++) begin
       step_buffer[d] = '0;
       step_buffer[d][buffer_plus(buffer, 2'(d))] = 1'b1;
     end
+    for (int c = 0; c < 4; c++) begin
+      held_buffer[c] = step_crossed[c] ? step_buffer[1] : step_buffer[0];
+      held_residue[c] = 5'b00001 << (step_crossed[c] ? step_residue[c] - 3'd2 : step_residue[c]);
+      held_quotient[c] = step_crossed[c] ? 4'd0 : step_quotient[c];
+    end
+    parity_buffer = last_crossed ? step_buffer[2] : step_buffer[1];
   end
+
+  always_comb begin
+    for (int x = 0; x < BUFFERS; x++) begin
+      for (int r = 0; r < CHUNK_BITS; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          route_next[x][r][c] = held_chunk_valid[c] & held_buffer[c][x] & held_residue[c][r];
+        end
+        for (int c = 0; c < 3; c++) begin
+          route_next[x][r][4+c] = parity_chunk_valid[c] & parity_buffer[x] & (r == c);
+        end
+      end
+      for (int j = 0; j < LANES; j++) begin
+        lane_write_next[x][j] = 1'b0;
+        for (int c = 0; c < 4; c++) begin
+          if (held_quotient[c] == 4'(j / CHUNK_BITS)) begin
+            lane_write_next[x][j] = lane_write_next[x][j] | route_next[x][j%CHUNK_BITS][c];
+          end
+        end
+        if (j < 3) begin
+          lane_write_next[x][j] = lane_write_next[x][j] | route_next[x][j][4+j];
+        end
+      end
+    end
+  end
+
+  logic [CHUNKS-1:0] chunk_valid;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -365,30 +451,44 @@ module dint_gearbox
     end
   end
 
-  // Only positions that can hold a soft bit are registered. Parity chunks
-  // always start at lane 0, so their lanes are constants.
-  logic [CHUNK_BITS-1:0] held_residue_q [4];
-  logic [3:0]            held_quotient_q [4];
+  for (genvar x = 0; x < BUFFERS; x++) begin : gen_route
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        lane_write[x] <= '0;
+      end else begin
+        lane_write[x] <= lane_write_next[x];
+      end
+    end
+
+    // A parity chunk has a fixed lane, so only its own residue is registered.
+    for (genvar r = 0; r < CHUNK_BITS; r++) begin : gen_residue
+      for (genvar c = 0; c < CHUNKS; c++) begin : gen_chunk
+        if (c < 4 || r == c - 4) begin : gen_flop
+          always_ff @(posedge clock) begin
+            if (reset) begin
+              route[x][r][c] <= 1'b0;
+            end else begin
+              route[x][r][c] <= route_next[x][r][c];
+            end
+          end
+        end else begin : gen_none
+          assign route[x][r][c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Only positions that can hold a soft bit are registered.
   logic [SOFT_WIDTH-1:0] held_soft_q [HELD_POSITIONS];
   logic [SOFT_WIDTH-1:0] parity_soft_q [PARITY_POSITIONS];
 
   always_ff @(posedge clock) begin
-    for (int c = 0; c < 4; c++) begin
-      chunk_buffer[c] <= step_crossed[c] ? step_buffer[1] : step_buffer[0];
-      held_residue_q[c] <= 5'b00001 << (step_crossed[c] ? step_residue[c] - 3'd2 : step_residue[c]);
-      held_quotient_q[c] <= step_crossed[c] ? 4'd0 : step_quotient[c];
-    end
-    for (int c = 0; c < 3; c++) begin
-      chunk_buffer[4+c] <= last_crossed ? step_buffer[2] : step_buffer[1];
-    end
     held_soft_q <= joined;
     parity_soft_q <= parity_soft;
   end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      chunk_residue[c] = held_residue_q[c];
-      chunk_quotient[c] = held_quotient_q[c];
       for (int i = 0; i < CHUNK_BITS; i++) begin
         if (CHUNK_BITS*c + i < HELD_POSITIONS) begin
           chunk_data[c][SOFT_WIDTH*i +: SOFT_WIDTH] = held_soft_q[CHUNK_BITS*c + i];
@@ -398,8 +498,6 @@ module dint_gearbox
       end
     end
     for (int c = 0; c < 3; c++) begin
-      chunk_residue[4+c] = 5'b00001 << c;
-      chunk_quotient[4+c] = '0;
       for (int i = 0; i < CHUNK_BITS; i++) begin
         if (CHUNK_BITS*c + i < PARITY_POSITIONS) begin
           chunk_data[4+c][SOFT_WIDTH*i +: SOFT_WIDTH] = parity_soft_q[CHUNK_BITS*c + i];

@@ -28,6 +28,8 @@ module dint_input
   output logic [3:0]            allocate_profile,
   output logic                  allocate_info_empty,
   output logic                  allocate_parity_empty,
+  output logic [1:0]            allocate_info_chunks,
+  output logic [2:0]            allocate_info_tail,
   output logic                  commit,
   output logic                  open_slot,
   output logic                  discard,             // decided this cycle
@@ -39,7 +41,6 @@ module dint_input
   output logic                  advance,
   output logic [BEAT_WIDTH-1:0] beat_soft,
   output logic [3:0]            beat_count,
-  output logic [3:0]            parity_count,
   output logic [3:0]            info_left_low,
   output logic [15:0]           info_left_select,    // one-hot copy of info_left_low
   output logic                  in_info,
@@ -177,9 +178,16 @@ module dint_input
                       & !((header_shortened == 14'(INFO_BITS)) & (header_punctured == 11'(PARITY_BITS)));
 
   // Counter values and flags of a new codeword come straight from S and P.
+  // The total is loaded as the complement of S + P and takes its constant
+  // with the first count, so the header needs a single adder. Its low bits
+  // and its flags are formed from the low bits of S and P alone.
   logic [13:0] header_info_bits;
-  logic [13:0] header_total_bits;
-  logic [14:0] header_filler_bits;
+  logic [13:0] header_filler_bits;
+  logic [4:0]  header_info_tail;                  // 14400 - S when below 32
+  logic [4:0]  header_parity_tail;                // 1800 - P when below 32
+  logic [5:0]  header_tail_sum;
+  logic [4:0]  header_total_low;
+  logic        header_total_under32;
   logic        header_info_empty;
   logic        header_parity_empty;
   logic        header_info_small;
@@ -187,34 +195,88 @@ module dint_input
   logic        header_accepted;
 
   assign header_info_bits = 14'(INFO_BITS) - header_shortened;
-  assign header_filler_bits = {1'b0, header_shortened} + {4'b0, header_punctured};
-  assign header_total_bits = 14'(INFO_BITS + PARITY_BITS) - header_filler_bits[13:0];
+  assign header_info_tail = 5'd0 - header_shortened[4:0];
+  assign header_parity_tail = 5'd8 - header_punctured[4:0];
+  assign header_tail_sum = {1'b0, header_info_tail} + {1'b0, header_parity_tail};
+  assign header_total_low = header_tail_sum[4:0];
+  assign header_total_under32 = (header_shortened > 14'(INFO_BITS - 32))
+                              & (header_punctured > 11'(PARITY_BITS - 32))
+                              & !header_tail_sum[5];
   assign header_info_empty = header_shortened == 14'(INFO_BITS);
   assign header_parity_empty = header_punctured == 11'(PARITY_BITS);
   assign header_info_small = header_shortened > 14'(INFO_BITS - 16);
-  assign header_total_small = header_filler_bits > 15'(INFO_BITS + PARITY_BITS - 16);
+  assign header_total_small = header_total_under32 & !header_total_low[4];
   assign header_accepted = profiles_q[header_profile];
 
+  // S + P is added in two halves side by side, the upper half for both
+  // carries, because one carry chain over 14 bits does not fit the cycle.
+  logic [7:0] filler_low;
+  logic [6:0] filler_high;
+  logic [6:0] filler_high_carry;
+
+  assign filler_low = {1'b0, header_shortened[6:0]} + {1'b0, header_punctured[6:0]};
+  assign filler_high = header_shortened[13:7] + {3'b0, header_punctured[10:7]};
+  assign filler_high_carry = header_shortened[13:7] + {3'b0, header_punctured[10:7]} + 7'd1;
+  assign header_filler_bits = {filler_low[7] ? filler_high_carry : filler_high, filler_low[6:0]};
+
+  // INFORMATION END FOR THE GEARBOX
+  // The gearbox counts the full chunks of the information part mod 4 from
+  // here on, and the size of its partial chunk is (14400 - S) mod 5. As 16
+  // is 1 mod 5, S mod 5 is the sum of the residues of its hex digits.
+  function automatic logic [2:0] digit_mod5(input logic [3:0] digit);
+    return 3'(digit % 4'd5);
+  endfunction
+
+  function automatic logic [2:0] add_mod5(input logic [2:0] first, input logic [2:0] second);
+    logic [3:0] sum;
+    sum = {1'b0, first} + {1'b0, second};
+    return (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
+  endfunction
+
+  logic [2:0] shortened_mod5;
+  logic [2:0] info_mod5;
+
+  assign shortened_mod5 = add_mod5(add_mod5(digit_mod5(header_shortened[3:0]), digit_mod5(header_shortened[7:4])),
+                                   add_mod5(digit_mod5(header_shortened[11:8]), digit_mod5({2'b0, header_shortened[13:12]})));
+
+  // The chunk count mod 4 is (14400 - S - tail) mod 4, because 5 is 1 mod 4.
+  assign info_mod5 = (shortened_mod5 == 3'd0) ? 3'd0 : 3'd5 - shortened_mod5;
+  assign allocate_info_tail = info_mod5;
+  assign allocate_info_chunks = header_info_bits[1:0] - info_mod5[1:0];
+
   // POSITION COUNTERS
+  // total_left holds the complement of S + P until the first count after the
+  // header (total_biased). total_low always holds the low bits of the true
+  // total, and total_small is formed from them and from the upper bits.
   logic [13:0] info_left;
   logic [13:0] total_left;
+  logic [4:0]  total_low;
+  logic        total_biased;
+  logic        total_under32;                    // total below 32 at the header
   logic        info_small;                       // info_left below 16
-  logic        total_small;                      // total_left below 16
+  logic        total_small;                      // total below 16
   logic        info_active;                      // info_left not zero
   logic        count_bad;
   logic        overflow;
   logic [13:0] info_left_next;
+  logic [13:0] total_step;
   logic [13:0] total_left_next;
+  logic [5:0]  total_low_next;
+  logic        total_upper_zero;
+  logic        total_small_next;
   logic [3:0]  info_count;
 
   assign count_bad = (head_count == 4'd0) | (head_count == 4'd15);
-  assign overflow = total_small & (head_count > total_left[3:0]);
-  assign codeword_end = total_small & (head_count == total_left[3:0]);
+  assign overflow = total_small & (head_count > total_low[3:0]);
+  assign codeword_end = total_small & (head_count == total_low[3:0]);
   assign info_end = info_active & info_small & (head_count >= info_left[3:0]);
   assign info_count = !info_active ? 4'd0 : (info_end ? info_left[3:0] : head_count);
-  assign parity_count = head_count - info_count;
   assign info_left_next = info_left - 14'(info_count);
-  assign total_left_next = total_left - 14'(head_count);
+  assign total_step = total_biased ? 14'(INFO_BITS + PARITY_BITS + 1) - 14'(head_count) : 14'd0 - 14'(head_count);
+  assign total_left_next = total_left + total_step;
+  assign total_low_next = {1'b0, total_low} - {2'b0, head_count};
+  assign total_upper_zero = total_biased ? total_under32 : (total_left[13:5] == '0);
+  assign total_small_next = total_upper_zero & (total_low_next[5:4] == 2'b00);
   assign info_left_low = info_left[3:0];
   assign beat_count = head_count;
   assign in_info = info_active;
@@ -370,14 +432,17 @@ module dint_input
       info_active <= 1'b0;
       info_small <= 1'b0;
       total_small <= 1'b0;
+      total_biased <= 1'b0;
     end else if (load_counters) begin
       info_active <= !header_info_empty;
       info_small <= header_info_small;
       total_small <= header_total_small;
+      total_biased <= 1'b1;
     end else if (count_beat) begin
       info_active <= info_left_next != '0;
       info_small <= info_left_next[13:4] == '0;
-      total_small <= total_left_next[13:4] == '0;
+      total_small <= total_small_next;
+      total_biased <= 1'b0;
     end
   end
 
@@ -393,10 +458,13 @@ module dint_input
   always_ff @(posedge clock) begin
     if (load_counters) begin
       info_left <= header_info_bits;
-      total_left <= header_total_bits;
+      total_left <= ~header_filler_bits;
+      total_low <= header_total_low;
+      total_under32 <= header_total_under32;
     end else if (count_beat) begin
       info_left <= info_left_next;
       total_left <= total_left_next;
+      total_low <= total_low_next[4:0];
     end
   end
 

@@ -49,6 +49,17 @@ package dint_pkg;
     endcase
   endfunction
 
+  // AGE ORDER
+  // Pairs of buffers in rotation order from the oldest buffer, as the bits
+  // {1 before 2, 0 before 2, 0 before 1}
+  function automatic logic [2:0] age_pairs(input logic [1:0] first);
+    case (first)
+      2'd1: return 3'b100;
+      2'd2: return 3'b001;
+      default: return 3'b111;
+    endcase
+  endfunction
+
   // RESTORE VALUES
   localparam logic [SOFT_WIDTH-1:0] SHORTENED_VALUE = 6'b011111;
   localparam logic [SOFT_WIDTH-1:0] PUNCTURED_VALUE = 6'b000000;

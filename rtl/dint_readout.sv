@@ -125,8 +125,9 @@ module dint_readout
   assign read_row = {current_slot, row_base + {4'b0, word_index}};
 
   // READ PIPELINE
-  // Stage one holds the word position, stage two and three its threshold lane,
-  // aligned with the macro read and its capture register.
+  // Stage one holds the word position, stage two its threshold lane and stage
+  // three the lanes to restore, aligned with the macro read and its capture
+  // register.
   logic       first_valid;
   logic       first_slot;
   logic [5:0] first_group;
@@ -172,20 +173,20 @@ module dint_readout
     end
   end
 
-  logic       second_valid;
-  logic [6:0] second_threshold;
-  logic       second_info;
-  logic       second_bank;
-  logic       second_first;
-  logic       second_last;
-  logic [3:0] second_profile;
-  logic       third_valid;
-  logic [6:0] third_threshold;
-  logic       third_info;
-  logic       third_bank;
-  logic       third_first;
-  logic       third_last;
-  logic [3:0] third_profile;
+  logic             second_valid;
+  logic [6:0]       second_threshold;
+  logic             second_info;
+  logic             second_bank;
+  logic             second_first;
+  logic             second_last;
+  logic [3:0]       second_profile;
+  logic             third_valid;
+  logic [LANES-1:0] third_fill;
+  logic             third_info;
+  logic             third_bank;
+  logic             third_first;
+  logic             third_last;
+  logic [3:0]       third_profile;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -204,7 +205,9 @@ module dint_readout
     second_first <= first_is_first;
     second_last <= first_is_last;
     second_profile <= profile[first_slot];
-    third_threshold <= second_threshold;
+    for (int j = 0; j < LANES; j++) begin
+      third_fill[j] <= 7'(j) >= second_threshold;
+    end
     third_info <= second_info;
     third_bank <= second_bank;
     third_first <= second_first;
@@ -220,7 +223,7 @@ module dint_readout
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      if (7'(j) >= third_threshold) begin
+      if (third_fill[j]) begin
         restored[SOFT_WIDTH*j +: SOFT_WIDTH] = restore_value;
       end else if (third_bank) begin
         restored[SOFT_WIDTH*j +: SOFT_WIDTH] = read_data[1][SOFT_WIDTH*j +: SOFT_WIDTH];
