@@ -10,7 +10,7 @@ module dint_tb;
   // DOCUMENTED TIMING
   localparam int CORE_RESET_CYCLES = 32;          // minimum core_rst_n length
   localparam int HCLK_RESET_CYCLES = 8;           // minimum hresetn length
-  localparam int CORE_RESET_ENTRY_CYCLES = 8;     // core_rst_n falling to ports quiet
+  localparam int CORE_RESET_QUIET_EDGE = 4;       // dm_ready and dec_valid low from this edge after core_rst_n falls
   localparam real CONFIG_CROSSING_NS = 17.0;      // end of a write to its effect at a channel
   localparam real COUNTER_AGE_NS = 400.0;         // a counter read is at most this old
   localparam real HCLK_PERIOD_NS = 2.5;
@@ -238,6 +238,11 @@ module dint_tb;
     return used;
   endfunction
 
+  // Rising edges of core_clk since core_rst_n fell, counting the one being handled
+  function automatic longint reset_edge();
+    return cycle - core_reset_start + 1;
+  endfunction
+
   function automatic void accept_beat(int c, beat_t beat);
     Codeword committed;
     logic [15:0] mask;
@@ -245,7 +250,7 @@ module dint_tb;
     int used_before;
 
     last_accept_cycle[c] = cycle;
-    if (core_reset_active && cycle > core_reset_start + CORE_RESET_ENTRY_CYCLES)
+    if (core_reset_active && reset_edge() > CORE_RESET_QUIET_EDGE)
       fail($sformatf("channel %0d accepted a beat in core reset", c));
     if (!model[c].enabled && !core_reset_active)
       fail($sformatf("channel %0d accepted a beat while disabled", c));
@@ -362,11 +367,11 @@ module dint_tb;
     for (int p = 0; p < PORTS; p++) begin
       content = {dec_first[p], dec_last[p], dec_channel[3*p +: 3], dec_profile[4*p +: 4], dec_data[432*p +: 432]};
       // Words that move before the reset reaches the spine are lost with it
-      if (core_reset_active && cycle <= core_reset_start + CORE_RESET_ENTRY_CYCLES) begin
+      if (core_reset_active && reset_edge() <= CORE_RESET_QUIET_EDGE) begin
         port_stalled[p] = 0;
         continue;
       end
-      if (core_reset_active && cycle > core_reset_start + CORE_RESET_ENTRY_CYCLES && dec_valid[p] !== 1'b0)
+      if (core_reset_active && reset_edge() > CORE_RESET_QUIET_EDGE && dec_valid[p] !== 1'b0)
         fail($sformatf("port %0d dec_valid not low in core reset", p));
       if ($isunknown(dec_valid[p])) begin
         fail($sformatf("port %0d dec_valid unknown", p));
@@ -1019,34 +1024,95 @@ module dint_tb;
     '{14390, 1795, 14}, '{14037, 1797, 14}, '{14400, 1799, 14}, '{14400, 1080, 14}, '{14040, 1800, 14},
     '{13680, 1800, 14}, '{14394, 1788, 4}, '{14395, 1786, 0}, '{14380, 1793, 3}, '{13990, 1796, 14},
     '{14000, 1785, 14}, '{14363, 1795, 1}};
-  localparam int LONG_CASE_CHANNEL[5] = '{0, 1, 6, 7, 0};
+  localparam int LONG_CASE_CHANNEL[5] = '{0, 1, 6, 7, 1};
 
-  task automatic latency_channel(int c, int first_case);
+  // Short codewords that end their parts at chosen lanes, given as information and parity lengths. Beats
+  // carry 14 soft bits and either end at the information end (split) or run across it (joined), and the
+  // last case leads with a beat of 2. Each split codeword turns the staging buffers by two, so a case given
+  // three times in a row ends each part in every buffer.
+  typedef enum int {SPLIT, JOINED, LEAD} beats_t;
+
+  localparam int ALIGNMENT_CASES = 16;
+  localparam int ALIGNMENT_TABLE[ALIGNMENT_CASES][3] = '{
+    '{28, 42, SPLIT}, '{28, 42, SPLIT}, '{28, 42, SPLIT}, '{56, 98, SPLIT}, '{56, 98, SPLIT}, '{56, 98, SPLIT},
+    '{112, 28, SPLIT}, '{112, 28, SPLIT}, '{112, 28, SPLIT}, '{108, 108, SPLIT}, '{108, 108, SPLIT},
+    '{108, 108, SPLIT}, '{10, 3, JOINED}, '{2, 12, JOINED}, '{400, 4, JOINED}, '{363, 3, LEAD}};
+
+  function automatic void push_counts(ref int counts[$], input int bits);
+    for (; bits > 0; bits -= 14)
+      counts.push_back(bits < 14 ? bits : 14);
+  endfunction
+
+  // A codeword of one soft bit may follow the case after a gap, so that it commits while the reader starts
+  task automatic latency_case(int c, int profile, int shortened, int punctured, int count_pattern[$],
+                              int follower_gap = -1);
+    push_codeword(c, profile, shortened, punctured, count_pattern);
+    if (follower_gap >= 0)
+      push_codeword(c, (profile + 8) % 16, INFORMATION, PARITY - 1, {1}, 0, follower_gap);
+    wait_channel_delivered(c);
+    wait_cycles(3);
+  endtask
+
+  task automatic latency_channel(int c, int first_case, bit long_cases);
     int count_pattern[$];
     int index;
+    int trial;
+    trial = 0;
     for (int n = 0; n < LATENCY_CASES; n++) begin
       index = (first_case + n) % LATENCY_CASES;
       // Each long codeword runs on one channel only
-      if (index < 5 && LONG_CASE_CHANNEL[index] != c)
+      if (index < 5 && (!long_cases || LONG_CASE_CHANNEL[index] != c))
         continue;
       count_pattern = {};
       if (LATENCY_TABLE[index][2] == 4)
         count_pattern = {4, 14};
       else
         count_pattern.push_back(LATENCY_TABLE[index][2]);
-      push_codeword(c, (index + c) % 16, LATENCY_TABLE[index][0], LATENCY_TABLE[index][1], count_pattern);
-      wait_channel_delivered(c);
-      wait_cycles(3);
+      // Followers 0 to 4 cycles behind the last beat
+      latency_case(c, (index + c) % 16, LATENCY_TABLE[index][0], LATENCY_TABLE[index][1], count_pattern,
+                   trial % 5);
+      trial++;
+    end
+
+    for (int n = 0; n < ALIGNMENT_CASES; n++) begin
+      count_pattern = {};
+      case (ALIGNMENT_TABLE[n][2])
+        SPLIT: begin
+          push_counts(count_pattern, ALIGNMENT_TABLE[n][0]);
+          push_counts(count_pattern, ALIGNMENT_TABLE[n][1]);
+        end
+        JOINED: push_counts(count_pattern, ALIGNMENT_TABLE[n][0] + ALIGNMENT_TABLE[n][1]);
+        default: begin
+          count_pattern.push_back(2);
+          push_counts(count_pattern, ALIGNMENT_TABLE[n][0] + ALIGNMENT_TABLE[n][1] - 2);
+        end
+      endcase
+      latency_case(c, (n + c) % 16, INFORMATION - ALIGNMENT_TABLE[n][0], PARITY - ALIGNMENT_TABLE[n][1],
+                   count_pattern);
     end
   endtask
 
+  // Rows 0 and 3 first, and a channel of rows 1 and 2 after each of them, so that at most four channels
+  // stream at a time and a port is always free
   task automatic run_latency();
     measure_latency = 1;
     fork
-      latency_channel(0, 0);
-      latency_channel(1, 5);
-      latency_channel(6, 9);
-      latency_channel(7, 13);
+      begin
+        latency_channel(0, 0, 1);
+        latency_channel(3, 11, 0);
+      end
+      begin
+        latency_channel(1, 5, 1);
+        latency_channel(2, 7, 0);
+      end
+      begin
+        latency_channel(6, 9, 1);
+        latency_channel(5, 17, 0);
+      end
+      begin
+        latency_channel(7, 13, 1);
+        latency_channel(4, 15, 0);
+      end
     join
     wait_quiet("latency");
     $display("FIGURE first_word_latency %0d", largest_latency);
@@ -1262,6 +1328,7 @@ module dint_tb;
 
   task automatic run_resets();
     logic [31:0] rdata;
+    longint limit;
     int c;
     ready_always_high = 0;
     ready_pattern = '{1, 1, 1, 1};
@@ -1326,6 +1393,30 @@ module dint_tb;
     check_counters("after both resets");
     set_enable(32'hFF);
     wait_crossing();
+
+    // Core reset while every channel holds two committed codewords, a header that waits for a slot and words
+    // at stalled decoder ports. None of them may come out after the reset.
+    ready_low_all = 1;
+    for (c = 0; c < NUM_CHANNELS; c++) begin
+      push_codeword(c, c, 14100, 1700, {0});
+      push_codeword(c, c + 1, 14200, 1750, {0});
+      push_codeword(c, c + 2, 14300, 1790, {0});
+    end
+    limit = cycle + 3000;
+    for (c = 0; c < NUM_CHANNELS; c++)
+      while (model[c].waiting.size() < 2 && cycle < limit)
+        @(negedge core_clk);
+    for (c = 0; c < NUM_CHANNELS; c++)
+      if (model[c].waiting.size() < 2)
+        fail($sformatf("resets: channel %0d holds %0d committed codewords, expected 2", c, model[c].waiting.size()));
+    wait_cycles(20);
+    pulse_core_reset();
+    ready_low_all = 0;
+    wait_crossing();
+    for (c = 0; c < NUM_CHANNELS; c++)
+      push_codeword(c, c + 3, 14000, 1600, {0});
+    wait_quiet("resets, codewords held at the reset");
+    check_counters("after the reset with codewords held");
 
     // Resets in each cycle of a write's crossing to the core
     for (int offset = 0; offset < 24; offset++) begin
@@ -1601,6 +1692,25 @@ module dint_tb;
     read_register(CHANNEL_ENABLE, rdata);
     wait_quiet("config");
     check_counters("after config");
+    profile_sweep();
+    check_counters("after the profile sweep");
+  endtask
+
+  // Every mask bit of every channel, one profile dropped in each round. A beat of count 0 follows each
+  // header, so an accepted header gives one error and a filtered one a drop and an error, and the counters
+  // tell the two apart without a delivery.
+  task automatic profile_sweep();
+    for (int k = 0; k < 16; k++) begin
+      set_all_masks(~(16'h0001 << k));
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        for (int profile = 0; profile < 16; profile++) begin
+          push_header(c, profile, 14000, 1000);
+          push_data(c, 0);
+        end
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        wait_queue_empty(c);
+    end
+    set_all_masks(16'hFFFF);
   endtask
 
   // Beats stop 600 beats into codewords on all channels
@@ -1635,6 +1745,58 @@ module dint_tb;
     logic resp;
     logic [31:0] rdata;
     ahb_collect(ahb_post(write, addr, wdata, size, trans, sel), resp, rdata);
+  endtask
+
+  task automatic set_all_masks(logic [15:0] value);
+    int tags[$];
+    logic resp;
+    logic [31:0] rdata;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      tags.push_back(ahb_post(1'b1, PROFILE_MASK + 12'(4 * c), {16'h0000, value}));
+    foreach (tags[i])
+      ahb_collect(tags[i], resp, rdata);
+    wait_crossing();
+  endtask
+
+  // A filtered header inside a filtered codeword counts one drop and one error. A header in every cycle
+  // therefore takes DROPPED_COUNT and ERROR_COUNT of the last channel to 0xFFFF in about 65,536 cycles, where
+  // they are read, and then past 0x10000. One channel is enough, because every counter is the same block.
+  task automatic counter_carry();
+    int c;
+    int drops;
+    int errs;
+    c = NUM_CHANNELS - 1;
+    set_mask(c, 16'hFFFE);
+    wait_crossing();
+    errs = 0;
+    if (model[c].mode == OPEN || model[c].mode == FILTERED) begin
+      push_header(c, 0, INFORMATION + 1, 0);
+      errs = 1;
+    end
+    drops = 32'hFFFF - model[c].dropped;
+    errs = 32'hFFFF - model[c].errored - errs;
+    if (drops > errs) begin
+      repeat (drops - errs - 1) begin
+        push_header(c, 0, INFORMATION, PARITY - 1);
+        push_data(c, 1);
+      end
+      repeat (errs + 1)
+        push_header(c, 0, INFORMATION, PARITY - 1);
+    end else begin
+      repeat (drops)
+        push_header(c, 0, INFORMATION, PARITY - 1);
+      repeat (errs - drops + 1)
+        push_header(c, 0, INFORMATION + 1, 0);
+    end
+    wait_queue_empty(c);
+    check_counters("at 0xFFFF");
+
+    repeat (3)
+      push_header(c, 0, INFORMATION, PARITY - 1);
+    wait_queue_empty(c);
+    check_counters("past 0x10000");
+    set_mask(c, 16'hFFFF);
+    wait_crossing();
   endtask
 
   task automatic run_registers();
@@ -1725,6 +1887,7 @@ module dint_tb;
     push_codeword(6, 5, 14000, 1000);
     wait_quiet("registers");
     check_counters("after traffic");
+    counter_carry();
 
     // hclk reset alone returns the defaults
     pulse_hclk_reset();
@@ -1888,16 +2051,16 @@ module dint_tb;
 
     case (test_name)
       "workload": watchdog_ns = 6000;
-      "latency": watchdog_ns = 8000;
+      "latency": watchdog_ns = 30000;
       "vectors": watchdog_ns = 60000;
       "ports": watchdog_ns = 5000;
       "commit": watchdog_ns = 12000;
       "ready": watchdog_ns = 8000;
       "resets": watchdog_ns = 25000;
       "errors": watchdog_ns = 12000;
-      "config": watchdog_ns = 6000;
+      "config": watchdog_ns = 8000;
       "idle": watchdog_ns = 8000;
-      "registers": watchdog_ns = 8000;
+      "registers": watchdog_ns = 60000;
       "random": watchdog_ns = 10000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
