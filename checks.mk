@@ -1,5 +1,5 @@
 # CHECKS
-# The test command of the README, and what CI runs after it.
+# The test command of the README, and what CI runs after it. Mutants run from the first bench that passed.
 PYTHON ?= python3
 ASAP7_LEF := $(PLATFORM_DIR)/lef
 FLOORPLAN_LEFS := $(addprefix --lef $(ASAP7_LEF)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
@@ -12,8 +12,8 @@ test-model:
 	$(PYTHON) -m pytest -q model
 
 test-bench:
-	signoff run signoff/dint_channel.toml --only lock,design,bench
-	signoff run signoff/dint_top.toml --only lock,design,bench
+	signoff run signoff/dint_channel.toml --only lock,design,bench,mutants
+	signoff run signoff/dint_top.toml --only lock,design,bench,mutants
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps of each placed level, with ideal clocks.
@@ -41,7 +41,7 @@ check-floorplan-fault: $(BUILD)/dint_channel/place.odb
 	  --start $(BUILD)/dint_channel/floorplan.def --flow flow/channel $(FLOORPLAN_LEFS) > $(BUILD)/checks/turned_macro.log
 	grep "FAIL  dint_channel macro_orientation" $(BUILD)/checks/turned_macro.log
 
-ci-flow: place-channel check-floorplan-channel check-floorplan-fault early-channel place-top check-floorplan-top early-top check-slvt check-slvt-fault check-slack equiv
+ci-flow: route-channel gds-channel check-floorplan-channel check-floorplan-fault early-channel place-top check-floorplan-top early-top check-slvt check-slvt-fault check-slack equiv
 
 # TOP TARGETS
 .PHONY: synth-top floorplan-top pdn-top place-top picture-top
@@ -70,8 +70,9 @@ check-slvt: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb
 check-slvt-fault: $(BUILD)/dint_channel/place.odb
 	! $(PYTHON) scripts/cell_mix.py $(BUILD)/dint_channel/place.def --slvt-limit 5
 
-# PLACED SLACK
+# SLACK AND ROUTER VIOLATIONS
+# The partition is judged after detailed routing, the top after placement, as far as each level goes.
 .PHONY: check-slack
-check-slack: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb
-	$(PYTHON) scripts/check_slack.py dint_channel place $(BUILD)/dint_channel/logs/place.log
+check-slack: $(BUILD)/dint_channel/route.odb $(BUILD)/dint_top/place.odb
+	$(PYTHON) scripts/check_slack.py dint_channel route $(BUILD)/dint_channel/logs/route.log
 	$(PYTHON) scripts/check_slack.py dint_top place $(BUILD)/dint_top/logs/place.log

@@ -78,20 +78,22 @@ First review
        derate adds about 40 ps, so 20 + 70 + 40 = 130 ps against 120.
      - medium
      - Skew split as 20 ps at the top and 50 ps inside a partition.
-     - flat skew measurement, still open until the clock tree is built
+     - Skew of the partition's tree, in the Design plan, section Clocking. The flat skew
+       measurement is still open until the top's tree is built.
    * - R9
      - An SRAM clock lead of 35 ps for hold at the fast corner becomes about 70 ps at the slow one
        and uses the partition's skew budget.
      - medium
      - SRAM clock pins are balanced with the registers and the hold is met with delay cells.
-     - hold-buffer area measurement and flat skew measurement, both still open until the clock
-       tree and hold repair are built
+     - Hold cells of the partition's tree, in the Design plan, section Hold. The flat skew
+       measurement is still open until the top's tree is built.
    * - R10
      - A 210 um macro row at 1.5:1 needs 7,000 um2 of cells for 62%, and the estimate is near
        5,000 um2.
      - low
      - The pin channel (14 to 18 um) and the height are set from the first synthesis, which gives
-       17.01 um channels and an outline of 201.9 by 133.9 um at 1.51:1.
+       17.01 um channels and an outline of 201.9 by 133.9 um at 1.51:1. The outline was later
+       enlarged for 60% utilization, see the Design plan, section Partition floorplan.
      - floorplan check
    * - R11
      - With stage B spread over 250 um of the north edge, a row 2 partition drives a port at the far
@@ -190,8 +192,8 @@ Review of the changed plan
      - high
      - Each bank writes the oldest waiting group first, the older codeword first and then the lower
        group.
-     - The reader's assertion in every run. A directed case of a short codeword right behind a
-       committed one is still open.
+     - latency, where a codeword of one soft bit follows each short codeword 0 to 4 cycles
+       behind and commits as the reader starts, with the reader's assertion in every run
    * - T2
      - S = 13683 and P = 1800, group 1 completes on the last beat while group 0 was written long
        before. The reader starts at once and reaches bank 1 after five words, so a write path that
@@ -200,7 +202,8 @@ Review of the changed plan
      - The reader waits until each of the groups G1, G1 + 1 and G1 + 2 that holds a received lane is
        written. The plan shows that the writes then have at least five cycles to spare, and the
        worst latency does not move.
-     - latency, with the reader's assertion in every run. The case itself is still open.
+     - latency, whose two-group codewords close group 1 on the last beat, with the reader's
+       assertion in every run
    * - T3
      - Codeword X completes group 0 and is discarded by a header (error 4), and codeword Y takes its
        slot at once. If X's staged group is still written it delays Y beyond 14 cycles, or it sets
@@ -232,7 +235,7 @@ Review of the changed plan
      - ``dm_ready`` and the enable register load from the same value at the same edge. A beat
        accepted before the fall is processed first and a last beat commits. A header waiting for a
        slot is dropped with one ``stat_dropped`` pulse.
-     - commit, config. The header waiting for a slot is still open.
+     - commit, config, and errors for a disable while a header waits for a slot
    * - T7
      - A short codeword is read while a committed one waits and a third header arrives. If the slot
        is freed at its last SRAM read, the new header overwrites the profile, S and P under words

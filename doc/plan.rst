@@ -91,11 +91,15 @@ subcarrier at a codeword boundary. The units below are listed in data-flow order
      - Wrapper around the kit's integrated clock gate ``ICGx1_ASAP7_75t_R``
 
 A beat is taken into the head register of the input queue, or into the second register when the
-head is busy, and it is decoded in the cycle after it arrives. The gearbox works in the same cycle
-as the decode. It keeps the last zero to four soft bits of the stream as held bits, and cuts them
-with the beat into up to four chunks. When the information part ends inside the beat, the parity
-bits of the beat form a second segment of up to three chunks that starts group 40 at lane 0. The
-chunks reach the chunk register at the next edge and the staging lanes one edge later.
+head is busy, and it is decoded in the cycle after it arrives. A header is handled in that one
+cycle. The count of positions left is loaded with the complement of S + P and takes its constant
+with the first count, and the header also gives the gearbox (14400 - S) mod 5 and the number of
+full information chunks modulo 4. The end of the information part then needs no sum in the decode
+cycle. The gearbox works in the same cycle as the decode. It keeps the last zero to four soft bits
+of the stream as held bits, and cuts them with the beat into up to four chunks. When the
+information part ends inside the beat, the parity bits of the beat form a second segment of up to
+three chunks that starts group 40 at lane 0. The chunks reach the chunk register at the next edge
+and the staging lanes one edge later.
 
 At most five chunks are valid in one beat, for example a flushed information tail of two chunks and
 a parity start of three. Six chunks would need at least 22 positions in the two parts, and a beat
@@ -131,6 +135,12 @@ of the buffers in their rotation. A writer issues one word a cycle whenever the 
 bank. Word 0 of a group that closes is taken straight
 from the chunks being staged, so the group's writes begin one cycle after its last beat is decoded.
 The written flag is set when the last word enters the macro input register.
+
+The write data select of a writer is one-hot and registered, in one copy for each 128-bit macro
+slice. Each slice picks the first word of a group from its own copies of the closed flags, group
+parities and age order, and the rows of words 0 and 1 are formed for every buffer before the pick.
+The enable, write and row registers of the macros are kept once per macro. These changes, like the
+one-cycle header above, shortened paths without adding a cycle, and the latency below is unchanged.
 
 A header waits for a free slot at the head of the input queue, and ``dm_ready`` falls while the
 queue cannot take another beat. When a codeword is discarded, its staged groups that have not
@@ -307,7 +317,7 @@ The partition has 228 gates, all ``dint_clock_gate`` with the reset ORed into th
      - Wake register
    * - Staging lane
      - 216
-     - A chunk is routed to the lane in this cycle
+     - Registered lane enable, loaded with the chunk register
    * - Input head and second register
      - 2
      - A beat is loaded into that register
@@ -352,8 +362,16 @@ A word carries 441 bits: data in bits 431 to 0, last in 432, first in 433, the p
 A slice is an output register and a second entry. The ready passed upstream is registered, and the
 second entry takes the word in flight. ``dec_ready`` is the load enable of stage B's output
 register in the same cycle, and it also steps that slice's few control flops. No data multiplexer
-sees ``dec_ready``, and every ``dec_`` output is a bit of that register. The data registers of a
-slice sit on their own clock gate, open while the slice is open or its second entry is full.
+sees ``dec_ready``, and every ``dec_`` output is a bit of that register.
+
+A slice is cut into seven groups of 64 data bits, the last of 56 or 57. Each group keeps its own
+copy of the source select, the second-entry valid and the output valid, loaded from the same
+next-state logic as the main registers, so no control flop drives more than about 64 loads. Each
+group also has two clock gates, one for its output register and one for its second entry, which
+gives 14 gates a slice and 112 in the collector. ``dec_ready`` reaches the seven output gates of
+stage B and no data multiplexer. The control flops that stage B feeds form both next values from
+registered state, one for a taken and one for a held output word, and ``dec_ready`` picks between
+them at the last gate.
 Stage B clears its flag bits in reset, so no ``dec_`` flag is unknown after reset.
 
 Ownership
@@ -372,9 +390,11 @@ Arbiter
 The arbiter is planned at the north end next to stage B. For each channel it keeps a pending count of 0
 to 2 and a flag for a port open at a first stage, and for each port a busy flag and its owner. It
 gives one grant a cycle, to the first eligible channel after the last one granted, with the lowest
-free port. Eligibility is taken from the pending count alone, which costs a cycle but keeps the
-round-robin choice within one cycle at the slow corner. A port is busy until its last word is taken
-at the decoder port.
+free port. Each channel keeps a registered eligible flag, which equals a pending count above 0 with
+no port held. The flag is formed from the state before the cycle's grant, so it costs no cycle. The
+grant path is then the flags, the round-robin mask, a priority tree and the grant register, with no
+pending count or carry chain in it, which keeps the choice within one cycle at the slow corner. A
+port is busy until its last word is taken at the decoder port.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +406,7 @@ at the decoder port.
      - 1
    * - Request register at the arbiter
      - 2
-   * - Pending count of the channel
+   * - Pending count and eligible flag of the channel
      - 3
    * - Grant register
      - 4
@@ -411,6 +431,12 @@ channel enables, one profile mask for each channel, and read-only 32-bit counter
 dropped and errored codewords for each channel and of delivered codewords for each port. The
 counters count in the core domain, each on its own clock gate that opens only for its event or for
 reset. Stored codewords are counted from ``cw_req``.
+
+Each 32-bit counter is two 16-bit halves with a registered carry. The carry flag is set at the
+event that makes the lower half all ones, and the upper half adds it at the next event together
+with the wrap of the lower half. Both halves therefore change at the same edge, the count always
+equals the number of events, and the snapshot for the ``hclk`` shadow needs no special case. The
+longest increment is 16 bits.
 
 The enable and mask registers are copied into a held set and sent to the core domain again and
 again, each time the previous set is acknowledged, with a synchronized toggle. The core takes the
@@ -481,6 +507,11 @@ the channel, and the pairs abut back to back. Logic fills the band under the mac
 channels. The outline is sized once from a planned logic area of 5,600 um2, the cell area of the
 first full synthesis, and later netlists are placed in the same outline.
 
+We started at 62% utilization, as the specification's floorplan gives, and lowered it to 60%.
+Detailed routing at 62% could not close at the mouths of the pin channels, where the write and read
+data of two macros leave each channel. The 60% outline is therefore a departure from the
+specification's figure of 62%.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -491,31 +522,41 @@ first full synthesis, and later netlists are placed in the same outline.
      - 16.72 by 84.00 um, 1,404.5 um2
    * - Macro area, 8 macros
      - 11,235.8 um2
-   * - Core area for 62%, (11,235.8 + 5,600) / 0.62
-     - 27,155 um2
-   * - Width at 1.5:1, sqrt(1.5 x 27,155)
-     - 201.8 um
-   * - Pin channel, (201.8 - 8 x 16.72) / 4
-     - 17.01 um (315 sites), inside the range of 14 to 18 um
-   * - Height, 84 um of macros and a 49.92 um logic band
-     - 133.92 um, a multiple of 2.16 um so every macro pin is on an M4 track
+   * - Core area for 60%, (11,235.8 + 5,600) / 0.60
+     - 28,060 um2
+   * - Width at 1.5:1, sqrt(1.5 x 28,060)
+     - 205.2 um
+   * - Pin channel
+     - 17.87 um (331 sites), inside the range of 14 to 18 um
+   * - Height, 84 um of macros and a 52.08 um logic band
+     - 136.08 um, a multiple of 2.16 um so every macro pin is on an M4 track
    * - Outline
-     - 201.852 by 133.920 um, 27,032 um2, 1.51:1
+     - 205.308 by 136.080 um, 27,938 um2, 1.51:1
    * - Utilization of cells and macros
-     - 62.3% planned, 67.8% placed with taps, scan and repair
+     - 60.3% planned, 59.6% with the latest netlist at the floorplan stage (runs/channel_route.rst)
 
 Pin channels narrower than 14 um would leave rows without tap cells. Each macro has a halo of
 1.08 um, and tap cells stand every 25 um.
 
+Each pin channel is an exclusive placement fence. It holds only the registers, with their
+inverters, on the write data and read data pins of its two macros, and the repair buffers that the
+clock tree stage adds between those registers and the pins join the same fence. Without the fences
+the placer filled the channels with band logic, and global routing failed at a channel mouth.
+
 The outer edge carries 99 pins (the ``dm_`` port and the scan chains) on M4 at a pitch of 0.432 um.
 The inner edge carries 463 pins (the ``cw_`` bus, ``cw_req``, ``cw_ready``, ``cfg_``, ``stat_``,
-``core_rst_n``, ``scan_en`` and ``core_clk``) on M4 at two tracks (0.096 um), between 1.0 and
-46.76 um from the south edge, with ``core_clk`` in the middle. That band is full, and a taller band
-or pins beside the macros are the ways out if the top's wiring needs more room.
+``core_rst_n``, ``scan_en`` and ``core_clk``) on M4 at two tracks (0.096 um), from 1.0 um above the
+south edge to 1 um under the macro halos, with ``core_clk`` in the middle. That band has little room
+left, and a taller band or pins beside the macros are the ways out if the top's wiring needs more.
 
-The partition routes signals on M2 to M5, with M1 for cells and rails. Rails run on M1 and M2, and
+The partition routes signals on M1 to M5. M1 was opened to signals because routing on M2 to M5
+left more violations at the channel mouths. Rails run on M1 and M2, and
 M5 straps of 0.12 um stand at a pitch of 10.8 um over the whole partition and are its supply pins.
 The macro grid joins the M5 straps to the macros' M4 supply bars.
+
+Detailed routing of the partition does not close yet. It ends with 1,000 violations, all at the
+mouths of the pin channels, and -73.7 ps of setup slack at the slow corner after extraction
+(runs/channel_route.rst).
 
 The four scan chains cut the flops by height into four bands of equal count. Chain c runs east
 through the lower half of its band and back west through the upper half.
@@ -549,8 +590,8 @@ Partition corners snap to 0.432 um in x (8 sites, 9 M5 tracks) and 2.16 um in y 
 tracks), so the partition pins stay on the top's M4 tracks in both orientations. The die follows
 from the partition outline. Two partition widths, the spine and the strips give the width, and four
 partition heights, three channels and the two bands give the height. With the partition outline
-above the die is 493.344 by 643.680 um, and the partition rows stand at y = 41.04, 183.60, 326.16
-and 468.72 um. Each partition column carries a hard placement blockage
+above the die is 500.256 by 652.320 um, and the partition rows stand at y = 41.04, 185.76, 330.48
+and 475.20 um. Each partition column carries a hard placement blockage
 and has no rows, so no cell lands in a channel.
 
 - Every ``dm_`` pin and partition scan pin sits on the west or east die edge on M4, at the height
@@ -625,11 +666,34 @@ derate on the unshared part of the tree. A row 0 register and a stage A register
 only up to the centre tap, with about 390 ps of separate path each, and the derate costs about
 40 ps there.
 
-The split is not met yet. The partition's first tree, with the root gate at the clock pin and two
-levels of gates below it, gives 413 to 470 ps of insertion at the slow corner, with the registers
-and SRAM clock pins within about 53 ps of each other. With 380 ps at the top that misses the 650 ps
-target by about 200 ps. The partition tree must come down to its share, or the top's share must be
-cut, before the clock can be signed off.
+The split is not met yet. The partition's tree, as built with the root gate fixed at the clock
+pin and two levels of gates below it, gives these figures at the slow corner, midway between early
+and late (runs/channel_route.rst). After the tree each pin channel gets one leaf buffer beside the
+clock pins of its two macros, fed from the tree net that brings the macros nearest the register
+mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Partition clock tree
+     - Built
+     - Budget
+   * - Insertion at the registers
+     - 413 to 465 ps
+     - 220 ps
+   * - Insertion at the SRAM clock pins
+     - 436 to 447 ps
+     - 220 ps
+   * - Skew over registers and SRAMs
+     - 52 ps
+     - 50 ps
+
+The insertion is about twice the partition's share. The clock pin is at the east edge, the
+registers reach 200 um west and up the pin channels, and the tree builder pads every branch to the
+deepest one. With 380 ps at the top the 650 ps insertion target is not met yet. The partition tree
+must come down towards its share, or the top's share must be cut, before the clock can be signed
+off.
 
 
 Budgets
@@ -780,8 +844,9 @@ Hold
 A partition has about 1,100 SRAM input pins, each needing 50 ps of hold at every corner. A clock
 lead for the macros would grow from about 35 ps at the fast corner to 70 ps at the slow one and use
 up the partition's skew budget. The SRAM clock pins are therefore balanced with the registers and
-the hold is met with delay cells, two or three per pin, which we estimate at about 3% of cell area.
-All hold buffers must stay under 7% of cell area.
+the hold is met with delay cells, two or three per pin, which we estimated at about 3% of cell area.
+All hold buffers must stay under 7% of cell area. Hold repair after the partition's tree added 5,026
+cells, 5.8% of its cell area (runs/channel_route.rst).
 
 Power and IR drop
 -----------------
@@ -792,11 +857,12 @@ top, because the drops of the two levels add. Each SRAM is taken at 3 mW, 24 mW 
 Cells and threshold voltages
 ----------------------------
 
-Synthesis of the partition gives about 30,000 to 32,000 cells, about 11,300 of them registers,
-with 228 clock gates and 8 macros. Placement adds port buffers, scan and repair for about 37,000
-cells, besides 3,616 tap cells. The first plan expected 38,000, with hold multiplexers on the staging
-flops that the lane gates remove. A trial synthesis of the spine alone gives about 34,400 cells and
-9,768 flops, against 35,000 planned. ``NUM_CHANNELS`` stays at 8, which gives the 64 macros. These
+Synthesis of the partition gives 29,371 cells, 11,762 of them registers, with 228 clock gates and
+8 macros (runs/first_synthesis.rst). Placement in the 60% outline adds port buffers, scan and repair
+for about 33,400 cells, besides the tap cells (runs/channel_route.rst). The first plan expected
+38,000, with hold multiplexers on the staging flops that the lane gates remove. The latest synthesis of the spine, with the
+partitions as cells, gives 36,234 cells and 10,215 registers, against 35,000 planned
+(runs/first_synthesis.rst). ``NUM_CHANNELS`` stays at 8, which gives the 64 macros. These
 figures are from synthesis and placement without a clock tree or hold repair.
 
 Synthesis maps registers, clock gates and clock buffers to RVT and uses SLVT only where paths need

@@ -110,13 +110,28 @@ def edge_of(design, point):
 
 
 class Report:
-    def __init__(self, level):
+    def __init__(self, level, pending):
         self.level = level
         self.failures = 0
+        self.pending = pending
 
     def item(self, name, passed, text):
-        print(f"{'PASS' if passed else 'FAIL'}  {self.level} {name}: {text}")
-        self.failures += not passed
+        listed = f"{self.level}:floorplan:{name}" in self.pending
+        if passed and listed:
+            print(f"FAIL  {self.level} {name}: {text}, listed as pending but nothing fails under it")
+            self.failures += 1
+        elif not passed and listed:
+            print(f"OPEN  {self.level} {name}: {text} (listed in the pending file)")
+        else:
+            print(f"{'PASS' if passed else 'FAIL'}  {self.level} {name}: {text}")
+            self.failures += not passed
+
+
+def pending_keys(path):
+    try:
+        return {line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")}
+    except FileNotFoundError:
+        return set()
 
 
 def inside(value, bounds):
@@ -141,7 +156,7 @@ def check_layers(report, flow_dir, design, rules):
 # SCAN CHAINS
 # A chain is followed from scan_in through buffers and inverters, flop by flop from QN to the next SI,
 # until it reaches scan_out.
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
 def check_chains(report, design, chains, core_chains):
@@ -321,9 +336,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--flow", required=True)
     parser.add_argument("--channels", type=int, default=8)
+    parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
 
-    report = Report(options.level)
+    report = Report(options.level, pending_keys(options.pending))
     sizes = read_sizes(options.lef)
     placed = Design(options.placed)
     missing = sorted({master for master, _ in placed.components.values()} - sizes.keys())
