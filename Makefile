@@ -9,7 +9,7 @@ dint_channel_SDC := constraints/dint_channel.sdc
 dint_channel_FLOW := flow/channel
 dint_channel_STAGES := floorplan pdn scan place cts route
 dint_channel_NETLIST ?= $(BUILD)/dint_channel/synth/dint_channel.v
-dint_channel_VIEWS_FROM := place
+dint_channel_VIEWS_FROM := final/dint_channel
 VIEW_LEVELS := dint_channel
 
 # TOP
@@ -65,6 +65,11 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb
 $(BUILD)/%/route.png: $(BUILD)/%/route.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/route.def IMAGE=$@ \
 	  openroad -no_init -exit $($*_FLOW)/picture.tcl > $(BUILD)/$*/logs/picture_route.log 2>&1
+
+# FINAL DATABASE
+# The route stage writes the final database beside its own; the views start from it.
+$(BUILD)/dint_channel/final/dint_channel.odb: $(BUILD)/dint_channel/route.odb
+	@test -f $@
 
 # GDS
 # The kit's cell layouts are merged into the routed DEF; the SRAM abstracts have no layout.

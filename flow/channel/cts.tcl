@@ -163,8 +163,7 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Leaves of up to 40 registers at a slew of 80 ps gave the shallowest tree, within the 150 ps that
-# the registers take at the slow corner.
+# Leaves of up to 40 registers at a slew of 80 ps gave the shallowest tree of those tried.
 set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_R -no_inverters \
     -max_skew 50 -max_slew 80 -sink_clustering_size 40

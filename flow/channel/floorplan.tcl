@@ -38,7 +38,8 @@ puts [format "Floorplan: %d macros of %.2f x %.2f um, %.1f um2 of logic" $macro_
 # the channel (14 to 18 um) sets the width and the height sets the utilization. Later netlists are
 # placed in the same outline, and their own utilization is reported below.
 set planned_logic_area 5600.0 ;# um2
-set utilization 0.62
+# 60% rather than the plan's 62%: at 62% the pin channel mouths did not route on M1 to M5.
+set utilization 0.60
 set aspect 1.5
 set site_width 0.054
 set grid_step 2.16 ;# common multiple of the row height and the M4 pitch, so macro pins sit on tracks

@@ -1,3 +1,4 @@
+import fnmatch
 import sys
 
 import pya
@@ -30,12 +31,13 @@ for path in cell_gds_files.split():
         target.copy_tree(cell)
         replaced.add(cell.name)
 
+# Vias come with their shapes from the DEF; any other cell must have a layout now.
 missing = []
 for cell in top.each_child_cell():
     name = layout.cell(cell).name
-    if name not in replaced:
+    if name not in replaced and not name.startswith("VIA_"):
         missing.append(name)
-unexpected = [name for name in missing if not pya.GlobPattern(allow_empty).match(name)]
+unexpected = [name for name in missing if not fnmatch.fnmatch(name, allow_empty)]
 print("GDS: %d cell layouts taken from the kit, %d cells without layout (%s)"
       % (len(replaced), len(missing), " ".join(sorted(missing))))
 if unexpected:

@@ -15,6 +15,9 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # GLOBAL PLACEMENT
+# A quarter of each layer is held back from the global router, which the placer reads too, since
+# detailed routing on these four layers fills less than the global router counts.
+set_global_routing_layer_adjustment M2-M5 0.25
 global_placement -timing_driven -density 0.7
 
 # ELECTRICAL REPAIR

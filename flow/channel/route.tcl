@@ -24,8 +24,10 @@ proc report_corners {label} {
 }
 
 # ROUTING LAYERS
-# Signals use M2 to M5 (pins on M1 are reached from M2); clock trunks stay on M4 and M5.
-set_routing_layers -signal M2-M5 -clock M4-M5
+# Signals may use M1 as well, which left a fifth of the violations of M2 to M5 at the channel
+# mouths. Clock trunks stay on M4 and M5.
+set_routing_layers -signal M1-M5 -clock M4-M5
+set_global_routing_layer_adjustment M1-M5 0.25
 
 # GLOBAL ROUTE
 # What overflow is left lies in the gcells that straddle the macros' pin edges, whose share
@@ -52,17 +54,20 @@ puts "Route: [check_antennas -report_file $reports/antenna.rpt] antenna violatio
 
 # DETAILED ROUTE
 set routing_start [clock seconds]
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $reports/route_drc.rpt -verbose 1
 puts [format "Route: detailed route, %d s" [expr {[clock seconds] - $routing_start}]]
 
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Both flavours are needed, as each filler must match the implant of the cells beside it.
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_SL}
 global_connect
 check_placement
 
 # CHECKS
-set violations [detailed_route -check_only -output_drc $reports/final_drc.rpt]
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+set report [open $reports/final_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
 puts "Route: $violations router violations after fill"
 puts "Route: [check_antennas -report_file $reports/antenna_final.rpt] antenna violations"
 check_wiring
