@@ -9,7 +9,7 @@ dint_channel_SDC := constraints/dint_channel.sdc
 dint_channel_FLOW := flow/channel
 dint_channel_STAGES := floorplan pdn scan place cts route
 dint_channel_NETLIST ?= $(BUILD)/dint_channel/synth/dint_channel.v
-dint_channel_VIEWS_FROM := final/dint_channel
+dint_channel_VIEWS_FROM := place
 VIEW_LEVELS := dint_channel
 
 # TOP
