@@ -69,7 +69,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - none
      -
-     - 48,087 in the spine
+     - 49,907 in the spine
 
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``channel_route.rst``,
 ``top_placement.rst``, ``mutants.rst``. Pictures: ``dint_channel_place.png`` and

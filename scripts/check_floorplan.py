@@ -116,7 +116,7 @@ class Report:
         self.pending = pending
 
     def item(self, name, passed, text):
-        listed = f"{self.level}:floorplan:{name}" in self.pending
+        listed = f"{self.level}/floorplan/{name}" in self.pending
         if passed and listed:
             print(f"FAIL  {self.level} {name}: {text}, listed as pending but nothing fails under it")
             self.failures += 1

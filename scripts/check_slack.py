@@ -33,7 +33,7 @@ def main():
     failures = 0
     for item, pattern, floor in PATTERNS[options.stage]:
         found = re.findall(pattern, text, re.M)
-        key = f"{options.level}:flow:{options.stage}_{item}"
+        key = f"{options.level}/flow/{options.stage}_{item}"
         if not found:
             print(f"FAIL  {key}: no summary line in {options.log}")
             failures += 1
