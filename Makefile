@@ -41,6 +41,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 # PARTITION TARGETS
 .PHONY: synth-channel floorplan-channel pdn-channel scan-channel place-channel views-channel cts-channel \
