@@ -19,6 +19,10 @@ twelve bench runs must catch 26 and 14 of them.
      - 28 of 30
      - 14 of 20
      - 27 to 38 s
+   * - Extended bench, RTL after the partition's timing work
+     - 28 of 30
+     - 12 of 20
+     - 54 s in the check
 
 The first run left 14 survivors. Nine were made to fail by new stimulus written from the
 specification: short codewords that end in every lane residue on all channels (gearbox and
@@ -36,7 +40,8 @@ The survivors left change no port, and we list them with the reason:
 - ``allocate_parity_empty``, whose slot field is overwritten before commit;
 - bit 30 of a counter, which needs 2^30 events.
 
-Control mutants are caught at exactly the bar (14 of 20), so a change of the RTL can move the figure
-below it. The run was made on RTL that changed while it ran, so it is repeated by CI on every
-landing. The check at the partition level (its modules only, the same bench) had not been run before
-this record.
+Control mutants were caught at exactly the bar (14 of 20), and the run on the RTL after the
+partition's timing work drew new mutants there: 12 of 20, below the bar. Three of the new survivors
+(the stage's discard of a staged group, the bank writer's age pick, the first-word select) need
+directed cases that are not written yet; the rest change no port. The miss stands in
+signoff/pending. The check at the partition level (its modules only, the same bench) passes.

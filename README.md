@@ -26,6 +26,7 @@ from the commit that carries this README, by the runs named.
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
 | Throughput, eight channels | 7.9 subcarriers a cycle | 7.993 | bench run `workload` | met |
 | Codeword transfer | 225 cycles | 225 | bench runs with `dec_ready` high | met |
+| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 28 of 30 and 12 of 20; partition passes | runs/mutants.rst | top listed miss |
 | Partition outline | about 1.5:1 at 62% | 1.51:1 at 59.6% | runs/channel_route.rst | listed miss |
 | Channels between partitions | at most 10 um | 8.64 um | runs/top_placement.rst | met |
 
