@@ -72,5 +72,6 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - 49,907 in the spine
 
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``channel_route.rst``,
-``top_placement.rst``, ``mutants.rst``. Pictures: ``dint_channel_place.png`` and
+``top_placement.rst``, ``mutants.rst``, and excerpts of the sign-off reports in
+``signoff_excerpts.rst``. Pictures: ``dint_channel_place.png`` and
 ``dint_top_place.png``, both of the placed levels.
