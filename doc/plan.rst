@@ -78,8 +78,8 @@ subcarrier at a codeword boundary. The units below are listed in data-flow order
        lane j, which makes the stride-5 transpose free
    * - ``dint_bank``
      - root gate
-     - Two banks of four macros, each with its own writer, macro input registers and read capture
-       registers
+     - Two banks of four macros, each with its own writer and macro input registers, and one read
+       capture register that both banks share
    * - ``dint_readout``
      - root gate
      - Reader, restoration pipeline, output FIFO and the output register of the ``cw_`` port
@@ -165,9 +165,11 @@ the information part, or of the parity part when S is 14400.
 
 The reader then issues words 0 to 224 in order, one a cycle while it holds a FIFO credit, and reads
 the macros only for words that hold a received lane. A read passes the macro input register, the
-macro, the capture register of its bank and the restoration stage into the FIFO or the output
-register. The capture register takes ``rd_out`` with no logic in front of it, and only in the cycle
-after a read, because the macro model gives unknown data in a cycle after ``ce_in`` was low. A word
+macro, the capture register and the restoration stage into the FIFO or the output register. Only
+one bank is read in a cycle, so one capture register serves both. It takes ``rd_out`` of the bank
+that was read through a two-way select, and only in the cycle after a read, because the macro model
+gives unknown data in a cycle after ``ce_in`` was low. The select and the register stand in the pin
+channel, so that 128 read wires leave each channel rather than 256. A word
 with no received lane is made of restored lanes only. An RTL assertion checks on every read that
 the group is written.
 
@@ -302,7 +304,7 @@ own, and a disable that drops a stored codeword raises a discard, which wakes th
 filled codeword with no beat arriving does not hold the gate open, so the partitions stop their
 clocks when the subcarriers stop in the middle of codewords.
 
-The partition has 228 gates, all ``dint_clock_gate`` with the reset ORed into the enable and
+The partition has 227 gates, all ``dint_clock_gate`` with the reset ORed into the enable and
 ``scan_en`` on the test pin.
 
 .. list-table::
@@ -325,8 +327,8 @@ The partition has 228 gates, all ``dint_clock_gate`` with the reset ORed into th
      - 2
      - The writer issues a word
    * - Read capture
-     - 2
-     - That bank was read at the previous macro edge
+     - 1
+     - A bank was read at the previous macro edge
    * - FIFO entry
      - 4
      - A restored word arrives and the write pointer is at that entry

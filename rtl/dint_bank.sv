@@ -30,7 +30,7 @@ module dint_bank
   // READER
   input  logic [1:0]            read_request,
   input  logic [ROW_WIDTH-1:0]  read_row,
-  output logic [WORD_WIDTH-1:0] read_data [2],
+  output logic [WORD_WIDTH-1:0] read_data,
 
   // WAKE
   output logic                  active
@@ -61,8 +61,11 @@ module dint_bank
     return first;
   endfunction
 
-  logic [1:0]         writer_active;
-  logic [BUFFERS-1:0] writer_group_buffer [2];
+  logic [1:0]            writer_active;
+  logic [BUFFERS-1:0]    writer_group_buffer [2];
+  logic [1:0]            bank_read_q;
+  logic [1:0]            bank_read_done;
+  logic [WORD_WIDTH-1:0] bank_read_data [2];
 
   for (genvar b = 0; b < 2; b++) begin : gen_bank
 
@@ -282,12 +285,11 @@ module dint_bank
       );
     end
 
-    // READ CAPTURE
+    // READ STATE
     // The macro output is valid only in the cycle after a read, so it is
     // captured then and nowhere else.
     logic read_q;
     logic read_done_q;
-    logic capture_clock;
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -299,21 +301,9 @@ module dint_bank
       end
     end
 
-    dint_clock_gate u_capture_gate (
-      .clock       (clock),
-      .enable      (read_done_q),
-      .reset       (reset),
-      .scan_en     (scan_en),
-      .gated_clock (capture_clock)
-    );
-
-    logic [WORD_WIDTH-1:0] capture_q;
-
-    always_ff @(posedge capture_clock) begin
-      capture_q <= macro_read_data[WORD_WIDTH-1:0];
-    end
-
-    assign read_data[b] = capture_q;
+    assign bank_read_q[b] = read_q;
+    assign bank_read_done[b] = read_done_q;
+    assign bank_read_data[b] = macro_read_data[WORD_WIDTH-1:0];
 
     // ASSERTIONS
     always_ff @(posedge clock) begin
@@ -326,6 +316,37 @@ module dint_bank
     end
 
   end
+
+  // READ CAPTURE
+  // Only one bank is read in a cycle, so one capture register serves both.
+  // The bank is chosen ahead of it, in the pin channel, which halves the
+  // read wires that leave each channel. The select is kept in one copy for
+  // each macro slice and equals the read bank's read_done_q.
+  logic                  capture_bank_q [MACROS_PER_BANK];
+  logic                  capture_clock;
+  logic [WORD_WIDTH-1:0] capture_q;
+
+  always_ff @(posedge clock) begin
+    for (int m = 0; m < MACROS_PER_BANK; m++) begin
+      capture_bank_q[m] <= bank_read_q[1];
+    end
+  end
+
+  dint_clock_gate u_capture_gate (
+    .clock       (clock),
+    .enable      (|bank_read_done),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    for (int i = 0; i < WORD_WIDTH; i++) begin
+      capture_q[i] <= capture_bank_q[i/MACRO_WIDTH] ? bank_read_data[1][i] : bank_read_data[0][i];
+    end
+  end
+
+  assign read_data = capture_q;
 
   // RELEASES
   always_comb begin
@@ -348,6 +369,8 @@ module dint_bank
     if (!reset) begin
       assert (!(read_request[0] & read_request[1]))
         else $error("both banks read in one cycle");
+      assert (!(bank_read_done[0] & bank_read_done[1]))
+        else $error("both banks captured in one cycle");
     end
   end
 

@@ -313,7 +313,7 @@ module dint_channel
   // BANKS
   logic [1:0]            read_request;
   logic [ROW_WIDTH-1:0]  read_row;
-  logic [WORD_WIDTH-1:0] read_data [2];
+  logic [WORD_WIDTH-1:0] read_data;
   logic                  bank_active;
 
   dint_bank u_bank (

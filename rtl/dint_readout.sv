@@ -25,7 +25,7 @@ module dint_readout
   // BANKS
   output logic [1:0]            read_request,
   output logic [ROW_WIDTH-1:0]  read_row,
-  input  logic [WORD_WIDTH-1:0] read_data [2],
+  input  logic [WORD_WIDTH-1:0] read_data,
 
   // OUTPUT PORT
   output logic                  cw_valid,
@@ -176,14 +176,12 @@ module dint_readout
   logic             second_valid;
   logic [6:0]       second_threshold;
   logic             second_info;
-  logic             second_bank;
   logic             second_first;
   logic             second_last;
   logic [3:0]       second_profile;
   logic             third_valid;
   logic [LANES-1:0] third_fill;
   logic             third_info;
-  logic             third_bank;
   logic             third_first;
   logic             third_last;
   logic [3:0]       third_profile;
@@ -201,7 +199,6 @@ module dint_readout
   always_ff @(posedge clock) begin
     second_threshold <= first_threshold;
     second_info <= first_info;
-    second_bank <= first_group[0];
     second_first <= first_is_first;
     second_last <= first_is_last;
     second_profile <= profile[first_slot];
@@ -209,7 +206,6 @@ module dint_readout
       third_fill[j] <= 7'(j) >= second_threshold;
     end
     third_info <= second_info;
-    third_bank <= second_bank;
     third_first <= second_first;
     third_last <= second_last;
     third_profile <= second_profile;
@@ -225,10 +221,8 @@ module dint_readout
     for (int j = 0; j < LANES; j++) begin
       if (third_fill[j]) begin
         restored[SOFT_WIDTH*j +: SOFT_WIDTH] = restore_value;
-      end else if (third_bank) begin
-        restored[SOFT_WIDTH*j +: SOFT_WIDTH] = read_data[1][SOFT_WIDTH*j +: SOFT_WIDTH];
       end else begin
-        restored[SOFT_WIDTH*j +: SOFT_WIDTH] = read_data[0][SOFT_WIDTH*j +: SOFT_WIDTH];
+        restored[SOFT_WIDTH*j +: SOFT_WIDTH] = read_data[SOFT_WIDTH*j +: SOFT_WIDTH];
       end
     end
   end
