@@ -57,7 +57,7 @@ First review
      - high
      - The synchronized reset is ORed into every gate enable, and the minimum reset length covers
        the pipeline and the gate.
-     - resets. The four-state reset simulation is still open.
+     - resets, and the four-state reset run (``make check-reset``) on both levels.
    * - R6
      - ``dec_ready`` 1, 0, 1, 1 with stage B acting on the previous cycle's ready loses word k and
        repeats word k+1.
