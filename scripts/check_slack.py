@@ -14,6 +14,11 @@ PATTERNS = {
         ("hold", r"^Route: extracted, (?:slow|fast) corner, setup -?[\d.]+ ps \(TNS -?[\d.]+\), hold (-?[\d.]+) ps", 0.0),
         ("drc", r"^Route: (\d+) router violations after fill", None),
     ],
+    "eco": [
+        ("setup", r"^ECO: final, slow corner, setup (-?[\d.]+) ps", 0.0),
+        ("hold", r"^ECO: final, (?:slow|fast) corner, setup -?[\d.]+ ps \(TNS -?[\d.]+\), hold (-?[\d.]+) ps", 0.0),
+        ("drc", r"^ECO: (\d+) router violations after fill", None),
+    ],
 }
 
 

@@ -84,6 +84,3 @@ puts [format "Route: %d s" [expr {[clock seconds] - $start}]]
 # RESULT
 write_db $::env(RESULTS)/route.odb
 write_def $::env(RESULTS)/route.def
-file mkdir $::env(RESULTS)/final
-write_db $::env(RESULTS)/final/$::env(DESIGN).odb
-write_def $::env(RESULTS)/final/$::env(DESIGN).def

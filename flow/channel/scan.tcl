@@ -41,9 +41,60 @@ global_connect
 puts "Scan: $swapped flops replaced by scan flops"
 
 # SRAM INTERFACE REGISTERS IN THE PIN CHANNELS
-# Each pin channel is a fence that holds only the registers on its two macros' data pins (with the
-# inverter between pin and register). Logic left free to fill the channels needed
-# 992 wires through the 811 tracks across a channel's mouth, and global routing overflowed.
+# Each pin channel is a fence that holds only the registers on its two macros' data pins, with the
+# cells between pin and register (an inverter on the write side, the bank select on the read side).
+# Logic left free to fill the channels needed 992 wires through the 811 tracks across a channel's
+# mouth, and global routing overflowed.
+proc is_flop {cell} {
+    return [string match SDFH* [[$cell getMaster] getName]]
+}
+
+# Cells from a read pin's net forward to the registers it reaches within three levels.
+proc read_side {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$cell getMaster] isBlock]} {
+            continue
+        }
+        if {[is_flop $cell]} {
+            lappend found $cell
+        } elseif {$depth > 0} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set beyond [read_side [$output getNet] [expr {$depth - 1}]]
+                    if {[llength $beyond]} {
+                        lappend found $cell {*}$beyond
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The register that drives a write pin, directly or through one inverter or buffer.
+proc write_side {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set cell [$iterm getInst]
+        if {[is_flop $cell]} {
+            return [list $cell]
+        }
+        if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+            set input [[$cell findITerm A] getNet]
+            foreach other [$input getITerms] {
+                if {[$other isOutputSignal] && [is_flop [$other getInst]]} {
+                    return [list $cell [$other getInst]]
+                }
+            }
+        }
+    }
+    return {}
+}
+
 set fenced 0
 set pairs {}
 foreach inst [$block getInsts] {
@@ -70,26 +121,18 @@ dict for {slice macros} $pairs {
     foreach macro $macros {
         foreach iterm [$macro getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || ![regexp {^(wd_in|rd_out)} [[$iterm getMTerm] getName]]} {
+            set pin [[$iterm getMTerm] getName]
+            if {$net eq "NULL"} {
+                continue
+            } elseif {[string match rd_out* $pin]} {
+                set cells [read_side $net 3]
+            } elseif {[string match wd_in* $pin]} {
+                set cells [write_side $net]
+            } else {
                 continue
             }
-            foreach other [$net getITerms] {
-                set cell [$other getInst]
-                if {$cell eq $macro} {
-                    continue
-                }
-                set master [[$cell getMaster] getName]
-                if {[string match SDFH* $master]} {
-                    dict set members [$cell getName] $cell
-                } elseif {[string match INV* $master]} {
-                    set far [expr {[$iterm isOutputSignal] ? "Y" : "A"}]
-                    foreach beyond [[[$cell findITerm $far] getNet] getITerms] {
-                        if {[string match SDFH* [[[$beyond getInst] getMaster] getName]]} {
-                            dict set members [$cell getName] $cell
-                            dict set members [[$beyond getInst] getName] [$beyond getInst]
-                        }
-                    }
-                }
+            foreach cell $cells {
+                dict set members [$cell getName] $cell
             }
         }
     }
