@@ -240,6 +240,7 @@ module dint_readout
   logic                  store;
   logic                  unload;
   logic                  consume;
+  logic                  from_fifo;
   logic                  valid_q;
 
   assign output_free = !valid_q | cw_ready;
@@ -247,6 +248,11 @@ module dint_readout
   assign store = third_valid & !bypass;
   assign unload = output_free & (fifo_count != 3'd0);
   assign consume = valid_q & cw_ready;
+
+  // The output register loads only when its gate opens, and a stored word is
+  // then due exactly when the FIFO holds one. Selecting on that keeps cw_ready
+  // off the select of the 432 data bits.
+  assign from_fifo = fifo_count != 3'd0;
 
   // The entry at the write pointer takes every word; the pointer moves only
   // when the word stays, which keeps cw_ready out of the entry gates.
@@ -311,7 +317,7 @@ module dint_readout
       cw_first <= 1'b0;
       cw_last <= 1'b0;
       cw_profile <= '0;
-    end else if (unload) begin
+    end else if (from_fifo) begin
       cw_first <= entry_first[read_pointer];
       cw_last <= entry_last[read_pointer];
       cw_profile <= entry_profile[read_pointer];
@@ -323,7 +329,7 @@ module dint_readout
   end
 
   always_ff @(posedge output_clock) begin
-    if (unload) begin
+    if (from_fifo) begin
       cw_data <= entry_data[read_pointer];
     end else begin
       cw_data <= restored;
