@@ -211,7 +211,7 @@ dict for {macro net_name} $macro_clocks {
 }
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 dict for {slice macros} $macros_by_slice {
-    set buffer [odb::dbInst_create $block $sram_buffer_master "clock_sram_slice$slice"]
+    set buffer [odb::dbInst_create $block $sram_buffer_master "clock_sram_buffer$slice"]
     set net [odb::dbNet_create $block "clock_sram_slice$slice"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
