@@ -7,9 +7,9 @@ dint_channel_RTL := $(addprefix rtl/,dint_pkg.sv dint_clock_gate.sv dint_sram.sv
   dint_stage.sv dint_slots.sv dint_bank.sv dint_readout.sv dint_channel.sv)
 dint_channel_SDC := constraints/dint_channel.sdc
 dint_channel_FLOW := flow/channel
-dint_channel_STAGES := floorplan pdn scan place cts route
+dint_channel_STAGES := floorplan pdn scan place cts route eco
 dint_channel_NETLIST ?= $(BUILD)/dint_channel/synth/dint_channel.v
-dint_channel_VIEWS_FROM := place
+dint_channel_VIEWS_FROM := eco
 VIEW_LEVELS := dint_channel
 
 # TOP
@@ -19,12 +19,13 @@ dint_top_RTL := $(addprefix rtl/,dint_top.sv dint_arbiter.sv dint_cfg_cdc.sv din
   dint_slice.sv dint_sync.sv dint_clock_gate.sv)
 dint_top_SDC := constraints/dint_top.sdc
 dint_top_FLOW := flow/top
-dint_top_STAGES := floorplan pdn scan place
+dint_top_STAGES := floorplan pdn scan place cts route
 dint_top_NETLIST ?= $(BUILD)/dint_top/synth/dint_top.v
 CHANNEL_VIEWS := $(BUILD)/dint_channel/views
 export CHANNEL_VIEWS
 dint_top_MACRO_LIBS := $(abspath $(CHANNEL_VIEWS))/dint_channel_slow.lib
-dint_top_VIEWS := $(CHANNEL_VIEWS)/dint_channel.lef $(CHANNEL_VIEWS)/dint_channel_slow.lib
+dint_top_VIEWS := $(CHANNEL_VIEWS)/dint_channel.lef $(CHANNEL_VIEWS)/dint_channel_slow.lib $(CHANNEL_VIEWS)/dint_channel_fast.lib
+CHANNEL_GDS := $(BUILD)/dint_channel/final/dint_channel.gds
 
 LEVELS := dint_channel dint_top
 
@@ -42,10 +43,11 @@ FORCE:
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/measure.mk
 
 # PARTITION TARGETS
 .PHONY: synth-channel floorplan-channel pdn-channel scan-channel place-channel views-channel cts-channel \
-  route-channel gds-channel picture-channel clean
+  route-channel eco-channel gds-channel picture-channel clean
 
 synth-channel: $(BUILD)/dint_channel/synth/dint_channel.v
 floorplan-channel: $(BUILD)/dint_channel/floorplan.odb
@@ -55,6 +57,7 @@ place-channel: $(BUILD)/dint_channel/place.odb
 views-channel: $(BUILD)/dint_channel/views/dint_channel.lef
 cts-channel: $(BUILD)/dint_channel/cts.odb
 route-channel: $(BUILD)/dint_channel/route.odb
+eco-channel: $(BUILD)/dint_channel/eco.odb
 gds-channel: $(BUILD)/dint_channel/final/dint_channel.gds
 picture-channel: $(BUILD)/dint_channel/place.png $(BUILD)/dint_channel/route.png
 
@@ -68,8 +71,11 @@ $(BUILD)/%/route.png: $(BUILD)/%/route.odb
 	  openroad -no_init -exit $($*_FLOW)/picture.tcl > $(BUILD)/$*/logs/picture_route.log 2>&1
 
 # FINAL DATABASE
-# The route stage writes the final database beside its own; the views start from it.
-$(BUILD)/dint_channel/final/dint_channel.odb: $(BUILD)/dint_channel/route.odb
+# The ECO stage writes the final database beside its own; the views start from it.
+$(BUILD)/dint_channel/final/dint_channel.odb: $(BUILD)/dint_channel/eco.odb
+	@test -f $@
+
+$(BUILD)/dint_top/final/dint_top.odb: $(BUILD)/dint_top/route.odb
 	@test -f $@
 
 # GDS
@@ -78,11 +84,19 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 KIT_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-$(BUILD)/dint_channel/final/dint_channel.gds: $(BUILD)/dint_channel/route.odb flow/channel/gds.py
+$(BUILD)/dint_channel/final/dint_channel.gds: $(BUILD)/dint_channel/eco.odb flow/channel/gds.py
 	klayout -zz -r flow/channel/gds.py -rd def_file=$(BUILD)/dint_channel/final/dint_channel.def -rd gds_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" -rd cell_gds_files="$(KIT_GDS)" \
 	  -rd allow_empty="fakeram*" > $(BUILD)/dint_channel/logs/gds.log 2>&1 || { tail -20 $(BUILD)/dint_channel/logs/gds.log; exit 1; }
 	@grep -h "^GDS:" $(BUILD)/dint_channel/logs/gds.log
+
+# Each partition instance takes the partition's own GDS in place of its abstract.
+$(BUILD)/dint_top/final/dint_top.gds: $(BUILD)/dint_top/route.odb $(CHANNEL_GDS) flow/channel/gds.py
+	klayout -zz -r flow/channel/gds.py -rd def_file=$(BUILD)/dint_top/final/dint_top.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS) $(abspath $(CHANNEL_VIEWS))/dint_channel.lef" \
+	  -rd cell_gds_files="$(KIT_GDS)" -rd block_gds_files="$(abspath $(CHANNEL_GDS))" \
+	  -rd allow_empty="fakeram*" > $(BUILD)/dint_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/dint_top/logs/gds.log; exit 1; }
+	@grep -h "^GDS:" $(BUILD)/dint_top/logs/gds.log
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

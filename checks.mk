@@ -44,12 +44,15 @@ check-floorplan-fault: $(BUILD)/dint_channel/place.odb
 ci-flow: route-channel gds-channel check-floorplan-channel check-floorplan-fault early-channel place-top check-floorplan-top early-top check-slvt check-slvt-fault check-slack equiv
 
 # TOP TARGETS
-.PHONY: synth-top floorplan-top pdn-top place-top picture-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top gds-top picture-top
 synth-top: $(BUILD)/dint_top/synth/dint_top.v
 floorplan-top: $(BUILD)/dint_top/floorplan.odb
 pdn-top: $(BUILD)/dint_top/pdn.odb
 place-top: $(BUILD)/dint_top/place.odb
-picture-top: $(BUILD)/dint_top/place.png
+cts-top: $(BUILD)/dint_top/cts.odb
+route-top: $(BUILD)/dint_top/route.odb
+gds-top: $(BUILD)/dint_top/final/dint_top.gds
+picture-top: $(BUILD)/dint_top/place.png $(BUILD)/dint_top/route.png
 
 # PICTURES FOR THE RUN RECORDS
 .PHONY: runs-pictures

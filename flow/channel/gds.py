@@ -5,7 +5,10 @@ import pya
 
 # INPUTS
 # Passed with -rd: def_file, gds_file, tech_file, lef_files and cell_gds_files (both space-separated),
-# and allow_empty, a pattern for cells that have no layout of their own.
+# and allow_empty, a pattern for cells that have no layout of their own. A level with hardened blocks
+# also passes block_gds_files, each holding one block under the name of its abstract.
+if "block_gds_files" not in globals():
+    block_gds_files = ""
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
@@ -30,6 +33,34 @@ for path in cell_gds_files.split():
         target.clear()
         target.copy_tree(cell)
         replaced.add(cell.name)
+kit_cells = len(replaced)
+
+# BLOCK LAYOUTS
+# A block's abstract is replaced by its own layout. Cells below it that the level already has (kit cells
+# and vias of the same name) are shared, so only the block's own cells are added.
+for path in block_gds_files.split():
+    block = pya.Layout()
+    block.read(path)
+    block_top = block.top_cell()
+    target = layout.cell(block_top.name)
+    if target is None or block.dbu != layout.dbu:
+        print("GDS: %s does not fit the layout (cell %s, unit %g)" % (path, block_top.name, block.dbu))
+        sys.exit(1)
+    for index in block_top.called_cells():
+        cell = block.cell(index)
+        shared = layout.cell(cell.name)
+        if shared is None:
+            continue
+        if cell.name not in replaced and shared.bbox() != cell.bbox():
+            print("GDS: %s differs between %s and the layout" % (cell.name, path))
+            sys.exit(1)
+        cell.clear_shapes()
+    target.clear()
+    mapping = pya.CellMapping()
+    added = mapping.from_names_full(target, block_top)
+    layout.copy_tree_shapes(block, mapping)
+    replaced.add(block_top.name)
+    print("GDS: %s from %s, %d cells of its own" % (block_top.name, path, len(added)))
 
 # Vias come with their shapes from the DEF; any other cell must have a layout now.
 missing = []
@@ -39,7 +70,7 @@ for cell in top.each_child_cell():
         missing.append(name)
 unexpected = [name for name in missing if not fnmatch.fnmatch(name, allow_empty)]
 print("GDS: %d cell layouts taken from the kit, %d cells without layout (%s)"
-      % (len(replaced), len(missing), " ".join(sorted(missing))))
+      % (kit_cells, len(missing), " ".join(sorted(missing))))
 if unexpected:
     print("GDS: no layout for %s" % " ".join(sorted(unexpected)))
     sys.exit(1)

@@ -117,6 +117,20 @@ foreach order $chains {
 }
 close $report
 
+# OUTER STRIPS
+# A port on a partition's outer edge is joined to the partition pin by a straight wire across a strip
+# without rows, so a repair buffer on it would land in the spine, 200 um away. Such nets are kept as
+# they are, in this stage and the later ones.
+set strip_nets 0
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] && [llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    $net setDoNotTouch 1
+    incr strip_nets
+  }
+}
+puts "Placement: $strip_nets nets across the outer strips kept as straight wires"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
