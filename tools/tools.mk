@@ -60,3 +60,13 @@ $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/view
 	done
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
+
+# LAYOUT NETLISTS
+# The last netlist of each level's flow, written from its final database without taps, fill and decaps.
+# Equivalence proves it against the RTL.
+define final_netlist_rule
+$(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb flow/netlist.tcl
+	DATABASE=$$< NETLIST=$$@ NUM_CORES=$(THREADS) $(PNR) -exit flow/netlist.tcl > $(BUILD)/$(1)/logs/netlist.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/logs/netlist.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_netlist_rule,$(level))))
