@@ -19,7 +19,7 @@ dint_top_RTL := $(addprefix rtl/,dint_top.sv dint_arbiter.sv dint_cfg_cdc.sv din
   dint_slice.sv dint_sync.sv dint_clock_gate.sv)
 dint_top_SDC := constraints/dint_top.sdc
 dint_top_FLOW := flow/top
-dint_top_STAGES := floorplan pdn scan place cts route
+dint_top_STAGES := floorplan pdn scan place cts route eco
 dint_top_NETLIST ?= $(BUILD)/dint_top/synth/dint_top.v
 CHANNEL_VIEWS := $(BUILD)/dint_channel/views
 export CHANNEL_VIEWS
@@ -28,6 +28,13 @@ dint_top_VIEWS := $(CHANNEL_VIEWS)/dint_channel.lef $(CHANNEL_VIEWS)/dint_channe
 CHANNEL_GDS := $(BUILD)/dint_channel/final/dint_channel.gds
 
 LEVELS := dint_channel dint_top
+
+# EQUIVALENCE
+# The last netlist of each level's flow, with its scan chains stitched, is proved against the RTL.
+dint_channel_EQUIV_NETLIST := $(BUILD)/dint_channel/final/dint_channel.v
+dint_channel_EQUIV_SCAN := yes
+dint_top_EQUIV_NETLIST := $(BUILD)/dint_top/final/dint_top.v
+dint_top_EQUIV_SCAN := yes
 
 # A stage's inputs are hashed into STAGE.inputs, which is rewritten only when their content changes,
 # so a touched but unchanged file redoes nothing. $(1) is a line that joins the hash, such as a version.
@@ -75,7 +82,7 @@ $(BUILD)/%/route.png: $(BUILD)/%/route.odb
 $(BUILD)/dint_channel/final/dint_channel.odb: $(BUILD)/dint_channel/eco.odb
 	@test -f $@
 
-$(BUILD)/dint_top/final/dint_top.odb: $(BUILD)/dint_top/route.odb
+$(BUILD)/dint_top/final/dint_top.odb: $(BUILD)/dint_top/eco.odb
 	@test -f $@
 
 # GDS
@@ -91,7 +98,7 @@ $(BUILD)/dint_channel/final/dint_channel.gds: $(BUILD)/dint_channel/eco.odb flow
 	@grep -h "^GDS:" $(BUILD)/dint_channel/logs/gds.log
 
 # Each partition instance takes the partition's own GDS in place of its abstract.
-$(BUILD)/dint_top/final/dint_top.gds: $(BUILD)/dint_top/route.odb $(CHANNEL_GDS) flow/channel/gds.py
+$(BUILD)/dint_top/final/dint_top.gds: $(BUILD)/dint_top/eco.odb $(CHANNEL_GDS) flow/channel/gds.py
 	klayout -zz -r flow/channel/gds.py -rd def_file=$(BUILD)/dint_top/final/dint_top.def -rd gds_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS) $(abspath $(CHANNEL_VIEWS))/dint_channel.lef" \
 	  -rd cell_gds_files="$(KIT_GDS)" -rd block_gds_files="$(abspath $(CHANNEL_GDS))" \

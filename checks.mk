@@ -41,7 +41,8 @@ check-floorplan-fault: $(BUILD)/dint_channel/place.odb
 	  --start $(BUILD)/dint_channel/floorplan.def --flow flow/channel $(FLOORPLAN_LEFS) > $(BUILD)/checks/turned_macro.log
 	grep "FAIL  dint_channel macro_orientation" $(BUILD)/checks/turned_macro.log
 
-ci-flow: route-channel gds-channel check-floorplan-channel check-floorplan-fault early-channel place-top check-floorplan-top early-top check-slvt check-slvt-fault check-slack equiv
+ci-flow: gds-channel check-floorplan-channel check-floorplan-fault early-channel gds-top check-floorplan-top early-top \
+  check-slvt check-slvt-fault check-slack equiv
 
 # TOP TARGETS
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top gds-top picture-top
@@ -65,17 +66,30 @@ runs-pictures: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb
 # SLVT SHARE
 # The whole block counts: the top's own cells and every copy of the partition.
 .PHONY: check-slvt check-slvt-fault
-check-slvt: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb
-	$(PYTHON) scripts/cell_mix.py $(BUILD)/dint_channel/place.def
-	$(PYTHON) scripts/cell_mix.py $(BUILD)/dint_top/place.def --block $(BUILD)/dint_channel/place.def:8
+check-slvt: $(BUILD)/dint_channel/final/dint_channel.odb $(BUILD)/dint_top/final/dint_top.odb
+	$(PYTHON) scripts/cell_mix.py $(BUILD)/dint_channel/final/dint_channel.def
+	$(PYTHON) scripts/cell_mix.py $(BUILD)/dint_top/final/dint_top.def --block $(BUILD)/dint_channel/final/dint_channel.def:8
 
 # The same count must fail against a limit that the partition exceeds.
-check-slvt-fault: $(BUILD)/dint_channel/place.odb
-	! $(PYTHON) scripts/cell_mix.py $(BUILD)/dint_channel/place.def --slvt-limit 5
+check-slvt-fault: $(BUILD)/dint_channel/final/dint_channel.odb
+	! $(PYTHON) scripts/cell_mix.py $(BUILD)/dint_channel/final/dint_channel.def --slvt-limit 5
 
 # SLACK AND ROUTER VIOLATIONS
-# The partition is judged after detailed routing, the top after placement, as far as each level goes.
+# Each level is judged on its final database: the partition after its ECO stage, the top after routing.
 .PHONY: check-slack
-check-slack: $(BUILD)/dint_channel/route.odb $(BUILD)/dint_top/place.odb
-	$(PYTHON) scripts/check_slack.py dint_channel route $(BUILD)/dint_channel/logs/route.log
-	$(PYTHON) scripts/check_slack.py dint_top place $(BUILD)/dint_top/logs/place.log
+check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/route.odb
+	$(PYTHON) scripts/check_slack.py dint_channel eco $(BUILD)/dint_channel/logs/eco.log
+	$(PYTHON) scripts/check_slack.py dint_top route $(BUILD)/dint_top/logs/route.log
+
+# SIGN-OFF
+# Every level is rebuilt to GDS, the sign-off command judges the partition and then the top, and the
+# project's own checks follow. Each part runs even when one before it fails; the target fails if any did.
+OWN_CHECKS := check-floorplan-channel check-floorplan-top check-slvt check-slack check-reset check-scan \
+  measure-channel measure-top
+.PHONY: signoff
+signoff: gds-channel views-channel gds-top
+	status=0; \
+	signoff run signoff/dint_channel.toml || status=1; \
+	signoff run signoff/dint_top.toml || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
