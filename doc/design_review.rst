@@ -212,21 +212,24 @@ Review of the changed plan
      - A discard frees the codeword's staged groups that have not been written. A write under way
        stops, and the written flags of the slot are cleared at its next allocation, after the last
        of its words.
-     - errors. The exact timing of the case is still open.
+     - errors. latency, where a codeword whose last beat completes group 0 is ended 0 or 1 cycles
+       later by the header of a codeword in groups 0 and 40. config, where a disable drops a cut
+       codeword while the root gate is closed, with the cut group in each staging buffer
    * - T4
      - The demapper pauses on the beat that completes a group. The root gate enable falls while the
        chunks are between gearbox and staging, or while the last word sits in an SRAM input
        register, and the group is written wrong.
      - high
      - The root gate enable covers every stage from the input register to the SRAM pins.
-     - idle. A pause on the beat that completes a group is still open.
+     - idle, with a pause after every beat that completes a group or ends the information part. The
+       gate itself is not seen at the ports.
    * - T5
      - A masked header and then a pause leaves ``stat_dropped`` high for the whole pause. A disable
        or a mask write during a pause reaches no gated configuration register.
      - medium
      - The configuration registers, ``dm_ready``, the pulse flops, the channel flags and the slot
        state stay on the ungated clock, and a discard wakes the root gate.
-     - config for the disable and the mask. The masked header before a pause is still open.
+     - config, for the disable, the mask, and each drop and error pulse followed by a pause
    * - T6
      - The last beat and the fall of the enable meet in one cycle with no stated priority. A
        ``dm_ready`` one cycle behind the enable takes beat 501 of the second review's case 3 as a
@@ -243,7 +246,8 @@ Review of the changed plan
      - medium
      - The slot goes free when word 224 is issued, and that word's fields are read one edge before
        a new header can write the record.
-     - Still open.
+     - ports, where a codeword with S = 14037 and P = 1797 is read while the next waits and a third
+       header waits for its slot
    * - T8
      - A header with P = 1801 inside a codeword is both error 4 and error 1, and a filtered codeword
        can be counted twice.

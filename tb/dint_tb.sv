@@ -1090,6 +1090,20 @@ module dint_tb;
       latency_case(c, (n + c) % 16, INFORMATION - ALIGNMENT_TABLE[n][0], PARITY - ALIGNMENT_TABLE[n][1],
                    count_pattern);
     end
+
+    for (int gap = 0; gap < 2; gap++)
+      discard_case(c, gap);
+  endtask
+
+  // Codeword X completes group 0 on its last beat and is ended by the header of Y, a protocol error. Y's
+  // only beat holds groups 0 and 40 and follows at once, so X's staged group must be dropped unwritten for
+  // Y's words to leave in time.
+  task automatic discard_case(int c, int header_gap);
+    push_header(c, c, 0, 0);
+    void'(push_soft_bits(c, 364, {14}));
+    push_codeword(c, (c + 4) % 16, 14395, 1791, {14}, 0, header_gap);
+    wait_channel_delivered(c);
+    wait_cycles(3);
   endtask
 
   // Rows 0 and 3 first, and a channel of rows 1 and 2 after each of them, so that at most four channels
@@ -1180,12 +1194,28 @@ module dint_tb;
     check_counters("after vectors");
   endtask
 
+  // A short codeword is read while the next one waits in the other slot and a third header waits for a
+  // slot. The third codeword has another profile and all its parity, so a slot record that it overwrites
+  // too early shows in the last words of the first.
+  task automatic ports_slot_reuse(int c);
+    int counts[$];
+    counts = {2};
+    push_counts(counts, transmitted_bits(14037, 1797) - 2);
+    push_codeword(c, c, 14037, 1797, counts);
+    push_codeword(c, (c + 5) % 16, 14390, 1800, {10});
+    push_codeword(c, (c + 9) % 16, 14000, 0, {14});
+  endtask
+
   // Short codewords back to back, so the channels trade ports
   task automatic run_ports();
     for (int c = 0; c < NUM_CHANNELS; c++)
       for (int n = 0; n < 6; n++)
         push_random_codeword(c, 2600, 3600, 0);
     wait_quiet("ports");
+
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      ports_slot_reuse(c);
+    wait_quiet("ports, slot reuse");
     for (int p = 0; p < PORTS; p++)
       if (delivered_model[p] == 0)
         fail($sformatf("ports: port %0d carried nothing", p));
@@ -1694,6 +1724,54 @@ module dint_tb;
     check_counters("after config");
     profile_sweep();
     check_counters("after the profile sweep");
+    pulse_pauses();
+    check_counters("after pulses followed by pauses");
+    for (int round = 0; round < 3; round++)
+      disable_paused(round == 0 ? 0 : 1);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      push_codeword(c, (c + 1) % 16, 14000, 1700, {0});
+    wait_quiet("config, disable of paused codewords");
+    check_counters("after the disable of paused codewords");
+  endtask
+
+  // Every channel is disabled while a partly filled codeword waits with no beat arriving, so the drop is
+  // decided while the root gate is closed. Each channel must free its staging and resume at the next header.
+  // The cut codeword has crossed 0, 1 and 1 groups in the three rounds, and each starts in the buffer where
+  // the last one was cut, so the cut group sits in a different staging buffer in each round.
+  task automatic disable_paused(int groups);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      push_header(c, c, 0, 0);
+      void'(push_soft_bits(c, 360 * groups + 30 + 7 * c, {0}));
+    end
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      wait_queue_empty(c);
+    wait_cycles(40);
+    set_enable(32'h0);
+    wait_crossing();
+    set_enable(32'hFF);
+    wait_crossing();
+  endtask
+
+  // Each drop and error pulse is followed by a pause in which the root gate closes, and must still count
+  // once. Profile 15 is filtered.
+  localparam int PULSE_PAUSE = 30;
+
+  task automatic pulse_pauses();
+    set_all_masks(16'h7FFF);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      push_header(c, 15, 14390, 1800);
+      push_data(c, 10, PULSE_PAUSE);
+      push_data(c, 5, PULSE_PAUSE);
+      push_header(c, 2, 14000, 1700, PULSE_PAUSE);
+      push_data(c, 12, PULSE_PAUSE);
+      push_header(c, 3, 14390, 1800, PULSE_PAUSE);
+      push_data(c, 10, PULSE_PAUSE);
+      push_header(c, 1, INFORMATION + 1, 0, PULSE_PAUSE);
+      push_data(c, 7, PULSE_PAUSE);
+    end
+    wait_quiet("config, pulses followed by pauses");
+    wait_cycles(PULSE_PAUSE);
+    set_all_masks(16'hFFFF);
   endtask
 
   // Every mask bit of every channel, one profile dropped in each round. A beat of count 0 follows each
@@ -1736,7 +1814,48 @@ module dint_tb;
     for (int c = 0; c < NUM_CHANNELS; c++)
       void'(push_soft_bits(c, remaining[c], {14}));
     wait_quiet("idle exit");
+
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      idle_group_pauses(c);
+    wait_quiet("idle, pauses at group ends");
     check_counters("after idle");
+  endtask
+
+  // Beats stop after each beat that completes a group or ends the information part, for long enough that
+  // the root gate closes, so the group's chunks, its staged words and its last bank write must not wait
+  // for the next beat. Each channel has its own beat size, so the groups close at different lanes.
+  localparam int PAUSE_COUNTS[NUM_CHANNELS] = '{14, 13, 11, 9, 12, 10, 7, 6};
+  localparam int PAUSE_CYCLES = 30;
+
+  function automatic bit closes_group(int first, int count, int information);
+    for (int index = first; index < first + count; index++) begin
+      if (index < information && (index % 360 == 359 || index == information - 1))
+        return 1;
+      if (index >= information && (index - information) % 360 == 359)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic idle_group_pauses(int c);
+    int information;
+    int parity;
+    int index;
+    int count;
+    int gap;
+    information = 1100 + 37 * c;
+    parity = 380 + 11 * c;
+    push_header(c, c, INFORMATION - information, PARITY - parity);
+    index = 0;
+    gap = 0;
+    while (index < information + parity) begin
+      count = PAUSE_COUNTS[c];
+      if (count > information + parity - index)
+        count = information + parity - index;
+      push_data(c, count, gap);
+      gap = closes_group(index, count, information) ? PAUSE_CYCLES : 0;
+      index += count;
+    end
   endtask
 
   // Register file
@@ -2058,7 +2177,7 @@ module dint_tb;
       "ready": watchdog_ns = 8000;
       "resets": watchdog_ns = 25000;
       "errors": watchdog_ns = 12000;
-      "config": watchdog_ns = 8000;
+      "config": watchdog_ns = 10000;
       "idle": watchdog_ns = 8000;
       "registers": watchdog_ns = 60000;
       "random": watchdog_ns = 10000;
