@@ -23,6 +23,10 @@ twelve bench runs must catch 26 and 14 of them.
      - 28 of 30
      - 12 of 20
      - 54 s in the check
+   * - Directed cases of the changed plan's review, shared capture register
+     - 28 of 30
+     - 13 of 20
+     - 47 to 59 s on a loaded machine
 
 The first run left 14 survivors. Nine were made to fail by new stimulus written from the
 specification: short codewords that end in every lane residue on all channels (gearbox and
@@ -45,3 +49,18 @@ partition's timing work drew new mutants there: 12 of 20, below the bar. Three o
 (the stage's discard of a staged group, the bank writer's age pick, the first-word select) need
 directed cases that are not written yet; the rest change no port. The miss stands in
 signoff/pending. The check at the partition level (its modules only, the same bench) passes.
+
+The directed cases added next (a disable of every channel while a cut codeword waits, with the cut
+group in each staging buffer in turn) catch the stage-discard mutant, 101, which was stuck on buffer
+1 of channel 4 only. The partition then gives 26 of 30 and 18 of 20, the top 28 of 30 and 13 of 20.
+Of the seven control survivors at the top:
+
+- 104 inverts bit 0 of the bank writer's one-hot ``word`` register, which is always zero. Inverting
+  it never moves bit 4, so ``last`` keeps its timing and no port changes; the proof stopped undecided.
+- 102 changes bank 1's age pick between two waiting groups. Odd groups close at least 26 beats apart
+  and the reader holds a bank for at most five cycles in a row, so bank 1 never has two groups
+  waiting: a monitor over all runs, and the random run with seeds 3 and 4, counted 130 write starts
+  with two waiting groups in bank 0 and none in bank 1.
+- 92, 95, 96, 97 and 107 change no port or need 2^30 events, as listed above.
+
+No further bench case can reach them, so the control bar stays missed at 13 of 20.
