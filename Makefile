@@ -7,6 +7,7 @@ dint_channel_RTL := $(addprefix rtl/,dint_pkg.sv dint_clock_gate.sv dint_sram.sv
   dint_stage.sv dint_slots.sv dint_bank.sv dint_readout.sv dint_channel.sv)
 dint_channel_SDC := constraints/dint_channel.sdc
 dint_channel_FLOW := flow/channel
+dint_channel_SHARED := flow/channel/pin_channels.tcl
 dint_channel_STAGES := floorplan pdn scan place cts route eco
 dint_channel_NETLIST ?= $(BUILD)/dint_channel/synth/dint_channel.v
 dint_channel_VIEWS_FROM := eco

@@ -7,6 +7,7 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
+set db [ord::get_db]
 set start [clock seconds]
 
 # CLOCK WIRES
@@ -26,93 +27,130 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # PIN CHANNELS
-# Buffers that repair puts between a fenced register and its macro join the channel's fence, or
-# each such wire would leave the channel and come back.
-proc join_pin_channels {block} {
-    set joined 0
-    foreach macro [$block getInsts] {
-        if {![[$macro getMaster] isBlock]} {
-            continue
-        }
-        regexp {gen_macro\\?\[([0-9]+)\\?\]} [$macro getName] -> slice
-        set group [$block findGroup "sram_channel_$slice"]
-        foreach iterm [$macro getITerms] {
-            if {![regexp {^(wd_in|rd_out)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set pending [list [$iterm getNet]]
-            set seen {}
-            while {[llength $pending]} {
-                set net [lindex $pending 0]
-                set pending [lrange $pending 1 end]
-                dict set seen [$net getName] 1
-                foreach other [$net getITerms] {
-                    set cell [$other getInst]
-                    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
-                        continue
-                    }
-                    if {[$cell getGroup] eq "NULL"} {
-                        $group addInst $cell
-                        incr joined
-                    }
-                    foreach pin [$cell getITerms] {
-                        set next [$pin getNet]
-                        if {$next ne "NULL" && [$next getSigType] ni {POWER GROUND} && ![dict exists $seen [$next getName]]} {
-                            lappend pending $next
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return $joined
-}
+source [file dirname [info script]]/pin_channels.tcl
 
 # ROOT GATE AT THE CLOCK PIN
-# The root gate stands right inside the clock pin, so the gated tree starts at the pin.
+# The root gate stands right inside the clock pin and takes the strongest plain gate cell, as it
+# drives the trunk's first buffer.
 set root_gate [$block findInst u_root_gate.u_cell]
+$root_gate swapMaster [$db findMaster ICGx5_ASAP7_75t_R]
 set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gate_x [expr {[$pin_box xMin] - [[$root_gate getMaster] getWidth] - 2 * $row_height}]
 set gate_y [expr {([$pin_box yMin] / $row_height) * $row_height}]
 $root_gate setLocation $gate_x $gate_y
-detailed_placement
-$root_gate setPlacementStatus FIRM
-puts [format "Clock tree: root gate at %.2f %.2f um" [ord::dbu_to_microns [lindex [$root_gate getLocation] 0]] \
-    [ord::dbu_to_microns [lindex [$root_gate getLocation] 1]]]
+$root_gate setPlacementStatus PLACED
+set gated_root [[$root_gate findITerm GCLK] getNet]
+set always_root [[$block findBTerm core_clk] getNet]
 
-# GATES ENABLED FROM PORTS
-# A gate sees the clock before its registers, by as much as the tree below it, so an enable that
-# comes from an input port in the same cycle loses that time. Such gates are copied, one copy for
-# each compact group of at most 24 registers, so that each copy can drive its registers directly.
-proc split_sinks {sinks limit} {
-    if {[llength $sinks] <= $limit} {
-        return [list $sinks]
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would give the macros a tree of their own, clocked well ahead of their input
+# registers. Their clock pins are taken off here and fed from the trunk further down.
+set macros_by_slice {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm clk] disconnect
+        regexp {gen_macro\\?\[([0-9]+)\\?\]} [$inst getName] -> slice
+        dict lappend macros_by_slice $slice $inst
     }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_sinks [lrange $sorted $half end] $limit]]
 }
 
-foreach gate [$block getInsts] {
-    if {$gate eq $root_gate || ![string match ICG* [[$gate getMaster] getName]]} {
-        continue
+# ZONES
+# Registers are grouped within the logic band or within one pin channel, never across a macro.
+set die_width [[$block getDieArea] xMax]
+set band_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
     }
-    set from_port 0
-    foreach origin [get_fanin -to [get_pins [$gate getName]/ENA] -startpoints_only] {
-        if {[$block findBTerm [get_full_name $origin]] ne "NULL"} {
-            set from_port 1
+}
+set band_top [expr {$band_top - [ord::microns_to_dbu 1.08]}]
+set band_middle [expr {$band_top / 2}]
+set channels {}
+foreach group [$block getGroups] {
+    if {[regexp {^sram_channel_([0-9]+)$} [$group getName] -> slice]} {
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        dict set channels $slice [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+}
+
+proc by_zone {loads} {
+    global band_top channels
+    set zones {}
+    foreach load $loads {
+        lassign $load iterm x y
+        set zone band
+        if {$y >= $band_top} {
+            set nearest ""
+            dict for {slice box} $channels {
+                set distance [expr {abs($x - ([lindex $box 0] + [lindex $box 2]) / 2)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set zone channel_$slice
+                }
+            }
+        }
+        dict lappend zones $zone $load
+    }
+    return $zones
+}
+
+proc split_loads {loads limit {diameter 0}} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $limit && ($diameter == 0 || max($width, $height) <= $diameter)} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $diameter] \
+        [split_loads [lrange $sorted $half end] $limit $diameter]]
+}
+
+proc centroid {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# A cell placed inside a pin channel joins the channel's fence, or legalizing would push it out.
+proc place_cell {cell x y} {
+    global channels
+    $cell setLocation [expr {int($x - [[$cell getMaster] getWidth] / 2)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    dict for {slice box} $channels {
+        lassign $box x0 y0 x1 y1 group
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0} {
+            $group addInst $cell
         }
     }
-    if {!$from_port} {
-        continue
+}
+
+# GATE COPIES
+# Every gate below the root gate is copied for each compact group of registers, at most 24 within
+# 18 um, and each copy stands among its registers and drives them directly. The copy then sees the
+# clock one cell ahead of its registers, which leaves its enable nearly the whole period.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_R]
+set group_limit 24
+set group_span [ord::microns_to_dbu 18]
+set leaf_loads {gated {} always {}}
+set leaf_nets {}
+set gates {}
+foreach inst [$block getInsts] {
+    if {$inst ne $root_gate && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
     }
+}
+set copies 0
+foreach gate $gates {
+    set side [expr {[[$gate findITerm CLK] getNet] eq $always_root ? "always" : "gated"}]
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$gated getITerms] {
@@ -121,58 +159,264 @@ foreach gate [$block getInsts] {
             lappend sinks [list $iterm $x $y]
         }
     }
-    set groups [split_sinks $sinks 24]
     set index 0
-    foreach group $groups {
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-        foreach pin {CLK ENA SE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    dict for {zone part} [by_zone $sinks] {
+        foreach group [split_loads $part $group_limit $group_span] {
+            if {$index == 0} {
+                set copy $gate
+                set net $gated
+                $copy swapMaster $gate_master
+                [$copy findITerm CLK] disconnect
+            } else {
+                set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+                foreach pin {ENA SE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                incr copies
+            }
+            incr index
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            lassign [centroid $group] x y
+            place_cell $copy $x $y
+            lappend leaf_nets $net
+            dict lappend leaf_loads $side [list [$copy findITerm CLK] $x $y]
         }
-        set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
-        [$copy findITerm GCLK] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach sink $group {
-            lassign $sink iterm x y
-            $iterm disconnect
-            $iterm connect $net
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-        incr index
     }
-    puts "Clock tree: [$gate getName] enabled from a port, $index copies for [llength $sinks] registers"
-    odb::dbInst_destroy $gate
-    odb::dbNet_destroy $gated
 }
-global_connect
-detailed_placement
+puts "Clock tree: [llength $gates] gates, $copies copies"
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder would give the macros a tree of their own, clocked well ahead of their input
-# registers. Their clock pins are taken off before the tree and joined to the register tree after it.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set clock_term [$inst findITerm clk]
-        dict set macro_clocks [$inst getName] [[$clock_term getNet] getName]
-        $clock_term disconnect
+# LEAF BUFFERS
+# Registers without a gate of their own get a leaf buffer for each group, so that every register
+# hangs one cell below a tap.
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_R]
+set leaf_count 0
+foreach side {gated always} {
+    set root [expr {$side eq "gated" ? $gated_root : $always_root}]
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $root_gate} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+            $iterm disconnect
+        }
+    }
+    dict for {zone part} [by_zone $sinks] {
+        foreach group [split_loads $part $group_limit $group_span] {
+            set cell [odb::dbInst_create $block $leaf_master clock_leaf$leaf_count]
+            set net [odb::dbNet_create $block clock_leaf${leaf_count}_out]
+            $net setSigType CLOCK
+            [$cell findITerm Y] connect $net
+            foreach sink $group {
+                [lindex $sink 0] connect $net
+            }
+            lassign [centroid $group] x y
+            place_cell $cell $x $y
+            lappend leaf_nets $net
+            dict lappend leaf_loads $side [list [$cell findITerm A] $x $y]
+            incr leaf_count
+        }
     }
 }
+puts "Clock tree: $leaf_count leaf buffers"
+
+# TRUNKS
+# Each trunk is a root buffer beside the root gate, centre buffers at the middle of the band,
+# branch buffers spread evenly along the band's midline, and taps of at most 16 leaf cells.
+# The gated trunk is built of SLVT buffers, which take about a fifth off its insertion. The
+# always-on trunk carries few registers and is built of RVT buffers, which bring them to about
+# the gated registers' arrival.
+set trunk_cells {}
+set tap_nets {}
+set sram_nets {}
+set branch_nets {}
+set upper_nets {}
+
+proc trunk_cell {name master x y {input ""}} {
+    global block db trunk_cells
+    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    if {$input ne ""} {
+        [$cell findITerm A] connect $input
+    }
+    place_cell $cell $x $y
+    lappend trunk_cells $cell
+    return $net
+}
+
+proc build_trunk {prefix input loads centre_count branch_count masters row} {
+    global block die_width band_middle gate_x gate_y row_height tap_nets branch_nets upper_nets
+    lassign $masters root_master centre_master branch_master tap_master
+    set root [trunk_cell ${prefix}_root $root_master [expr {$gate_x - 4 * $row_height}] [expr {$gate_y + $row * $row_height}] $input]
+    lappend upper_nets $root
+    for {set index 0} {$index < $centre_count} {incr index} {
+        set centre($index) [trunk_cell ${prefix}_centre$index $centre_master [expr {$die_width / 2}] \
+            [expr {$band_middle + ($index - $centre_count / 2) * $row_height}] $root]
+        lappend upper_nets $centre($index)
+    }
+    set branches {}
+    set index 0
+    dict for {zone part} [by_zone $loads] {
+        foreach group [split_loads $part 16] {
+            lassign [centroid $group] x y
+            set net [trunk_cell ${prefix}_tap$index $tap_master $x $y]
+            foreach load $group {
+                [lindex $load 0] connect $net
+            }
+            lappend tap_nets $net
+            dict lappend branches [expr {min($branch_count - 1, int(double($x) * $branch_count / $die_width))}] $index
+            incr index
+        }
+    }
+    dict for {branch members} $branches {
+        set net [trunk_cell ${prefix}_branch$branch $branch_master [expr {$die_width * (2 * $branch + 1) / (2 * $branch_count)}] \
+            $band_middle $centre([expr {$branch * $centre_count / $branch_count}])]
+        lappend branch_nets $net
+        foreach index $members {
+            [[$block findInst ${prefix}_tap$index] findITerm A] connect $net
+        }
+    }
+    puts "Clock tree: $prefix, $index taps on [dict size $branches] branches"
+}
+
+set branch_count 10
+build_trunk clock_trunk $gated_root [dict get $leaf_loads gated] 2 $branch_count \
+    {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} 0
+build_trunk clock_always $always_root [dict get $leaf_loads always] 1 2 \
+    {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 2
+
+# SRAM CLOCK PINS ON THE TRUNK
+# The clock pins sit at the north end of the macros, 80 um and more from the band. Each pin
+# channel gets a tap of its own halfway up, fed from the branch below it, and a buffer beside the
+# two clock pins.
+dict for {slice macros} $macros_by_slice {
+    lassign [dict get $channels $slice] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    lassign [[[lindex $macros 0] findITerm clk] getAvgXY] found pin_x pin_y
+    set branch [expr {min($branch_count - 1, int(double($x) * $branch_count / $die_width))}]
+    set net [trunk_cell clock_sram_tap$slice BUFx16f_ASAP7_75t_SL $x [expr {($band_top + $pin_y) / 2}] \
+        [$block findNet clock_trunk_branch${branch}_out]]
+    lappend sram_nets $net
+    set net [trunk_cell clock_sram_slice$slice BUFx16f_ASAP7_75t_SL $x [expr {$pin_y - [ord::microns_to_dbu 5]}] $net]
+    foreach macro $macros {
+        [$macro findITerm clk] connect $net
+    }
+}
+
+# Trunk cells are legalized once and then held; the tree builder and repair leave them as they are.
+detailed_placement
+foreach cell [concat $trunk_cells [list $root_gate]] {
+    $cell setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap cell $trunk_cells { $cell getName }]]
+set_dont_touch [get_nets [lmap net [concat $upper_nets $branch_nets] { $net getName }]]
 
 # CLOCK TREE
-# Leaves of up to 40 registers at a slew of 80 ps gave the shallowest tree of those tried.
-set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_R -no_inverters \
-    -max_skew 50 -max_slew 80 -sink_clustering_size 40
+# Trees are built below the taps and the gates only; at this size most of them need no buffer.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+clock_tree_synthesis -buf_list $tree_buffers -no_inverters -clk_nets [lmap net [concat $leaf_nets $tap_nets] { $net getName }] \
+    -max_skew 30 -max_slew 90 -sink_clustering_size 64
+set_propagated_clock [all_clocks]
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [string match clkbuf* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        place_cell $inst [expr {$x + [[$inst getMaster] getWidth] / 2}] $y
+    }
+}
+detailed_placement
+estimate_parasitics -placement
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# The clock pins sit at the north end of the macros, 80 um and more from the nearest register leaf.
-# Each pin channel gets a leaf buffer beside the two pins, fed from the net of the root gate's
-# ungated tree that brings the macros closest to the mean arrival at the registers.
+# TAP BALANCE
+# Each tap buffer is resized to bring its registers nearest the median arrival of all taps. The
+# late arrival at the slow corner is the measure, since it is quick to update after each swap.
+# A tap output slower than 60 ps at the slow corner is not taken.
+proc sample_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        while {[regexp {^(BUF|ICG)} [[$inst getMaster] getName] -> kind]} {
+            set output [[$inst findITerm [expr {$kind eq "ICG" ? "GCLK" : "Y"}]] getNet]
+            set iterm ""
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal]} {
+                    set iterm $load
+                    break
+                }
+            }
+            set inst [$iterm getInst]
+        }
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set samples {}
+foreach net [concat $tap_nets $sram_nets] {
+    dict set samples [regsub {_out$} [$net getName] {}] [sample_pins $net]
+}
+set means [lsort -real [lmap {name pins} $samples { mean_arrival $pins }]]
+set target [lindex $means [expr {[llength $means] / 2}]]
+set tap_masters {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx6f_ASAP7_75t_SL BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set resized 0
+dict for {name pins} $samples {
+    set cell [$block findInst $name]
+    set original [$cell getMaster]
+    set best $original
+    set best_off [expr {abs([mean_arrival $pins] - $target)}]
+    if {$best_off > 2} {
+        unset_dont_touch [get_cells $name]
+        foreach master $tap_masters {
+            $cell swapMaster [$db findMaster $master]
+            set off [expr {abs([mean_arrival $pins] - $target)}]
+            if {$off < $best_off - 0.5 && [get_property [get_pins $name/Y] slew_max] <= 60} {
+                set best [$cell getMaster]
+                set best_off $off
+            }
+        }
+        $cell swapMaster $best
+        set_dont_touch [get_cells $name]
+    }
+    if {$best ne $original} {
+        incr resized
+    }
+}
+foreach cell $trunk_cells {
+    $cell setPlacementStatus PLACED
+}
+detailed_placement
+foreach cell $trunk_cells {
+    $cell setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+puts [format "Clock tree: taps from %.1f to %.1f ps at the late slow arrival, %d of %d resized towards %.1f ps" \
+    [lindex $means 0] [lindex $means end] $resized [llength $means] $target]
+
+# TREE FIGURES
+# Slow corner; each latency is midway between early and late, as the port budgets count them.
 proc pin_latency {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -181,87 +425,6 @@ proc pin_latency {pin scene} {
     return [expr {($early + $late) / 2}]
 }
 
-estimate_parasitics -placement
-set register_arrivals {}
-foreach pin [all_registers -clock_pins] {
-    set time [pin_latency $pin slow]
-    if {$time ne "" && ![get_property [get_property $pin instance] is_memory]} {
-        lappend register_arrivals $time
-    }
-}
-set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-
-set tree_nets {}
-set pending [list [[$root_gate findITerm GCLK] getNet]]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend tree_nets $net
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend pending [[[$iterm getInst] findITerm Y] getNet]
-        }
-    }
-}
-
-set macros_by_slice {}
-dict for {macro net_name} $macro_clocks {
-    regexp {gen_macro\\?\[([0-9]+)\\?\]} $macro -> slice
-    dict lappend macros_by_slice $slice $macro
-}
-set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-dict for {slice macros} $macros_by_slice {
-    set buffer [odb::dbInst_create $block $sram_buffer_master "clock_sram_buffer$slice"]
-    set net [odb::dbNet_create $block "clock_sram_slice$slice"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    foreach macro $macros {
-        set clock_term [[$block findInst $macro] findITerm clk]
-        $clock_term connect $net
-        lassign [$clock_term getAvgXY] found pin_x pin_y
-        incr sum_x $pin_x
-    }
-    $buffer setLocation [expr {$sum_x / [llength $macros]}] [expr {$pin_y - 5000}]
-    $buffer setPlacementStatus PLACED
-    [$block findGroup "sram_channel_$slice"] addInst $buffer
-    detailed_placement
-
-    # Candidates arrive early enough to leave room for the wire north and the buffer.
-    set input [$buffer findITerm A]
-    set candidates {}
-    foreach tree_net $tree_nets {
-        foreach iterm [$tree_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver_arrival [pin_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
-                lappend candidates [list [expr {abs($target - 90 - $driver_arrival)}] $tree_net]
-            }
-        }
-    }
-    set best ""
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
-        set tree_net [lindex $candidate 1]
-        $input connect $tree_net
-        estimate_parasitics -placement
-        set worst 0
-        foreach macro $macros {
-            set off [expr {abs([pin_latency [get_pins $macro/clk] slow] - $target)}]
-            set worst [expr {max($worst, $off)}]
-        }
-        if {$best eq "" || $worst < $best_off} {
-            set best $tree_net
-            set best_off $worst
-        }
-        $input disconnect
-    }
-    $input connect $best
-    puts [format "Clock tree: slice %s macros on %s, %.1f ps from the register mean of %.1f ps" \
-        $slice [$best getName] $best_off $target]
-}
-estimate_parasitics -placement
-
-# TREE FIGURES
-# Slow corner; each latency is midway between early and late, as the port budgets count them.
 proc tree_figures {label} {
     set registers {}
     set macros {}

@@ -38,6 +38,8 @@ extract_parasitics -ext_model_file $rules -for_timing
 report_corners "routed"
 
 # REPAIR ON EXTRACTED WIRES
+# Slews are held to 290 ps, as in the route stage.
+set_max_transition 290 [current_design]
 # Rounds of setup, hold and electrical repair, each routed and extracted again; a round that makes
 # things worse is undone. The hold margin is the one of the tree stage.
 repair_routed_timing -rounds 4 -hold_margin 5 -extract_args [list -ext_model_file $rules] \

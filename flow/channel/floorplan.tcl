@@ -72,9 +72,32 @@ foreach name $macro_names {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# KEEP-OUTS AND TAPS
+# KEEP-OUTS
 # Rows stop 1.08 um short of the macros, which leaves the pin edges free for access on M4.
 set halo 1.08
+
+# ROOM AT THE PIN CHANNEL MOUTHS
+# About 460 wires leave each pin channel through its mouth. Routes that stopped short did so at the
+# mouths and just inside them, among the pins of the fenced cells packed at the foot of the channel
+# and of the cells right below it. The foot of each channel, 8 um high, and a strip under its mouth,
+# 3 um wider than the channel on either side, are kept free of cells. The blockages are soft, since
+# the rows there keep their taps and end cells.
+set room_inside 8.0
+set room_below 5.4
+set room_margin 3.0
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+    set channel_x [expr {$pair * (2 * $macro_width + $channel) + $macro_width}]
+    set boxes [list \
+        [list [expr {$channel_x - $room_margin}] [expr {$macro_y - $halo - $room_below}] \
+            [expr {$channel_x + $channel + $room_margin}] [expr {$macro_y - $halo}]] \
+        [list $channel_x $macro_y [expr {$channel_x + $channel}] [expr {$macro_y + $room_inside}]]]
+    foreach box $boxes {
+        set room [odb::dbBlockage_create $block {*}[lmap value $box { ord::microns_to_dbu $value }]]
+        $room setSoft
+    }
+}
+
+# TAPS
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
     -halo_width_x $halo -halo_width_y $halo
 

@@ -4,6 +4,7 @@ set ::env(CORNERS) {slow fast}
 source [file dirname [info script]]/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source [file dirname [info script]]/pin_channels.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_thread_count $::env(NUM_CORES)
@@ -24,8 +25,8 @@ proc report_corners {label} {
 }
 
 # ROUTING LAYERS
-# Signals may use M1 as well, which left a fifth of the violations of M2 to M5 at the channel
-# mouths. Clock trunks stay on M4 and M5.
+# Signals may use M1 as well. Without it the pin-channel mouths did not route (10,446 violations
+# left on M2 to M5). Clock trunks stay on M4 and M5.
 set_routing_layers -signal M1-M5 -clock M4-M5
 set_global_routing_layer_adjustment M1-M5 0.25
 
@@ -38,9 +39,13 @@ estimate_parasitics -global_routing
 report_corners "global routes"
 
 # REPAIR ON GLOBAL ROUTES
+# Slews are repaired to 290 ps against the library's 320 ps, which sign-off's derated extraction
+# exceeded by up to 31 ps on nets that the flow read as legal.
+set_max_transition 290 [current_design]
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+puts "Route: [join_pin_channels [ord::get_db_block]] repair cells join the pin channels"
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -53,8 +58,10 @@ puts [format "Route: global route and repair, %d s" [expr {[clock seconds] - $st
 puts "Route: [check_antennas -report_file $reports/antenna.rpt] antenna violations on global routes"
 
 # DETAILED ROUTE
+# The router ends a start whose count falls slowly; with a time limit it goes on with new starts
+# while they gain. Routes that close end before the limit.
 set routing_start [clock seconds]
-detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -droute_time_limit 1500 -output_drc $reports/route_drc.rpt -verbose 1
 puts [format "Route: detailed route, %d s" [expr {[clock seconds] - $routing_start}]]
 
 # FILL

@@ -150,12 +150,19 @@ global_placement -skip_io -density 0.6
 # CHAINS
 # The flops are cut by height into four bands of equal count, one chain each. A chain starts at its
 # scan_in pin on the outer edge, runs east through the lower half of its band and back west through
-# the upper half, and ends at its scan_out pin, also on the outer edge.
+# the upper half, and ends at its scan_out pin, also on the outer edge. The flops of a pin channel
+# take the channel's middle as their place along the chain, so that a chain passes through each
+# channel once and its wires leave the channel's mouth only there.
 set chain_count 4
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
+        set group [$inst getGroup]
+        if {$group ne "NULL" && [string match sram_channel_* [$group getName]]} {
+            set box [lindex [[$group getRegion] getBoundaries] 0]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
         lappend flops [list $inst $x $y]
     }
 }
