@@ -668,34 +668,37 @@ derate on the unshared part of the tree. A row 0 register and a stage A register
 only up to the centre tap, with about 390 ps of separate path each, and the derate costs about
 40 ps there.
 
-The split is not met yet. The partition's tree, as built with the root gate fixed at the clock
-pin and two levels of gates below it, gives these figures at the slow corner, midway between early
-and late (runs/channel_route.rst). After the tree each pin channel gets one leaf buffer beside the
-clock pins of its two macros, fed from the tree net that brings the macros nearest the register
-mean.
+Inside a partition the tree is built by hand above its leaves. A root buffer beside the root gate
+drives two centre buffers, ten branch buffers along the middle of the band and 70 taps of at most
+16 leaf cells each. Every gate below the root is copied for each compact group of up to 24
+registers within 18 um, and each copy drives its registers directly; registers without a gate of
+their own take a leaf buffer. The always-on registers have a trunk of their own from the clock
+pin. Each pin channel has a tap halfway up, fed from the branch below it, and a buffer beside its
+two SRAM clock pins. The tree builder then works only below the taps, with a skew bound of 30 ps,
+and each tap is sized towards the median arrival. The trunk of the gated tree is SLVT, which takes
+about 70 ps off the insertion; registers, gates and leaf buffers stay RVT.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Partition clock tree
+   * - Partition clock tree, slow corner
      - Built
      - Budget
    * - Insertion at the registers
-     - 413 to 465 ps
+     - 220 to 304 ps, mean 252 ps
      - 220 ps
    * - Insertion at the SRAM clock pins
-     - 436 to 447 ps
+     - 248 to 253 ps
      - 220 ps
    * - Skew over registers and SRAMs
-     - 52 ps
+     - 84 ps
      - 50 ps
 
-The insertion is about twice the partition's share. The clock pin is at the east edge, the
-registers reach 200 um west and up the pin channels, and the tree builder pads every branch to the
-deepest one. With 380 ps at the top the 650 ps insertion target is not met yet. The partition tree
-must come down towards its share, or the top's share must be cut, before the clock can be signed
-off.
+The figures are midway between early and late, from the tree stage of the build that the README
+names (runs/channel_route.rst). The mean is about 30 ps over the partition's share. The skew comes
+from a few late leaf groups of one to four registers, which sizing the taps cannot reach, and is
+over its share by 34 ps.
 
 
 Budgets
