@@ -41,8 +41,9 @@ report_corners "routed"
 # Slews are held to 290 ps, as in the route stage.
 set_max_transition 290 [current_design]
 # Rounds of setup, hold and electrical repair, each routed and extracted again; a round that makes
-# things worse is undone. The hold margin is the one of the tree stage.
-repair_routed_timing -rounds 4 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+# things worse is undone. The hold margin is the one of the tree stage; the setup margin covers
+# sign-off's extraction, which read 1.6 ps worse than the flow's on the first clean route.
+repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer M1 -top_routing_layer M5]
 report_corners "repaired"
 
