@@ -45,13 +45,14 @@ ci-flow: gds-channel check-floorplan-channel check-floorplan-fault early-channel
   check-slvt check-slvt-fault check-slack equiv
 
 # TOP TARGETS
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top gds-top picture-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top gds-top picture-top
 synth-top: $(BUILD)/dint_top/synth/dint_top.v
 floorplan-top: $(BUILD)/dint_top/floorplan.odb
 pdn-top: $(BUILD)/dint_top/pdn.odb
 place-top: $(BUILD)/dint_top/place.odb
 cts-top: $(BUILD)/dint_top/cts.odb
 route-top: $(BUILD)/dint_top/route.odb
+eco-top: $(BUILD)/dint_top/eco.odb
 gds-top: $(BUILD)/dint_top/final/dint_top.gds
 picture-top: $(BUILD)/dint_top/place.png $(BUILD)/dint_top/route.png
 
@@ -75,11 +76,11 @@ check-slvt-fault: $(BUILD)/dint_channel/final/dint_channel.odb
 	! $(PYTHON) scripts/cell_mix.py $(BUILD)/dint_channel/final/dint_channel.def --slvt-limit 5
 
 # SLACK AND ROUTER VIOLATIONS
-# Each level is judged on its final database: the partition after its ECO stage, the top after routing.
+# Each level is judged on its final database, after its ECO stage.
 .PHONY: check-slack
-check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/route.odb
+check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/eco.odb
 	$(PYTHON) scripts/check_slack.py dint_channel eco $(BUILD)/dint_channel/logs/eco.log
-	$(PYTHON) scripts/check_slack.py dint_top route $(BUILD)/dint_top/logs/route.log
+	$(PYTHON) scripts/check_slack.py dint_top eco $(BUILD)/dint_top/logs/eco.log
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, the sign-off command judges the partition and then the top, and the

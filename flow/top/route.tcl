@@ -26,8 +26,9 @@ proc report_corners {label} {
 }
 
 # ROUTING LAYERS
-# Signals route on M1 to M7 and clocks on M4 to M7. M8 and M9 hold the supply mesh alone.
-set_routing_layers -signal M1-M7 -clock M4-M7
+# Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 hold the supply mesh alone. Signals stay off
+# M1, where router wires break the rule that V0 matches the M1 width inside the cells (V0.M1.AUX.3).
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL ROUTE
 # The route stops here if any overflow is left.
@@ -36,9 +37,14 @@ estimate_parasitics -global_routing
 report_corners "global routes"
 
 # REPAIR ON GLOBAL ROUTES
+# dec_ready loads the ready, valid and cw_ready registers of stage B and enables its output clock gates
+# in the same cycle. Its hold is left out of these repairs, which padded the shared part of its nets and
+# so took the setup slack of every branch. The ECO stage pads the branches that need it.
+set_false_path -hold -from [get_ports dec_ready*]
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+unset_path_exceptions -hold -from [get_ports dec_ready*]
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -58,7 +64,7 @@ if {$antennas > 0} {
 
 # DETAILED ROUTE
 set routing_start [clock seconds]
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
 puts [format "Route: detailed route, %d s" [expr {[clock seconds] - $routing_start}]]
 
 # FILL
@@ -77,12 +83,9 @@ puts "Route: [check_antennas -report_file $reports/antenna_final.rpt] antenna vi
 puts "Route: [check_wiring] wiring faults"
 
 # RESULT
-# The databases are written ahead of extraction, which drops the router's patches.
+# The database is written ahead of extraction, which drops the router's patches.
 write_db $::env(RESULTS)/route.odb
 write_def $::env(RESULTS)/route.def
-file mkdir $::env(RESULTS)/final
-write_db $::env(RESULTS)/final/$::env(DESIGN).odb
-write_def $::env(RESULTS)/final/$::env(DESIGN).def
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

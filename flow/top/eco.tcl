@@ -1,0 +1,313 @@
+# DESIGN
+read_db $::env(RESULTS)/route.odb
+set ::env(CORNERS) {slow fast}
+source [file dirname [info script]]/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set reports $::env(RESULTS)/reports
+set rules $platform/rcx_patterns.rules
+set start [clock seconds]
+
+set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
+
+# Scan enable stays free for repair, as in the tree stage.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+proc report_corners {label} {
+  foreach scene {slow fast} {
+    puts [format "ECO: %s, %s corner, setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+}
+
+proc count_violations {file} {
+  detailed_route -check_only -output_drc $file
+  set report [open $file]
+  set count [regexp -all -line {^violation type} [read $report]]
+  close $report
+  return $count
+}
+
+# ROUTED DESIGN
+set_routing_layers -signal M2-M7 -clock M4-M7
+remove_fillers
+extract_parasitics -ext_model_file $rules -for_timing
+report_corners "routed"
+
+# LATE PATHS
+# The repair's own setup steps were all taken back on these extracted wires, while a larger driver on a
+# long wire gained up to 60 ps. Along the worst path of each late end, a buffer therefore goes where that
+# gains in total negative slack without losing hold, and every other cell takes the size or threshold
+# voltage of its function that gains most.
+proc cell_families {} {
+  set families {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if {[string match *xp* $name] || [string match *x1p* $name]} {
+        continue
+      }
+      if {[regexp {^([A-Z][A-Za-z0-9]*?)x[0-9]+(p[0-9]+)?f?_ASAP7_75t_(R|SL)$} $name -> stem]
+          && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} $stem]} {
+        dict lappend families $stem $name
+      }
+    }
+  }
+  return $families
+}
+
+proc size_paths {rounds} {
+  set families [cell_families]
+  set changes 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set changed 0
+    set ends [lmap path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+      get_full_name [get_property $path_end endpoint]
+    }]
+    foreach end $ends {
+      set target [get_pins -quiet $end]
+      if {![llength $target]} {
+        set target [get_ports $end]
+      }
+      set outputs {}
+      foreach point [get_property [find_timing_paths -path_delay max -to $target] points] {
+        if {[get_property [get_property $point pin] direction] eq "output"} {
+          lappend outputs [get_full_name [get_property $point pin]]
+        }
+      }
+      foreach output $outputs {
+        set pin [get_pins -quiet $output]
+        if {![llength $pin]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        set setup [sta::total_negative_slack -max]
+        set hold [sta::total_negative_slack -min]
+        if {[string match BUF* $master]} {
+          begin_trial
+          remove_buffers [list $cell]
+          if {[sta::total_negative_slack -max] > $setup + 0.5 && [sta::total_negative_slack -min] >= $hold - 0.5} {
+            end_trial -keep
+            incr changed
+            continue
+          }
+          end_trial -undo
+        }
+        if {![regexp {^([A-Z][A-Za-z0-9]*?)x[0-9]+(p[0-9]+)?f?_ASAP7_75t_(R|SL)$} $master -> stem]
+            || ![dict exists $families $stem]} {
+          continue
+        }
+        set best $master
+        foreach candidate [dict get $families $stem] {
+          if {$candidate eq $master} {
+            continue
+          }
+          replace_cell $cell $candidate
+          if {[sta::total_negative_slack -max] > $setup + 0.5 && [sta::total_negative_slack -min] >= $hold - 0.5} {
+            set best $candidate
+            set setup [sta::total_negative_slack -max]
+          }
+        }
+        replace_cell $cell $best
+        if {$best ne $master} {
+          incr changed
+        }
+      }
+    }
+    incr changes $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $changes
+}
+
+# The hold of dec_ready is padded on its branches below, after its shared logic has been made as fast as
+# it goes here.
+global_route -start_incremental
+set_false_path -hold -from [get_ports dec_ready*]
+puts "ECO: [size_paths 3] cells sized or taken out on late paths"
+unset_path_exceptions -hold -from [get_ports dec_ready*]
+report_corners "sized"
+
+# DECODER READY BRANCHES
+# dec_ready reaches about thirty registers and clock gates of its port through shared logic, and each
+# of them has little more time between its hold and setup checks at the slow corner than the 5% derates
+# leave, since the registers sit some 770 ps down the tree. A delay cell is therefore put on the one
+# branch of a path that misses hold, at the input along it that gains most over the whole cone, counting
+# the misses of setup and of hold alike. The lower threshold buffer comes first, being the finer step.
+proc cone_endpoints {ports} {
+  global block
+  set nets [lmap port $ports { [$block findBTerm $port] getNet }]
+  set seen {}
+  set ends {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] || [string match ICG* [$master getName]]} {
+        lappend ends [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $ends]
+}
+
+proc cone_misses {ends} {
+  set total 0.0
+  foreach pin $ends {
+    set total [expr {$total + min(0.0, [get_property $pin slack_min]) + min(0.0, [get_property $pin slack_max])}]
+  }
+  return $total
+}
+
+proc hold_path_inputs {pin} {
+  with_output_to_variable text { report_checks -to $pin -path_delay min -fields {input_pin} -format full }
+  set inputs {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*-?[\d.]+\s+-?[\d.]+\s+[v^]\s+(\S+) \(} $line -> name]} {
+      set found [get_pins -quiet $name]
+      if {[llength $found] && [get_property $found direction] eq "input"} {
+        lappend inputs $found
+      }
+    }
+  }
+  return $inputs
+}
+
+proc pad_branches {ports masters} {
+  set ends [cone_endpoints $ports]
+  set added 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set changed 0
+    foreach pin $ends {
+      if {[get_property $pin slack_min] >= 0} {
+        continue
+      }
+      set best ""
+      set best_misses [cone_misses $ends]
+      foreach input [hold_path_inputs $pin] {
+        foreach master $masters {
+          begin_trial
+          insert_buffer -buffer_cell $master -load_pins $input -buffer_name hold -net_name hold
+          set misses [cone_misses $ends]
+          end_trial -undo
+          if {$misses > $best_misses + 0.5} {
+            set best_misses $misses
+            set best [list $input $master]
+          }
+        }
+      }
+      if {$best ne ""} {
+        lassign $best input master
+        insert_buffer -buffer_cell $master -load_pins $input -buffer_name hold -net_name hold
+        incr changed
+      }
+    }
+    incr added $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $added
+}
+
+set ready_ports [lmap port [get_ports dec_ready*] { get_full_name $port }]
+puts "ECO: [pad_branches $ready_ports {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R}] delay cells on dec_ready branches"
+report_corners "padded"
+
+# ROUTE THE CHANGES
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt
+
+# REPAIR ON EXTRACTED WIRES
+# Rounds of hold and electrical repair, each routed and extracted again; a round that makes things worse
+# is undone. The hold of dec_ready stays with its branches. The demapper and partition scan wires cross
+# the outer strips, which have no rows, so their hold is padded inside the partition and left out here;
+# the repair spent every round on them.
+set outer_inputs [get_ports {dm_valid* dm_header* dm_count* dm_data*}]
+foreach pin [get_pins gen_channel*/scan_in*] {
+  lappend outer_inputs [get_ports -of_objects [get_nets -of_objects $pin]]
+}
+set_false_path -hold -from [get_ports dec_ready*]
+set_false_path -hold -from $outer_inputs
+repair_routed_timing -rounds 4 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+unset_path_exceptions -hold -from [get_ports dec_ready*]
+unset_path_exceptions -hold -from $outer_inputs
+extract_parasitics -ext_model_file $rules -for_timing
+report_corners "repaired"
+
+# LAST ROUTER VIOLATIONS
+puts "ECO: [finish_route] router violations left after mending"
+
+# FILL
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# CHECKS
+puts "ECO: [count_violations $reports/final_drc.rpt] router violations after fill"
+puts "ECO: [check_antennas -report_file $reports/antenna_final.rpt] antenna violations"
+puts "ECO: [check_wiring] wiring faults"
+
+# RESULT
+# The databases are written ahead of extraction, which drops the router's patches.
+write_db $::env(RESULTS)/eco.odb
+write_def $::env(RESULTS)/eco.def
+file mkdir $::env(RESULTS)/final
+write_db $::env(RESULTS)/final/$::env(DESIGN).odb
+write_def $::env(RESULTS)/final/$::env(DESIGN).def
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $rules -for_timing
+report_corners "final"
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/final_hold.rpt
+report_checks -path_delay min -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/final_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+
+# HOLD CELLS
+# Repair names the buffers that it adds for hold hold<N>, and so do the branches above.
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "ECO: %d hold cells, %.1f um2, %.2f%% of the top's cell area" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+report_design_area
+puts [format "ECO: %d s" [expr {[clock seconds] - $start}]]
