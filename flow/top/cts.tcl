@@ -307,13 +307,28 @@ puts [format "Clock tree: spine and partition registers balanced at %.1f ps" $ta
 
 set step 25.0
 for {set round 1} {$round <= 10} {incr round} {
+  # The whole tree moves by up to 25 ps with each new global route. The chains are therefore balanced
+  # against the latest chain without delay buffers, which can come no earlier, on the same estimate, and
+  # after the first round only a gap of a whole buffer is acted on, as smaller ones are within that noise.
+  set times {}
+  set latest {}
+  foreach chain $chains {
+    set time [chain_time $chain]
+    lappend times $time
+    if {![dict exists $chain cells] || ![llength [dict get $chain cells]]} {
+      lappend latest $time
+    }
+  }
+  if {[llength $latest]} {
+    set target [tcl::mathfunc::max {*}$latest]
+  }
   set changed 0
   set updated {}
-  foreach chain $chains {
+  foreach chain $chains time $times {
     set cells [expr {[dict exists $chain cells] ? [dict get $chain cells] : {}}]
-    set gap [expr {$target - [chain_time $chain]}]
+    set gap [expr {$target - $time}]
     set count [expr {int(abs($gap) / $step)}]
-    if {$count == 0 && abs($gap) > $step / 2} {
+    if {$count == 0 && abs($gap) > $step / 2 && $round == 1} {
       set count 1
     }
     puts [format "Clock tree: round %d, %s registers%s %.1f ps before the target, %d delay buffers" \
