@@ -30,12 +30,6 @@ CHANNEL_GDS := $(BUILD)/dint_channel/final/dint_channel.gds
 
 LEVELS := dint_channel dint_top
 
-# EQUIVALENCE
-# The last netlist of each level's flow, with its scan chains stitched, is proved against the RTL.
-dint_channel_EQUIV_NETLIST := $(BUILD)/dint_channel/final/dint_channel.v
-dint_channel_EQUIV_SCAN := yes
-dint_top_EQUIV_NETLIST := $(BUILD)/dint_top/final/dint_top.v
-dint_top_EQUIV_SCAN := yes
 
 # A stage's inputs are hashed into STAGE.inputs, which is rewritten only when their content changes,
 # so a touched but unchanged file redoes nothing. $(1) is a line that joins the hash, such as a version.

@@ -82,11 +82,21 @@ check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/eco.odb
 	$(PYTHON) scripts/check_slack.py dint_channel eco $(BUILD)/dint_channel/logs/eco.log
 	$(PYTHON) scripts/check_slack.py dint_top eco $(BUILD)/dint_top/logs/eco.log
 
+# EQUIVALENCE OF THE LAST NETLISTS
+# The netlists written from the final databases, with their scan chains stitched, against the RTL.
+.PHONY: equiv-final
+equiv-final: $(BUILD)/dint_channel/final/dint_channel.v $(BUILD)/dint_top/final/dint_top.v
+	$(MAKE) -k equiv \
+	  dint_channel_EQUIV_NETLIST=$(BUILD)/dint_channel/final/dint_channel.v dint_channel_EQUIV_SCAN=yes \
+	  dint_channel_EQUIV_DIR=$(BUILD)/dint_channel/equiv_final \
+	  dint_top_EQUIV_NETLIST=$(BUILD)/dint_top/final/dint_top.v dint_top_EQUIV_SCAN=yes \
+	  dint_top_EQUIV_DIR=$(BUILD)/dint_top/equiv_final
+
 # SIGN-OFF
 # Every level is rebuilt to GDS, the sign-off command judges the partition and then the top, and the
 # project's own checks follow. Each part runs even when one before it fails; the target fails if any did.
 OWN_CHECKS := check-floorplan-channel check-floorplan-top check-slvt check-slack check-reset check-scan \
-  measure-channel measure-top
+  measure-channel measure-top equiv-final
 .PHONY: signoff
 signoff: gds-channel views-channel gds-top
 	status=0; \

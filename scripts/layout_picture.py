@@ -21,11 +21,13 @@ view.set_config("background-color", "#000000")
 
 # LAYERS
 # Rails and cells on M1 and M2 and the outlines show the placement; the supply straps above would hide it.
+# LAYERS names other layers to show instead, such as the signal layers of a routed level.
+shown = tuple(os.environ.get("LAYERS", "M1,M2").split(",")) + ("OUTLINE", "PLACEMENT")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = (properties.source_name or properties.name or properties.source).upper()
-    properties.visible = name.startswith(("M1", "M2", "OUTLINE", "PLACEMENT"))
+    properties.visible = name.startswith(shown)
     view.set_layer_properties(layer, properties)
     layer.next()
 
