@@ -925,3 +925,21 @@ sections above: oldest-first bank writes, the reader's start rule over groups G1
 discarded groups freed without a write, a root gate enable that covers every stage up to the SRAM
 pins, a larger always-on part, the order of a disable against the handshake, a slot held until its
 last word is issued, and one error pulse per beat.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8ec7948, after the first full pass took both levels through routing, GDS
+and the sign-off command. Its last two changes came from routing reports: one read capture register
+for both banks, and the output word selected on the FIFO count. After the freeze an RTL change needs
+a reason from a report, a review or a failing test, written in its commit. Two are called for and not
+yet made:
+
+- Stage B's output clock gates take their enable from ``dec_ready`` in the same cycle, and the gate
+  sees the clock 91 ps before its registers, so 28 enables miss setup at the top by up to 50 ps. A
+  registered enable ("the slice holds or receives a word"), with ``dec_ready`` choosing load or hold
+  at each bit, gives that path a full register budget.
+- The partition's assertions are guarded by the partition's own reset. In gate-level runs of the top
+  from a random or all-ones start they fire before the core reset has come down the top's reset
+  pipeline, so those runs fail although the design is correct.

@@ -57,3 +57,142 @@ of each channel takes only the registers that the old RTL had there.
 The tree builder pads every branch to the deepest one. Insertion sits at about twice the 220 ps that
 the plan gives the partition, so the block's 650 ps target is missed until the tree is built by hand.
 These figures stand in signoff/pending. The top is placed on the placed partition's views meanwhile.
+
+Shared capture register and the staging lanes
+---------------------------------------------
+
+The congestion report of the run above showed 200 to 340 tracks of horizontal overflow across every
+vertical cut of the band between x = 88 and 145 um, and vertical overflow at the mouths of the pin
+channels. Two causes were found in the placement.
+
+- Each bank had its own 432-bit capture register, so 256 read wires left each channel. One capture
+  register with a bank select in front of it, both fenced in the channel, halves them (RTL change).
+- The placer grouped the staging lanes by buffer, not by macro slice, so each slice's lanes were spread
+  over the whole band. A picture of the lane registers coloured by slice showed three repeats of the
+  four slices across the band. About 1,500 nets crossed every vertical cut.
+
+With the shared capture register and the same flow (4 threads), global routing overflowed by 13,062
+tracks instead of 23,343, and detailed routing ended after 1,903 s with 9 violations, all at the east
+corner of the third channel's mouth. Setup was -92.9 ps after extraction and hold +23.8 ps (slow) and
++7.4 ps (fast). The eco stage changed neither. Of the 790 failing endpoints, 432 ran from ``cw_ready``
+to ``cw_data``: ``cw_ready`` reached the 432-bit output select. The RTL now selects on the FIFO count.
+
+Three trials held the staging lanes under their macro pair with placement regions, on the same netlist.
+All were stopped at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Region of each slice's lanes
+     - Setup after the tree
+     - Global-route overflow
+     - Where
+   * - lanes at the foot of the band
+     - 51 x 21 um at 65%
+     - +2.3 ps
+     - 40,177 tracks
+     - vertical, along the tops of the regions
+   * - lanes in full-height columns
+     - 21 x 52 um, centred under the channel
+     - -10.8 ps
+     - 75,880 tracks
+     - horizontal, at the sides of the columns
+   * - columns with the selects that only one slice's lanes feed
+     - 30 x 52 um (11 um for the last slice)
+     - +1.3 ps
+     - 20,116 tracks
+     - horizontal, at the sides and inside the columns
+
+The placer closes a region to every other cell, so the write data selects, which reduce about 2,000
+lane outputs a slice to 640 wires, stood outside the first two kinds of region and every lane output
+had to cross its edge. In the third, the chunk broadcast of the gearbox and the first-word path still
+crossed every column. None beat the free placement, whose overflow the detailed router could clear, so
+the lanes stay free.
+
+With the output select on the FIFO count, placement read +1.9 ps before repair instead of -74.7 ps,
+and the tree stage +3.1 ps. The same netlist was routed three ways (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Violations
+     - Setup, slow
+     - Hold, fast
+   * - signals on M2 to M5
+     - 10,446 (router stopped, count falling too slowly)
+     - -44.5 ps
+     - -0.3 ps
+   * - signals on M1 to M5, then the eco stage
+     - 3,831, then 3,658
+     - -19.9 ps, then -17.3 ps
+     - -0.8 ps, then +2.6 ps
+   * - M1 to M5 with vias kept inside M1 pins
+     - 4,086
+     - -24.3 ps
+     - +0.3 ps
+
+Leaving M1 out of signal routing was tried because the sign-off DRC of the first routed partition found
+two V0.M1.AUX.3 markers where the router had laid short M1 wires on cell pins. Without M1 the mouths
+do not route, so M1 stays and the markers are listed. The violations of these runs lie at the mouths of
+the first and third channels; the first channel's mouth is where the 40 ps of hold padding now asked
+at the ``dm_`` inputs (a finding of the top's route) adds buffers under it.
+
+A strip under each mouth, 5.4 um tall and 3 um wider than the channel on either side, was then kept
+free of cells by a soft placement blockage, so that the wires leaving a channel can turn into the band
+away from the pins of the cells below it. On the same netlist (4 threads) the router stopped at 1,135
+violations instead of 3,831, nearly all at the mouths of the second and third channels (-43.7 ps setup,
++1.8 ps hold fast). The first channel's mouth, the worst before, kept 43.
+
+The partition's own clock trunk came next (see below). With it the router stopped at 1,824, 2,865 and
+3,027 violations in three runs that differed in the time limit of the router and the order of the scan
+chains through the channels. Setup read -1.0, -22.7 and -19.9 ps after extraction, hold +6.7 to +8.8
+ps at the fast corner. A count of the wires across each mouth gave about 460 for the first three
+channels: 256 write data, 128 capture outputs, the SRAM controls and the scan enable tree. The markers
+of these runs lay 2 to 6 um inside the channels, among the fenced cells that the placer packs at the
+foot of each channel. The foot of each channel, 8 um high, is now kept free of cells as well.
+
+With the foot of each channel kept free, the fenced cells stand 8 um and more up the channel, and the
+route closed: 0 violations after 69 s of detailed routing, where every run since the shared capture
+register had stopped with 1,135 to 10,446. This is the build that the README names (8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+     - Other
+   * - placement (ideal clocks)
+     - +21.4 ps (-125.3 ps before repair)
+     -
+     -
+     -
+   * - clock tree
+     - +20.2 ps
+     - +24.3 ps
+     - +6.7 ps
+     - registers 220.0 to 303.7 ps, SRAMs 248.4 to 253.3 ps, skew 83.7 ps; hold cells 3.01%
+   * - global route, after repair
+     - -78.1 ps
+     - +28.4 ps
+     - +5.0 ps
+     -
+   * - detailed route, extracted
+     - -29.4 ps (TNS -478.5 ps)
+     - +28.6 ps
+     - +5.7 ps
+     - 0 router violations, 0 antenna violations
+   * - eco stage, extracted
+     - +1.1 ps
+     - +28.6 ps
+     - +5.7 ps
+     - 0 router violations after fill
+
+The partition's own clock trunk (flow/channel/cts.tcl) replaced the tree builder's tree above the
+leaves. On the same placed database, before routing, insertion at the registers fell from 431 to
+477 ps to 226 to 272 ps, the SRAM clock pins from 473 to 491 ps to 250 to 256 ps, skew from 60 to
+46 ps and hold cells from 6.5% to 2.6% of cell area. The worst register clock-pin slew at the typical
+corner fell from 72.8 ps, over the 60 ps limit, to 42.9 ps.

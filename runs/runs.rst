@@ -70,8 +70,45 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - none
      -
      - 49,907 in the spine
+   * - channel_route, shared capture register
+     - dint_channel
+     - eco stage
+     - -92.9 ps
+     - -27,918 ps
+     - +7.4 ps (fast)
+     - 13,062 at global route
+     - 9
+     -
+   * - channel_route, output select on the FIFO count, M1 to M5
+     - dint_channel
+     - eco stage
+     - -17.3 ps
+     - -67 ps
+     - +2.6 ps (fast)
+     - not read
+     - 3,658
+     -
+   * - channel_route, own clock trunk, room at the channel mouths
+     - dint_channel
+     - eco stage, GDS, sign-off
+     - +8.7 ps
+     - 0
+     - +5.7 ps (fast)
+     - 14,000 tracks at global route, cleared by the router
+     - 0
+     - 29,097 synthesized
+   * - top_route, final
+     - dint_top
+     - eco stage, GDS, sign-off
+     - -50.2 ps
+     - -2,610 ps
+     - -26.9 ps (fast)
+     - none
+     - 0
+     - 3.18% hold cells
 
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``channel_route.rst``,
-``top_placement.rst``, ``mutants.rst``, and excerpts of the sign-off reports in
-``signoff_excerpts.rst``. Pictures: ``dint_channel_place.png`` and
-``dint_top_place.png``, both of the placed levels.
+``top_placement.rst``, ``top_route.rst``, ``mutants.rst``, ``measurements.rst``, and excerpts of the
+sign-off reports in ``signoff_excerpts.rst``; ``signoff.csv`` holds the sign-off command's recorded
+figures. Pictures: ``dint_channel_place.png`` and ``dint_top_place.png`` of the placed levels, and
+``dint_channel_route.png`` and ``dint_top_route.png`` of the routed ones.

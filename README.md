@@ -7,42 +7,60 @@ spine that arbitrates the channels onto four LDPC decoder ports and holds an AHB
 Each partition packs the demapper's soft bits into codeword order, restores shortened and punctured
 bits, and streams (16200,14400) codewords in the decoder's layout of 225 words of 72 soft bits.
 
-![Placed top level](runs/dint_top_place.png)
+![Routed partition](runs/dint_channel_route.png)
 
-**Not signed off.** The RTL and bench are complete and both levels are placed at full size. The
-partition has a clock tree and is routed, but its routing leaves 29,413 violations and misses setup and
-hold; the top has no clock tree or routing yet, and the whole sign-off run has not been made. The figures below come
-from the commit that carries this README, by the runs named.
+**Not signed off.** Both levels are routed at full size with no router violations, streamed to GDS and
+judged by the sign-off command. The partition meets setup and hold after its ECO stage and fails only
+the sign-off's port-register skew, which is listed; the top misses setup at its slow corner, and the
+whole sign-off run of the top and the project's own measurements of the block are recorded in
+`runs/`. The figures below come from the build of the commit that carries this README, at 8 threads,
+by the runs named. Open items stand in `signoff/pending` with their figures and reasons.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 697.5 ps | partition routed: -131.3 ps setup, -66.5 ps hold (fast corner); top placed with ideal clocks: -4.2 ps | runs/channel_route.rst, runs/top_placement.rst | not met |
-| Insertion delay, block pin to every flop and SRAM | 650 ps | partition alone 402 to 469 ps against its 220 ps share; top tree not built | runs/channel_route.rst | not met |
-| Core skew, flat | 120 ps | partition alone 67.5 ps; flat not measured | runs/channel_route.rst | open |
-| Hold buffers | under 7% of cell area | partition 6.2% | runs/channel_route.rst | partition only |
-| Idle standard-cell power | 15% of full load | not measured | | open |
-| SLVT share | 35% of cells | 18.5% of 316,779 placed cells | runs/top_placement.rst | met at placement |
-| Static IR drop | 3% per rail (1.5% a level) | not measured | | open |
+| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | setup +8.7 ps, hold +28.7 ps slow and +5.7 ps fast (flow, extracted); sign-off slack passes | runs/channel_route.rst, runs/signoff_excerpts.rst | met |
+| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | setup -50.2 ps at the slow corner (TNS -2,610 ps), hold +15.5 ps slow and -26.9 ps fast after the eco stage; sign-off read -74.0 ps | runs/top_route.rst, runs/signoff_excerpts.rst | not met |
+| Insertion delay, block pin to every flop and SRAM | 650 ps | partition alone 257 to 349 ps (flat, late derated arrival); through both levels the tree stage puts the partitions' registers at about 608 to 624 ps and the spine's at 607 to 659 ps; flat timing of the whole block not yet run | runs/measurements.rst, runs/top_route.rst | open |
+| Core skew, flat | 120 ps | partition alone 127.5 ps derated, 85.7 ps without derates; flat over the block not yet run | runs/measurements.rst | open |
+| Hold buffers | under 7% of cell area | partition 4.61%, spine 3.18%, whole block 4.4% | runs/measurements.rst, runs/top_route.rst | met |
+| Idle standard-cell power | 15% of full load | partition 5.17% (0.879 of 16.99 mW); the top not yet measured | runs/measurements.rst | partition met |
+| SLVT share | 35% of cells | 19.9% of 370,780 cells in the final databases (partition 17.3%) | runs/measurements.rst | met |
+| Static IR drop | 3% per rail (1.5% a level) | partition 1.05% on VDD and 0.98% on VSS; the top's not yet judged | runs/signoff_excerpts.rst | partition met |
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
 | Throughput, eight channels | 7.9 subcarriers a cycle | 7.993 | bench run `workload` | met |
 | Codeword transfer | 225 cycles | 225 | bench runs with `dec_ready` high | met |
-| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | top 28 of 30 and 12 of 20; partition passes | runs/mutants.rst | top listed miss |
-| Partition outline | about 1.5:1 at 62% | 1.51:1 at 59.6% | runs/channel_route.rst | listed miss |
+| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | partition 26 of 30 and 18 of 20; top 28 of 30 and 13 of 20 | runs/mutants.rst | top listed miss |
+| Coverage (sign-off bar 90% of lines and branches) | | 100% of lines and branches at both levels | runs/signoff_excerpts.rst | met |
+| Partition outline | about 1.5:1 at 62% | 1.51:1 at 59.2% | runs/channel_route.rst | listed miss |
 | Channels between partitions | at most 10 um | 8.64 um | runs/top_placement.rst | met |
-
-What is open stands in `signoff/pending`, with its figure and reason: the sign-off command's items and
-the project's own flow and floorplan items. The run records in `runs/` give the history.
 
 ## Building and testing
 
 The test command is `make test`: the reference model's tests and the sign-off command's design, bench
-and mutant checks at both levels. `make ci-flow` runs the flow at full size (synthesis, floorplan, power
-grid, scan, placement, and for the partition the clock tree, routing and GDS), then the equivalence of
-each synthesized netlist with its RTL, the early sign-off of each placed level, the floorplan and scan
-check, the SLVT share and the slack check. `.ci/run` calls both from a clean checkout.
+and mutant checks at both levels. `make ci-flow` runs both levels at full size through synthesis,
+floorplan, power grid, scan, placement, clock tree, routing, the ECO stage and GDS, then the
+equivalence of each synthesized netlist with its RTL, the early sign-off of each placed level, the
+floorplan and scan check, the SLVT share and the slack check, which fails on router violations or
+negative slack that `signoff/pending` does not list. `.ci/run` calls both from a clean checkout.
+
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on the partition and then on
+the top, and then the project's own checks: floorplan and scan structure, SLVT share, slack, the
+four-state reset run and the scan shift of the routed netlists (the simulator), flat timing with the
+insertion table and flat skew, hold-buffer share and idle power (`measure-channel`, `measure-top`),
+and the equivalence of the last netlists (`equiv-final`). Each own check has a fault target that shows
+it failing on a bad input (`check-floorplan-fault`, `check-slvt-fault`, `check-reset-fault`,
+`check-scan-fault`, `measure-faults`).
 
 Stages restart from the previous stage's saved database and are redone when the content of their inputs
 changes. `make clean` removes the build.
+
+## RTL freeze
+
+The RTL is frozen at commit 8ec7948 ("Select the output word on the FIFO count rather than on
+cw_ready"). A later RTL change needs a reason from a report, a review or a failing test, written in its
+commit. Two such changes are known and not made: a registered enable for stage B's output clock gates
+(the top's setup miss), and a guard that keeps the partition's assertions quiet until the core reset
+has arrived (the gate-level runs of the top from a random start).
 
 ## Tools
 
