@@ -67,7 +67,7 @@ proc trunk_buffer {name x y input} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   lappend trunk_cells $buffer
@@ -250,7 +250,7 @@ proc delay_buffer {prefix master input loads x y} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   foreach load $loads {

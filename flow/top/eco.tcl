@@ -211,7 +211,7 @@ proc pad_branches {ports masters} {
       foreach input [hold_path_inputs $pin] {
         foreach master $masters {
           begin_trial
-          insert_buffer -buffer_cell $master -load_pins $input -buffer_name hold -net_name hold
+          insert_buffer -buffer_cell $master -load_pins $input -buffer_name hold -net_name hold_net
           set misses [cone_misses $ends]
           end_trial -undo
           if {$misses > $best_misses + 0.5} {
@@ -222,7 +222,7 @@ proc pad_branches {ports masters} {
       }
       if {$best ne ""} {
         lassign $best input master
-        insert_buffer -buffer_cell $master -load_pins $input -buffer_name hold -net_name hold
+        insert_buffer -buffer_cell $master -load_pins $input -buffer_name hold -net_name hold_net
         incr changed
       }
     }
