@@ -58,11 +58,16 @@ picture-top: $(BUILD)/dint_top/place.png $(BUILD)/dint_top/route.png
 
 # PICTURES FOR THE RUN RECORDS
 .PHONY: runs-pictures
-runs-pictures: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb
+runs-pictures: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb $(BUILD)/dint_channel/final/dint_channel.odb \
+  $(BUILD)/dint_top/final/dint_top.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/dint_channel/place.def IMAGE=runs/dint_channel_place.png RESOLUTION=0.22 \
 	  openroad -no_init -exit flow/channel/picture.tcl > $(BUILD)/dint_channel/logs/runs_picture.log 2>&1
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/dint_top/place.def EXTRA_LEF=$(abspath $(CHANNEL_VIEWS))/dint_channel.lef \
 	  IMAGE=runs/dint_top_place.png WIDTH=800 HEIGHT=1040 $(PYTHON_EXE) scripts/layout_picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/dint_channel/final/dint_channel.def EXTRA_LEF=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  IMAGE=runs/dint_channel_route.png WIDTH=1000 HEIGHT=680 LAYERS=M1,M2,M3,M4,M5 $(PYTHON_EXE) scripts/layout_picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/dint_top/final/dint_top.def EXTRA_LEF=$(abspath $(CHANNEL_VIEWS))/dint_channel.lef \
+	  IMAGE=runs/dint_top_route.png WIDTH=800 HEIGHT=1040 LAYERS=M1,M2,M3,M4,M5,M6,M7 $(PYTHON_EXE) scripts/layout_picture.py
 
 # SLVT SHARE
 # The whole block counts: the top's own cells and every copy of the partition.

@@ -7,6 +7,8 @@ spine that arbitrates the channels onto four LDPC decoder ports and holds an AHB
 Each partition packs the demapper's soft bits into codeword order, restores shortened and punctured
 bits, and streams (16200,14400) codewords in the decoder's layout of 225 words of 72 soft bits.
 
+![Routed top level](runs/dint_top_route.png)
+
 ![Routed partition](runs/dint_channel_route.png)
 
 **Not signed off.** Both levels are routed at full size with no router violations, streamed to GDS and
