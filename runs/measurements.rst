@@ -62,6 +62,10 @@ Other checks of the same build:
 - Scan shift of the routed netlists (``make check-scan``): the partition's 4 chains of 2,833 flops and
   the top's 37 chains (the partitions' 32, the spine's four core chains of 2,241 to 2,242 flops and
   its ``hclk`` chain of 1,246) shift a pattern end to end.
-- Top (``make measure-top``): flat timing of the whole block with extracted parasitics, the insertion
-  table, flat skew and idle power had not finished on the rebuilt top when this pass ended. On an
-  earlier trial top of the same scripts it took about 20 minutes.
+- Whole block, flat across both levels with extracted parasitics (``make measure-top``): setup -64.6 ps
+  (TNS -12.9 ns) slow and +54.9 ps fast, hold +24.7 ps slow and -30.2 ps fast (partition inputs across
+  the outer strips), the same in shift mode; insertion 752.7 ps at the slow corner and 479.6 ps at the
+  fast one against 650 ps, ``hclk`` 214.1 ps; core skew 191.7 ps derated (108.7 ps without) slow and
+  148.2 ps (93.2 ps) fast against 120 ps; hold buffers 3.18% of the spine and 4.44% of the block; idle
+  power 7.49% of full load (12.4 of 165.5 mW). The insertion table is written to
+  ``build/measure/dint_top/insertion.rst``.

@@ -121,3 +121,34 @@ Before the rename, the gate-level runs of the synthesized top already failed: at
 random or all-ones start, the partition's RTL assertion on an unwritten group fires before the core
 reset has come down the top's reset pipeline, the known miss in signoff/pending. The partition's own
 timing view also reports a minimum period 47.7 ps short at its clock pin.
+
+The rebuilt top, after the rename, through every check but bench, coverage, mutants, gate-level
+simulation, power, IR drop and DRC, which this pass had no time for (``--only``, 13 minutes). The
+partition's run had not been repeated with its pending rows, so the levels check reads it as failed.
+The port-buffer, hold and LVS items are listed in signoff/pending; the unread AHB inputs have since
+been listed under [[allow]].
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 35 s
+    FAIL  structure    5 of 6 items passed, 40 s
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  crossings    5 of 5 items passed, 88 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  rtl          6 of 6 items passed, 104 s
+    ERROR lvs          1 of 3 items passed, 180 s
+    PASS  parasitics   3 of 3 items passed, 197 s
+    FAIL  electrical   8 of 13 items passed, 198 s
+    FAIL  slack        34 of 42 items passed, 198 s
+    PASS  corners      11 of 11 items passed, 198 s
+    PASS  grid         7 of 7 items passed, 242 s
+    PASS  macros       7 of 7 items passed, 244 s
+    PASS  routing      6 of 6 items passed, 751 s
+    PASS  constrained  19 of 19 items passed, 787 s
+    PASS  clocks       16 of 16 items passed, 787 s
+    PASS  exceptions   3 of 3 items passed, 787 s
+    PASS  sdc          21 of 21 items passed, 789 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL dint_top (not signed off): 16 passed; failed: structure, lvs, slack, electrical, levels; not run: bench, coverage, mutants, gatesim, f...

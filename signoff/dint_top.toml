@@ -83,3 +83,9 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "the writable registers hold at most 16 bits (PROFILE_MASK), so write data bits 16 to 31 are not stored; HTRANS bit 0 only tells SEQ from NONSEQ, which a zero-wait-state slave with word access alone treats alike"

@@ -14,18 +14,18 @@ bits, and streams (16200,14400) codewords in the decoder's layout of 225 words o
 **Not signed off.** Both levels are routed at full size with no router violations, streamed to GDS and
 judged by the sign-off command. The partition meets setup and hold after its ECO stage and fails only
 the sign-off's port-register skew, which is listed; the top misses setup at its slow corner, and the
-whole sign-off run of the top and the project's own measurements of the block are recorded in
-`runs/`. The figures below come from the build of the commit that carries this README, at 8 threads,
+sign-off run of the top (without its DRC, gate-level, power and IR checks) and the project's own
+measurements of the block are recorded in `runs/`. The figures below come from the build of the commit that carries this README, at 8 threads,
 by the runs named. Open items stand in `signoff/pending` with their figures and reasons.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | setup +8.7 ps, hold +28.7 ps slow and +5.7 ps fast (flow, extracted); sign-off slack passes | runs/channel_route.rst, runs/signoff_excerpts.rst | met |
 | Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | setup -50.2 ps at the slow corner (TNS -2,610 ps), hold +15.5 ps slow and -26.9 ps fast after the eco stage; sign-off read -74.0 ps | runs/top_route.rst, runs/signoff_excerpts.rst | not met |
-| Insertion delay, block pin to every flop and SRAM | 650 ps | partition alone 257 to 349 ps (flat, late derated arrival); through both levels the tree stage puts the partitions' registers at about 608 to 624 ps and the spine's at 607 to 659 ps; flat timing of the whole block not yet run | runs/measurements.rst, runs/top_route.rst | open |
-| Core skew, flat | 120 ps | partition alone 127.5 ps derated, 85.7 ps without derates; flat over the block not yet run | runs/measurements.rst | open |
+| Insertion delay, block pin to every flop and SRAM | 650 ps | 752.7 ps flat through both levels at the slow corner (late derated arrival, 99,689 sinks); partition alone 257 to 349 ps | runs/measurements.rst | not met |
+| Core skew, flat | 120 ps | 191.7 ps flat at the slow corner with derates, 108.7 ps without; partition alone 127.5 ps (85.7 ps) | runs/measurements.rst | not met |
 | Hold buffers | under 7% of cell area | partition 4.61%, spine 3.18%, whole block 4.4% | runs/measurements.rst, runs/top_route.rst | met |
-| Idle standard-cell power | 15% of full load | partition 5.17% (0.879 of 16.99 mW); the top not yet measured | runs/measurements.rst | partition met |
+| Idle standard-cell power | 15% of full load | 7.49% for the block (12.4 of 165.5 mW), partition 5.17% | runs/measurements.rst | met |
 | SLVT share | 35% of cells | 19.9% of 370,780 cells in the final databases (partition 17.3%) | runs/measurements.rst | met |
 | Static IR drop | 3% per rail (1.5% a level) | partition 1.05% on VDD and 0.98% on VSS; the top's not yet judged | runs/signoff_excerpts.rst | partition met |
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
