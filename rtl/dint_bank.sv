@@ -66,6 +66,7 @@ module dint_bank
   logic [1:0]            bank_read_q;
   logic [1:0]            bank_read_done;
   logic [WORD_WIDTH-1:0] bank_read_data [2];
+  bit                    reset_seen = 1'b0;      // assertions only
 
   for (genvar b = 0; b < 2; b++) begin : gen_bank
 
@@ -307,7 +308,7 @@ module dint_bank
 
     // ASSERTIONS
     always_ff @(posedge clock) begin
-      if (!reset) begin
+      if (!reset & reset_seen) begin
         for (int m = 0; m < MACROS_PER_BANK; m++) begin
           assert (!(start & (data_pick[m] != pick)))
             else $error("first word taken from another buffer than the one written");
@@ -365,8 +366,15 @@ module dint_bank
   assign active = |writer_active;
 
   // ASSERTIONS
+  // The checks start once a reset has been seen, since state from an unknown start means nothing.
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset & reset_seen) begin
       assert (!(read_request[0] & read_request[1]))
         else $error("both banks read in one cycle");
       assert (!(bank_read_done[0] & bank_read_done[1]))

@@ -548,7 +548,16 @@ module dint_gearbox
 
   assign chunks_pending = |chunk_valid | info_end_valid | parity_end_valid | staged_valid;
 
+  bit reset_seen = 1'b0;                     // assertions only
+
   // ASSERTIONS
+  // The checks start once a reset has been seen, since state from an unknown start means nothing.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [3:0] chunk_total;
 
   always_comb begin
@@ -562,7 +571,7 @@ module dint_gearbox
   end
 
   always_ff @(posedge clock) begin
-    if (!reset & advance) begin
+    if (!reset & reset_seen & advance) begin
       assert (chunk_total <= 4'd5)
         else $error("more than five chunks in one beat");
       assert (!(claim_step[1] & busy_step[1]))

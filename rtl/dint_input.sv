@@ -509,9 +509,18 @@ module dint_input
   // WAKE
   assign wake = head_valid | push | discard | discard_q;
 
+  bit reset_seen = 1'b0;                     // assertions only
+
   // ASSERTIONS
+  // The checks start once a reset has been seen, since state from an unknown start means nothing.
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset & reset_seen) begin
       assert (!(push & (queue_count == 2'd2)))
         else $error("input queue overrun");
       assert (!(advance & !gearbox_room))

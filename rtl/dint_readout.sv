@@ -339,9 +339,18 @@ module dint_readout
   assign cw_valid = valid_q;
   assign busy = active | (credit != 3'(CREDITS)) | valid_q;
 
+  bit reset_seen = 1'b0;                     // assertions only
+
   // ASSERTIONS
+  // The checks start once a reset has been seen, since state from an unknown start means nothing.
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset & reset_seen) begin
       assert (!(issue & current_read & !written[current_slot][group]))
         else $error("reader reached a group that is not written");
       assert (!(store & (fifo_count == 3'(FIFO_ENTRIES))))

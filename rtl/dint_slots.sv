@@ -225,9 +225,18 @@ module dint_slots
   assign holding = (state[0] == SLOT_FULL) | (state[0] == SLOT_READING)
                  | (state[1] == SLOT_FULL) | (state[1] == SLOT_READING);
 
+  bit reset_seen = 1'b0;                     // assertions only
+
   // ASSERTIONS
+  // The checks start once a reset has been seen, since state from an unknown start means nothing.
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset & reset_seen) begin
       assert (!(allocate & (state[allocate_slot] != SLOT_FREE)))
         else $error("slot allocated while in use");
       assert (!(allocate & discard & (allocate_slot == discard_slot)))

@@ -168,9 +168,18 @@ module dint_stage
     end
   end
 
+  bit reset_seen = 1'b0;                     // assertions only
+
   // ASSERTIONS
+  // The checks start once a reset has been seen, since state from an unknown start means nothing.
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset & reset_seen) begin
       for (int x = 0; x < BUFFERS; x++) begin
         for (int r = 0; r < CHUNK_BITS; r++) begin
           assert (!((route[x][r] != '0) & writing[x]))
