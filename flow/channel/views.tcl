@@ -35,7 +35,26 @@ puts [format "Views: %s corner, %s database, clock tree %s, worst setup %.1f ps,
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # VIEWS
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib
+set view $views/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $view
+
+# MINIMUM PERIOD
+# The model writer's minimum period on the clock pin follows none of the partition's paths: 745 ps at the slow
+# corner and 419 ps at the fast one, where the timer in the same session gives 687 and 617 ps, port paths
+# included, in line with the worst slack. The view takes the timer's figure, in the view's unit of 1 ps.
+set min_period [expr {[sta::find_clk_min_period [get_clocks core_clk] 1] * 1e12}]
+set file [open $view]
+set text [read $file]
+close $file
+set value [format %.5f $min_period]
+set pattern {(timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")[0-9.]+}
+if {![regexp {time_unit : "1ps"} $text] || [regsub $pattern $text "\\1$value\\2$value" text] != 1} {
+    error "views: $view has no single minimum period in ps"
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+puts [format "Views: minimum period %.1f ps" $min_period]
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
 }
