@@ -57,10 +57,31 @@ for path in block_gds_files.split():
         cell.clear_shapes()
     target.clear()
     mapping = pya.CellMapping()
-    added = mapping.from_names_full(target, block_top)
+    added = set(mapping.from_names_full(target, block_top))
     layout.copy_tree_shapes(block, mapping)
+
+    # The mapping places only the cells that it adds, and copy_tree_shapes copies no instances, so the
+    # block's instances of shared cells are copied here. Without them the block loses its kit cells and vias.
+    copied = 0
+    for index in [block_top.cell_index()] + list(block_top.called_cells()):
+        parent = mapping.cell_mapping(index)
+        if parent != target.cell_index() and parent not in added:
+            continue
+        for instance in block.cell(index).each_inst():
+            child = mapping.cell_mapping(instance.cell_index)
+            if child in added:
+                continue
+            array = instance.cell_inst.dup()
+            array.cell_index = child
+            layout.cell(parent).insert(array, layout.properties_id(block.properties(instance.prop_id)))
+            copied += 1
+    if target.child_instances() != block_top.child_instances():
+        print("GDS: %s has %d instances, its layout %d" % (block_top.name, target.child_instances(),
+                                                           block_top.child_instances()))
+        sys.exit(1)
     replaced.add(block_top.name)
-    print("GDS: %s from %s, %d cells of its own" % (block_top.name, path, len(added)))
+    print("GDS: %s from %s, %d cells of its own, %d instances of shared cells"
+          % (block_top.name, path, len(added), copied))
 
 # Vias come with their shapes from the DEF; any other cell must have a layout now.
 missing = []
