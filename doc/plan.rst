@@ -363,17 +363,19 @@ A word carries 441 bits: data in bits 431 to 0, last in 432, first in 433, the p
 
 A slice is an output register and a second entry. The ready passed upstream is registered, and the
 second entry takes the word in flight. ``dec_ready`` is the load enable of stage B's output
-register in the same cycle, and it also steps that slice's few control flops. No data multiplexer
-sees ``dec_ready``, and every ``dec_`` output is a bit of that register.
+register in the same cycle, and it also steps that slice's few control flops. Every ``dec_`` output
+is a bit of that register.
 
 A slice is cut into seven groups of 64 data bits, the last of 56 or 57. Each group keeps its own
 copy of the source select, the second-entry valid and the output valid, loaded from the same
 next-state logic as the main registers, so no control flop drives more than about 64 loads. Each
 group also has two clock gates, one for its output register and one for its second entry, which
-gives 14 gates a slice and 112 in the collector. ``dec_ready`` reaches the seven output gates of
-stage B and no data multiplexer. The control flops that stage B feeds form both next values from
-registered state, one for a taken and one for a held output word, and ``dec_ready`` picks between
-them at the last gate.
+gives 14 gates a slice and 112 in the collector. The output gate opens on registered state alone,
+while the group holds or receives a word, and ``dec_ready`` picks load or hold at each bit of the
+output register. A gate sees the clock a buffer tree ahead of its registers, so an enable taken
+from ``dec_ready`` had about 80 ps less than a register input and missed setup. The control flops
+that stage B feeds form both next values from registered state, one for a taken and one for a held
+output word, and ``dec_ready`` picks between them at the last gate.
 Stage B clears its flag bits in reset, so no ``dec_`` flag is unknown after reset.
 
 Ownership

@@ -109,8 +109,9 @@ module dint_slice #(
   end
 
   // ENTRY DATA
-  // The output register takes its load enable as a clock gate for each group, so that the ready from downstream
-  // reaches a few gates and no wide multiplexer. A gate stays shut while the slice is closed and empty.
+  // The output gate of each group opens on registered state alone, and the ready from downstream picks load or
+  // hold at each bit. The gate sees the clock a buffer tree ahead of its registers, so an enable from the late
+  // ready missed setup there. A gate stays shut while the slice is closed and empty.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
     localparam int LOW = g * GROUP_WIDTH;
     localparam int SIZE = (WIDTH - LOW < GROUP_WIDTH) ? WIDTH - LOW : GROUP_WIDTH;
@@ -120,7 +121,7 @@ module dint_slice #(
     logic [SIZE-1:0] skid_part;
     logic [SIZE-1:0] out_part;
     logic            group_open;
-    logic            out_enable;
+    logic            out_load;
     logic            skid_enable;
     logic            out_clock;
     logic            skid_clock;
@@ -135,12 +136,12 @@ module dint_slice #(
 
     // Gates
     assign group_open = (|group_select[g]) | group_skid_valid[g];
-    assign out_enable = (out_ready | ~group_out_valid[g]) & group_open;
+    assign out_load = out_ready | ~group_out_valid[g] | ~reset_n;
     assign skid_enable = (|group_select[g]) & ~group_skid_valid[g];
 
     dint_clock_gate u_out_gate (
       .clock       (clock),
-      .enable      (out_enable),
+      .enable      (group_open),
       .reset       (~reset_n),
       .scan_en     (scan_en),
       .gated_clock (out_clock)
@@ -162,7 +163,9 @@ module dint_slice #(
     // Only the sideband bits named in RESET_MASK are cleared, so that the port shows no unknown flag after reset
     // and the reset reaches no data bit.
     always_ff @(posedge out_clock) begin
-      out_part <= (group_skid_valid[g] ? skid_part : in_part) & ~(GROUP_RESET & {SIZE{~reset_n}});
+      if (out_load) begin
+        out_part <= (group_skid_valid[g] ? skid_part : in_part) & ~(GROUP_RESET & {SIZE{~reset_n}});
+      end
     end
 
     assign out_word[LOW +: SIZE] = out_part;
