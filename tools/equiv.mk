@@ -55,7 +55,47 @@ equiv-$(1): $$($(1)_EQUIV_NETLIST) $$($(1)_MACRO_LIBS)
 	  grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$$$status; }
 endef
 
+# LAYOUT AGAINST SYNTHESIS
+# $(1) is the level. The netlist written from the final database is proven against the synthesized
+# netlist that layout started from, register by register, with scan_en held at 0. The scan outputs
+# carry the chains in layout and a tie in synthesis, so both copies lose them. Together with
+# equiv-LEVEL, which proves the same synthesized netlist against the RTL, this proves the final
+# netlist against the RTL in two steps.
+define equiv_layout_rules
+$(1)_EQUIV_FINAL_NETLIST ?= $(BUILD)/$(1)/final/$(1).v
+$(1)_EQUIV_LAYOUT_DIR ?= $(BUILD)/$(1)/equiv_layout
+
+.PHONY: equiv-layout-$(1)
+equiv-layout-$(1): $$($(1)_EQUIV_FINAL_NETLIST) $$($(1)_EQUIV_NETLIST) $$($(1)_MACRO_LIBS)
+	rm -rf $$($(1)_EQUIV_LAYOUT_DIR)
+	mkdir -p $$($(1)_EQUIV_LAYOUT_DIR)/synthesis $$($(1)_EQUIV_LAYOUT_DIR)/netlist
+
+	python3 tools/equiv.py remove-ports --top $(1) --ports scan_out -- \
+	  $$($(1)_EQUIV_NETLIST) $$($(1)_EQUIV_LAYOUT_DIR)/synthesis/$(1).v
+	python3 tools/equiv.py remove-ports --top $(1) --ports scan_out -- \
+	  $$($(1)_EQUIV_FINAL_NETLIST) $$($(1)_EQUIV_LAYOUT_DIR)/netlist/$(1).v
+
+	python3 tools/equiv.py job designs/$(1).json --folder $$($(1)_EQUIV_LAYOUT_DIR) --reference synthesis/$(1).v \
+	  --netlist netlist/$(1).v --libraries $(EQUIV_LIBS) $$($(1)_MACRO_LIBS) --physical $(EQUIV_PHYSICAL_CELLS) \
+	  --scan --paired --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY)
+
+	cd $$$$(readlink -f $$($(1)_EQUIV_LAYOUT_DIR)) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$$$status; }
+endef
+
 .PHONY: equiv
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_rules,$(level))))
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_layout_rules,$(level))))
+
+# The layout step must fail on a final netlist whose first AND2 is made an OR2, and name the points
+# that differ. With copied clock gates the checker ends such a run with no answer (exit 2), not exit 1.
+.PHONY: equiv-layout-fault
+equiv-layout-fault: $(BUILD)/dint_channel/final/dint_channel.v
+	mkdir -p $(BUILD)/checks
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(BUILD)/checks/swapped_gate.v
+	! cmp -s $< $(BUILD)/checks/swapped_gate.v
+	! $(MAKE) equiv-layout-dint_channel dint_channel_EQUIV_FINAL_NETLIST=$(BUILD)/checks/swapped_gate.v \
+	  dint_channel_EQUIV_LAYOUT_DIR=$(BUILD)/checks/equiv_layout_fault
+	grep -h "diagnosis: points that differ" $(BUILD)/checks/equiv_layout_fault/eqcheck.out

@@ -62,15 +62,33 @@ def job(arguments):
         "verilog_design1_top: " + quote(top),
         "verilog_design2_top: " + quote(top),
         "liberty_files: " + listed(libraries),
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
-        "clock: " + listed(clocks),
     ]
+
+    # LAYOUT AGAINST SYNTHESIS
+    # Layout keeps every register and its name, so the registers are paired one to one. The clock
+    # tree copies clock gates for groups of registers, which each pair may take. The chains feed
+    # reset and enable registers through their scan inputs, which the pulse guard counts as moving
+    # although scan_en is held, so the guard is off. Plain controls take its place: clocks pass only
+    # buffers and clock gates, and clears come from one input or a synchronizer, in both netlists.
+    if arguments.paired:
+        lines += [
+            "registers: paired",
+            "cloned_gates: allow",
+            "controls: plain",
+            "control_rule: off",
+            "clock: " + listed(clocks),
+        ]
+    else:
+        lines += [
+            "mode: replace",
+            "golden_x: free",
+            "coarse_cells: true",
+            "clock: " + listed(clocks),
+        ]
 
     # The guard against pulses on clocks and resets takes one clock. With more it is off, and
     # glitches and crossings are left to timing and simulation.
-    if len(clocks) > 1:
+    if len(clocks) > 1 and not arguments.paired:
         lines.append("control_rule: off")
 
     # Scan enable low puts each scan flop on its functional data input.
@@ -147,6 +165,7 @@ command.add_argument("--hints")
 command.add_argument("--libraries", nargs="+", required=True)
 command.add_argument("--physical", nargs="*", default=[])
 command.add_argument("--scan", action="store_true")
+command.add_argument("--paired", action="store_true")
 command.add_argument("--threads", type=int, required=True)
 command.add_argument("--wall", type=int, required=True)
 command.add_argument("--memory", type=int, required=True)
