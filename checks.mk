@@ -88,14 +88,11 @@ check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/eco.odb
 	$(PYTHON) scripts/check_slack.py dint_top eco $(BUILD)/dint_top/logs/eco.log
 
 # EQUIVALENCE OF THE LAST NETLISTS
-# The netlists written from the final databases, with their scan chains stitched, against the RTL.
+# The netlists written from the final databases, with their scan chains stitched, against the RTL in
+# two steps: the synthesized netlists against the RTL, and the final netlists against them.
 .PHONY: equiv-final
 equiv-final: $(BUILD)/dint_channel/final/dint_channel.v $(BUILD)/dint_top/final/dint_top.v
-	$(MAKE) -k equiv \
-	  dint_channel_EQUIV_NETLIST=$(BUILD)/dint_channel/final/dint_channel.v dint_channel_EQUIV_SCAN=yes \
-	  dint_channel_EQUIV_DIR=$(BUILD)/dint_channel/equiv_final \
-	  dint_top_EQUIV_NETLIST=$(BUILD)/dint_top/final/dint_top.v dint_top_EQUIV_SCAN=yes \
-	  dint_top_EQUIV_DIR=$(BUILD)/dint_top/equiv_final
+	$(MAKE) -k equiv equiv-layout-dint_channel equiv-layout-dint_top
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, the sign-off command judges the partition and then the top, and the
