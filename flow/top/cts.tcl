@@ -56,7 +56,8 @@ set centre_x [expr {$sum_x / (2 * [llength $row_y])}]
 # A binary tree of hand-placed buffers: the root at the clock pin, a trunk to the centre tap between
 # rows 1 and 2, branches to the taps between rows 0 and 1 and between rows 2 and 3, and from each of
 # these a branch to the middle of each row. Wires longer than trunk_step get repeaters at even spacing.
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+# The trunk is built of SLVT buffers, as the partition's trunk is.
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_step [expr {150 * $dbu}]
 set trunk_cells {}
 
@@ -144,6 +145,14 @@ set tree_nets [list [$spine_net getName] [[[$block findBTerm hclk] getNet] getNa
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_R -no_inverters \
   -max_skew 30 -max_slew 80 -sink_clustering_size 40
 set_propagated_clock [all_clocks]
+
+# TRUNK WIRES
+# The trunk nets of up to 150 um get twice the width and spacing on M4 to M7, which halves the
+# resistance of their wire.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach cell $trunk_cells {
+  assign_ndr -ndr clock_trunk -net [[[$cell findITerm Y] getNet] getName]
+}
 
 # LATENCIES
 # A latency is midway between early and late, as the port budgets count it. A partition's registers are
