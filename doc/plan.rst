@@ -935,13 +935,13 @@ RTL freeze
 The RTL is frozen at commit 8ec7948, after the first full pass took both levels through routing, GDS
 and the sign-off command. Its last two changes came from routing reports: one read capture register
 for both banks, and the output word selected on the FIFO count. After the freeze an RTL change needs
-a reason from a report, a review or a failing test, written in its commit. Two are called for and not
-yet made:
+a reason from a report, a review or a failing test, written in its commit. Two have been made:
 
-- Stage B's output clock gates take their enable from ``dec_ready`` in the same cycle, and the gate
-  sees the clock 91 ps before its registers, so 28 enables miss setup at the top by up to 50 ps. A
-  registered enable ("the slice holds or receives a word"), with ``dec_ready`` choosing load or hold
-  at each bit, gives that path a full register budget.
-- The partition's assertions are guarded by the partition's own reset. In gate-level runs of the top
-  from a random or all-ones start they fire before the core reset has come down the top's reset
-  pipeline, so those runs fail although the design is correct.
+- Stage B's output clock gates took their enable from ``dec_ready`` in the same cycle, and a gate
+  sees the clock about 90 ps before its registers, so 40 enables missed setup at the top by up to
+  55 ps in the sign-off run. Each output gate now opens on registered state, while its group holds
+  or receives a word, and ``dec_ready`` chooses load or hold at each bit (commit 5ee62e4).
+- The partition's assertions were guarded by the partition's own reset, so in the top's gate-level
+  runs from a random or all-ones start they fired before the core reset had come down the top's
+  reset pipeline. Each unit's assertions now wait for a flag that its reset sets. The flag is read
+  by assertions only, and the synthesized partition is unchanged (commit aa65066).

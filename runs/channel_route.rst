@@ -196,3 +196,28 @@ leaves. On the same placed database, before routing, insertion at the registers 
 477 ps to 226 to 272 ps, the SRAM clock pins from 473 to 491 ps to 250 to 256 ps, skew from 60 to
 46 ps and hold cells from 6.5% to 2.6% of cell area. The worst register clock-pin slew at the typical
 corner fell from 72.8 ps, over the 60 ps limit, to 42.9 ps.
+
+Port-register balance, a trial not taken
+----------------------------------------
+
+The sign-off clocks check holds every register on a port path within 34.9 ps of those registers'
+mean arrival. The build above misses it by 58.6 ps at the slow corner and 40.3 ps at the fast one.
+Reading the tree gave two causes:
+
+- The always-on trunk's tap 2 served 11 leaf cells spread over 84 um, and the tree builder added two
+  levels under it. Its far group of four leaves (``skid_data``, ``dm_header``, ``dm_valid``,
+  ``ready_q``) hung on an RVT BUFx4 and came 51 ps late at the slow corner. The same group is the
+  late end of the partition's flat skew pair. Every gated-trunk tap spans 26 um or less.
+- ``profiles_q`` and ``enable_q`` sit on leaves of three to six registers right below a branch, and
+  the always-on trunk is RVT while the port mean is set mostly by the 432 ``cw_data`` registers on
+  the SLVT trunk. RVT gains more from the slow to the fast corner, so they fall 15 to 20 ps early
+  there. Tap balance looks at the slow corner only.
+
+A trial clock stage split taps whose loads span more than 30 um, resized each port register's leaf
+cell towards the port mean at both corners, and put a delay buffer ahead of leaves still 15 ps
+early. In the stage's own estimate the furthest port register moved from 54.2 to 13.0 ps at the slow
+corner, 32.9 to 13.1 ps at the typical one and 37.0 to 20.4 ps at the fast one, and the register
+skew from 84.0 to 45.2 ps, with the mean insertion unchanged. Setup after the stage fell from
++20.2 ps to -0.7 ps: ``queue_count`` to ``head_data`` had taken its margin from ``queue_count``'s
+early clock, and its path carries the hold padding of the ``dm_data`` inputs. The trial was not
+routed, and it is not in the flow. Hold padding on the ``dm_data`` side alone would be the next step.

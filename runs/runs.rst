@@ -97,7 +97,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - 14,000 tracks at global route, cleared by the router
      - 0
      - 29,097 synthesized
-   * - top_route, final
+   * - top_route, balanced delay chains
      - dint_top
      - eco stage, GDS, sign-off
      - -50.2 ps
@@ -106,6 +106,24 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - none
      - 0
      - 3.18% hold cells
+   * - top_route, RTL after the freeze changes
+     - dint_top
+     - eco stage, GDS, part of the sign-off
+     - -30.9 ps
+     - -513 ps
+     - -54.1 ps (fast)
+     - none
+     - 0
+     - 38,311 synthesized, 2.05% hold cells
+   * - top_route, SLVT trunk on double-width wires
+     - dint_top
+     - eco stage, GDS, sign-off without DRC
+     - -65.7 ps
+     - -10,310 ps
+     - +1.8 ps (fast)
+     - none
+     - 0
+     - 1.82% hold cells
 
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``channel_route.rst``,
 ``top_placement.rst``, ``top_route.rst``, ``mutants.rst``, ``measurements.rst``, and excerpts of the

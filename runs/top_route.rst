@@ -41,8 +41,20 @@ after extraction unless named; every run below had 0 router violations and no gl
      - +15.5 ps
      - -26.9 ps (-4.7 ns)
      - 3.18%
+   * - RTL after the freeze changes (stage B loads on dec_ready at each bit)
+     - the same, minimum period from the timer
+     - -30.9 ps (-0.5 ns)
+     - -6.1 ps
+     - -54.1 ps (-19.5 ns)
+     - 2.05%
+   * - SLVT trunk on double-width wires
+     - the same
+     - -65.7 ps (-10.3 ns)
+     - +2.8 ps
+     - +1.8 ps (0)
+     - 1.82%
 
-The last row is the build that the README names. Its tree stage put the partition clock pins at 324
+The last row is the build that the README names; the rows before it are described below. Its tree stage put the partition clock pins at 324
 to 338 ps and the spine registers at 607 to 659 ps (mean 635 ps), against the partitions' registers
 at about 608 to 624 ps.
 
@@ -65,3 +77,53 @@ gate sees the clock 91 ps before its registers and the ICGx1 needs 64 ps of setu
 for a path of 132 ps. The fix is in the slice's RTL (a registered enable, with ``dec_ready`` choosing
 load or hold at each bit), which this pass has not made. The fast-corner hold misses are all on
 partition inputs across the outer strips, which the top cannot pad.
+
+Rows in the outer strips, a trial not taken
+-------------------------------------------
+
+The sign-off run lists 800 ports without a buffer, ``dm_ready`` over its output slew limit, and fast
+corner hold misses on the partition inputs, all across the 10 um outer strips, which the floorplan
+keeps free of cells. A trial floorplan gave the strips 4,224 short rows, 7.8 um wide, with a tap on
+each (``tapcell`` missed 11 rows at the partition corners, which got one by script), and the
+placement stage put a buffer on every port other than the clocks and the decoder ports (818 cells,
+BUFx2 SLVT on inputs and BUFx4 SLVT on outputs), held against repair. The power straps already reach
+the strips. In that trial only ``dec_ready`` met logic without a buffer after the tree, ``dm_ready``
+met its slew limit at placement, and no input missed fast-corner hold before routing. Setup on the
+``dm_`` inputs after the tree fell from -80.8 to -123.0 ps: the input buffer costs about 19 ps, and
+the constraints' reference register came out 26 ps later. The trial stopped before routing, and it
+is not in the flow. The eco stage would also need the hold exclusion of the outer inputs lifted, so
+that repair can pad them in the new rows.
+
+RTL after the freeze changes
+----------------------------
+
+With stage B's output gates opened on registered state, no ``dec_ready`` path was left among the
+worst after the tree, and the eco stage ended at -30.9 ps (TNS -513 ps) at the slow corner. A
+sign-off run of that build (build/so/top_s4, stopped after its timing checks, since the next row
+replaced the build) read setup -32.3 ps from ``cw_data`` of partition 5 to stage B, 1,358 endpoints
+and -11.9 ns in all, and hold -52.9 ps at the fast corner on 731 outer-strip inputs. The partition
+views' minimum period from the timer took away the min_period misses. The spine's registers ran
+about 50 ps before the partitions' registers after routing (mean 612.6 ps against pins at 365 to
+392 ps), which is what the outer-strip inputs' hold reads.
+
+SLVT trunk on double-width wires
+--------------------------------
+
+The RVT trunk buffers saw 70 to 144 ps of input slew and took 49 to 73 ps each, and each trunk wire
+another 22 to 40 ps. The router already took the trunk to M7, and the path to row 3 is as short as
+the floorplan allows. SLVT buffers (BUFx16f) at the same 150 um spacing, with a non-default rule of
+twice the width and spacing on M4 to M7 for the trunk nets, brought the partition clock pins from
+355 to 379 ps to 202 to 221 ps in the tree stage, and the spine's registers came down with them.
+Repeaters every 100 um, BUFx24 at the centre and quarter taps, and SLVT or RVT buffers below the
+spine buffer were tried and gained nothing or lost setup.
+
+After routing, the partition pins arrive at 210 to 215 ps and the spine registers at 499 to 532 ps
+(mean 513 ps). Both corners meet hold after the eco stage, the outer-strip inputs included, with
+1,848 hold cells (1.82% of the top's cell area). Setup misses by 65.7 ps (TNS -10.3 ns) on the
+``dm_`` inputs: the port budget counts from a spine register at 552 ps, and the partition asks
+100 ps of setup at its pin, which holds the partition's own 40 ps of input hold padding. The ``dm_``
+inputs thus see a window of about 290 ps between the spine's mean and the partition pin, for setup,
+and their hold sets its other edge; moving the spine earlier trades one for the other. Widening the
+window needs the partition's input padding moved onto the top's side, where the outer strips now
+have no rows (see the trial above).
+
