@@ -53,7 +53,7 @@ of the partition's tree that also fail the sign-off's port-register skew.
 
 Other checks of the same build:
 
-- SLVT share (``make check-slvt``): partition 17.3% of 39,672 cells, whole block 19.9% of 370,780
+- SLVT share (``make check-slvt``): partition 17.3% of 39,672 cells, whole block 20.5% of 371,891
   cells, against 35%.
 - Floorplan (``make check-floorplan-channel``): 205.31 x 136.08 um, 1.51:1, 59.2% at the floorplan
   against 62% (listed), 63.9% placed; four chains of 2,833 flops.
@@ -62,10 +62,12 @@ Other checks of the same build:
 - Scan shift of the routed netlists (``make check-scan``): the partition's 4 chains of 2,833 flops and
   the top's 37 chains (the partitions' 32, the spine's four core chains of 2,241 to 2,242 flops and
   its ``hclk`` chain of 1,246) shift a pattern end to end.
-- Whole block, flat across both levels with extracted parasitics (``make measure-top``): setup -64.6 ps
-  (TNS -12.9 ns) slow and +54.9 ps fast, hold +24.7 ps slow and -30.2 ps fast (partition inputs across
-  the outer strips), the same in shift mode; insertion 752.7 ps at the slow corner and 479.6 ps at the
-  fast one against 650 ps, ``hclk`` 214.1 ps; core skew 191.7 ps derated (108.7 ps without) slow and
-  148.2 ps (93.2 ps) fast against 120 ps; hold buffers 3.18% of the spine and 4.44% of the block; idle
-  power 7.49% of full load (12.4 of 165.5 mW). The insertion table is written to
-  ``build/measure/dint_top/insertion.rst``.
+- Whole block, flat across both levels with extracted parasitics (``make measure-top``), after the
+  SLVT trunk: setup -49.4 ps (TNS -9.5 ns) slow and +100.8 ps fast, hold -28.7 ps slow (``dec_ready``
+  to stage B's output register, TNS -1.9 ns) and +5.7 ps fast, the same in shift mode; insertion
+  576.5 ps at the slow corner and 392.5 ps at the fast one against 650 ps, ``hclk`` 202.1 ps; core
+  skew 155.0 ps derated (91.6 ps without) slow and 113.3 ps (66.5 ps) fast against 120 ps, from the
+  partition's ``u_input.skid_data[1]`` leaf group; hold buffers 1.82% of the spine and 4.27% of the
+  block; idle power IDLE_FIGURE. The insertion table is written to
+  ``build/measure/dint_top/insertion.rst``. The build before the SLVT trunk read an insertion of
+  752.7 ps and a core skew of 191.7 ps derated.
