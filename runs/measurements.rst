@@ -68,6 +68,6 @@ Other checks of the same build:
   576.5 ps at the slow corner and 392.5 ps at the fast one against 650 ps, ``hclk`` 202.1 ps; core
   skew 155.0 ps derated (91.6 ps without) slow and 113.3 ps (66.5 ps) fast against 120 ps, from the
   partition's ``u_input.skid_data[1]`` leaf group; hold buffers 1.82% of the spine and 4.27% of the
-  block; idle power IDLE_FIGURE. The insertion table is written to
+  block; idle power 7.40% of full load (12.2 of 164.9 mW). The insertion table is written to
   ``build/measure/dint_top/insertion.rst``. The build before the SLVT trunk read an insertion of
   752.7 ps and a core skew of 191.7 ps derated.

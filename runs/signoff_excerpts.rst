@@ -6,9 +6,9 @@ Lines from the sign-off command on the routed levels of the build that the READM
 Partition
 ---------
 
-The whole run on the final database, with ``--record`` (``runs/signoff.csv``). It took 25 minutes. The
-port-register skew misses stand in signoff/pending, which did not hold them yet when this run started,
-so its verdict reads FAIL; with the pending rows the same result reads OPEN.
+The whole run on the final database, with ``--record`` (``runs/signoff.csv``), repeated in this pass
+on the GDS that the changed merge script streams. It took 18 minutes and reads SIGNOFF OPEN: 27
+checks pass, and the port-register skew misses, listed in signoff/pending, are its only open items.
 
 ::
 
@@ -90,3 +90,7 @@ Figures of that run: setup slack -72.2 ps, hold slack -1.5 ps, 22.93 mW on the w
 typical corner, coverage 100% of 1,057 lines and 397 branches. The LVS check now traces the merged
 GDS: the merge had dropped the partition's kit cells and vias, and copies them since. The minimum
 period at the partition clock pins, which the views now take from the timer, passes.
+
+After the partition's run, a short run of the top (``--only lock,design,bench,levels,goals``,
+build/so/top_s6) read the levels check OPEN, since the partition's own run is OPEN on listed items,
+and passed the bench and the goals.

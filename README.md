@@ -27,7 +27,7 @@ and reasons.
 | Insertion delay, block pin to every flop and SRAM | 650 ps | 576.5 ps flat through both levels at the slow corner (late derated arrival, 99,689 sinks); partition alone 257 to 349 ps | runs/measurements.rst | met |
 | Core skew, flat | 120 ps | 155.0 ps flat at the slow corner with derates, 91.6 ps without, 113.3 ps at the fast corner; partition alone 127.5 ps (85.7 ps) | runs/measurements.rst | not met |
 | Hold buffers | under 7% of cell area | partition 4.61%, spine 1.82%, whole block 4.27% | runs/measurements.rst, runs/top_route.rst | met |
-| Idle standard-cell power | 15% of full load | 7.49% for the block (12.4 of 165.5 mW), partition 5.17% | runs/measurements.rst | met |
+| Idle standard-cell power | 15% of full load | 7.40% for the block (12.2 of 164.9 mW), partition 5.17% | runs/measurements.rst | met |
 | SLVT share | 35% of cells | 20.5% of 371,891 cells in the final databases (partition 17.3%) | runs/measurements.rst | met |
 | Static IR drop | 3% per rail (1.5% a level) | partition 1.05% on VDD and 0.98% on VSS, top 0.82% and 0.65% | runs/signoff_excerpts.rst | met |
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
