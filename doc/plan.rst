@@ -640,6 +640,9 @@ The trunk rises to a tap between rows 1 and 2, and two equal branches go on to t
 and 1 and between rows 2 and 3. Each of these splits into two equal branches to the clock pins of
 its two rows, which face each other across the spine in the middle of each partition's pin band.
 Spine sinks join the nearest tap. The collector slices and the counters have their own gates.
+The trunk buffers are SLVT BUFx16f at most 150 um apart, on wires of twice the width and spacing on
+M4 to M7. With RVT buffers the trunk's slews reached 144 ps and the partition pins about 380 ps
+after routing; with the SLVT trunk they arrive at 210 to 215 ps.
 
 Inside a partition the root clock gate sits at the clock pin, ahead of the partition's own tree,
 and the always-on part takes the clock ahead of it. The SRAM clock pins are on the register tree
