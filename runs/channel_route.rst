@@ -200,8 +200,8 @@ corner fell from 72.8 ps, over the 60 ps limit, to 42.9 ps.
 Port-register balance, a trial not taken
 ----------------------------------------
 
-The sign-off clocks check holds every register on a port path within 34.9 ps of those registers'
-mean arrival. The build above misses it by 58.6 ps at the slow corner and 40.3 ps at the fast one.
+The sign-off clocks check holds every register on a port path within 34.9 ps of the mean arrival of
+all the partition's registers. The build above misses it by 58.6 ps at the slow corner and 40.3 ps at the fast one.
 Reading the tree gave two causes:
 
 - The always-on trunk's tap 2 served 11 leaf cells spread over 84 um, and the tree builder added two
@@ -221,3 +221,65 @@ skew from 84.0 to 45.2 ps, with the mean insertion unchanged. Setup after the st
 +20.2 ps to -0.7 ps: ``queue_count`` to ``head_data`` had taken its margin from ``queue_count``'s
 early clock, and its path carries the hold padding of the ``dm_data`` inputs. The trial was not
 routed, and it is not in the flow. Hold padding on the ``dm_data`` side alone would be the next step.
+
+Port-register balance in the eco stage
+--------------------------------------
+
+The balance now runs in the eco stage, on the routed and extracted database and ahead of the repair
+rounds (flow/channel/eco.tcl). The port registers are found by query: the ends of paths from every
+input other than the clock, and the starts of paths to every output. The mean is that of all 11,332
+registers, as sign-off takes it (266.2 ps slow, 181.5 ps fast in the stage, against sign-off's 266.0
+and 182.1 ps on the build above). Two edits follow from the causes found in the trial:
+
+- A port register more than 19.9 ps late at the slow corner gets the RVT buffers between its tap and
+  itself swapped for their SLVT twins. The footprints and pins are the same, so no wire moves. Three
+  buffers under the always-on tap 2 were swapped.
+- A tap whose port registers all come more than 24.9 ps early at the fast corner gets a BUFx2 ahead of
+  it, placed beside the tap with every other cell held, and routed. Tap 3 of the always-on trunk, with
+  the 28 registers of ``profiles_q``, ``enable_q``, the reset and wake registers and four of
+  ``head_data``, got one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers about the mean
+     - Slow corner
+     - Fast corner
+   * - before the balance
+     - -26.4 to +59.1 ps
+     - -39.8 to +7.0 ps
+   * - after the balance
+     - -21.4 to +23.7 ps
+     - -25.5 to +1.2 ps
+
+The swap moved ``ready_q``'s clock 30 ps earlier, and with it the capture of ``core_rst_n`` to
+``ready_q``; the repair rounds met setup again. The eco stage's setup margin went from 5 to 12 ps: the views' session, which
+times the ports without driving cells from a reference register of its own, read ``core_rst_n`` to
+``ready_q`` at -3.3 ps where the stage read +4.6 ps, and its minimum period of 700.8 ps would have
+failed the top's clock check. The outputs are now held to a slew of 130 ps in the eco stage, since
+``dm_ready`` reaches the top's port by a short wire and its driver stood 63 um inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eco stage (8 threads)
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+     - Views' minimum period (slow, typical, fast)
+   * - before the balance (build above)
+     - +8.7 ps
+     - +28.7 ps
+     - +5.7 ps
+     - 687.0, 634.0, 616.7 ps
+   * - with the balance, setup margin 12 ps
+     - +12.4 ps
+     - +7.6 ps
+     - +5.4 ps
+     - 693.0, 634.1, 582.4 ps
+
+A whole sign-off run of this build (build/signoff/dint_channel, recorded in runs/signoff.csv) ended
+SIGNOFF PASS: 28 checks passed. The port registers lie within 22.7 ps of the mean at SS, 21.2 ps at
+TT and 26.1 ps at FF (limit 34.9 ps); setup +13.0 ps at SS, hold +4.9 ps at FF; IR drop 1.05%; the deck
+found no marker outside the stock rules on its 59 windows; mutants 26 of 30 and 18 of 20.
+

@@ -37,13 +37,212 @@ remove_fillers
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners "routed"
 
+# PORT REGISTER BALANCE
+# Sign-off holds each register on a port path within 5% of the period of the mean arrival of all
+# registers, at every corner. The always-on trunk's subtrees below the taps are RVT, and RVT scales
+# more from corner to corner than the SLVT gated trunk, which carries most of the registers and so
+# sets the mean. A port register can therefore sit late at the slow corner or early at the fast
+# one. Registers late at the slow corner by more than late_aim get the RVT tree buffers between
+# their tap and themselves swapped for SLVT twins, which keeps every pin and wire in place. A tap
+# whose port registers all come early at the fast corner by more than early_aim gets a delay
+# buffer ahead of it, placed and routed here. The repair rounds below then see the new arrivals.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set port_skew_limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+set late_aim [expr {$port_skew_limit - 15}]
+set early_aim [expr {$port_skew_limit - 10}]
+
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc instance_of {pin_name} {
+    regsub {/[^/]+$} $pin_name {}
+}
+
+# Registers on a path from an input other than the clock, or on a path to an output.
+proc port_registers {} {
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+        dict set registers [instance_of [get_full_name $pin]] $pin
+    }
+    set found {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set name [instance_of [get_full_name [get_property $path endpoint]]]
+        if {[dict exists $registers $name]} {
+            dict set found $name [dict get $registers $name]
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+            -endpoint_path_count 1000] {
+        set name [instance_of [get_full_name [get_property $path startpoint]]]
+        if {[dict exists $registers $name]} {
+            dict set found $name [dict get $registers $name]
+        }
+    }
+    return $found
+}
+
+proc register_means {} {
+    set means {}
+    set pins [all_registers -clock_pins]
+    foreach scene {slow fast} {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [clock_arrival $pin $scene]}]
+        }
+        dict set means $scene [expr {$sum / [llength $pins]}]
+    }
+    return $means
+}
+
+# Clock cells from a register up to its tap, the first placed-and-fixed trunk cell; the tap last.
+proc clock_path {register} {
+    global block
+    set inst [$block findInst $register]
+    set iterm [$inst findITerm CLK]
+    set cells {}
+    while {1} {
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return $cells
+        }
+        lappend cells $driver
+        if {[$driver getPlacementStatus] eq "FIRM"} {
+            return $cells
+        }
+        set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    }
+}
+
+proc balance_report {label registers means} {
+    foreach scene {slow fast} {
+        set worst_late 0.0
+        set worst_early 0.0
+        dict for {name pin} $registers {
+            set off [expr {[clock_arrival $pin $scene] - [dict get $means $scene]}]
+            set worst_late [expr {max($worst_late, $off)}]
+            set worst_early [expr {min($worst_early, $off)}]
+        }
+        puts [format "ECO: %s, %s corner, port registers from %.1f to %+.1f ps about the mean of %.1f ps" \
+            $label $scene $worst_early $worst_late [dict get $means $scene]]
+    }
+}
+
+set port_registers [port_registers]
+set means [register_means]
+balance_report "port registers before balance" $port_registers $means
+
+set swapped {}
+set early_taps {}
+set other_taps {}
+dict for {name pin} $port_registers {
+    set path [clock_path $name]
+    set tap [lindex $path end]
+    if {[clock_arrival $pin slow] - [dict get $means slow] > $late_aim} {
+        foreach cell [lrange $path 0 end-1] {
+            set master [[$cell getMaster] getName]
+            if {[regexp {^(BUF.*)_ASAP7_75t_R$} $master -> base]} {
+                set twin [$db findMaster ${base}_ASAP7_75t_SL]
+                if {$twin ne "NULL"} {
+                    $cell swapMaster $twin
+                    dict set swapped [$cell getName] $master
+                }
+            }
+        }
+    }
+    if {[dict get $means fast] - [clock_arrival $pin fast] > $early_aim} {
+        dict set early_taps [$tap getName] 1
+    } else {
+        dict set other_taps [$tap getName] 1
+    }
+}
+puts "ECO: [dict size $swapped] tree buffers on late port registers' clock paths swapped to SLVT"
+
+set delay_master [$db findMaster BUFx2_ASAP7_75t_R]
+set delay_taps {}
+foreach name [dict keys $early_taps] {
+    if {![dict exists $other_taps $name]} {
+        lappend delay_taps $name
+    }
+}
+if {[llength $delay_taps]} {
+    # Only the new buffers move: every other cell is held for the legalisation. Nets on the new
+    # buffers are routed with the incremental global route and a detailed route.
+    global_route -start_incremental
+    set delayed {}
+    foreach name $delay_taps {
+        set tap [$block findInst $name]
+        set input [[$tap findITerm A] getNet]
+        # The trunk's cells and nets are held from repair; the hold is lifted for the edit.
+        set held_input [$input isDoNotTouch]
+        set held_tap [$tap isDoNotTouch]
+        $input setDoNotTouch 0
+        $tap setDoNotTouch 0
+        set cell [odb::dbInst_create $block $delay_master ${name}_port_delay]
+        set output [odb::dbNet_create $block ${name}_port_delay_out]
+        $output setSigType CLOCK
+        [$cell findITerm A] connect $input
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $output
+        [$cell findITerm Y] connect $output
+        $input setDoNotTouch $held_input
+        $tap setDoNotTouch $held_tap
+        $output setDoNotTouch $held_input
+        lassign [$tap getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend delayed $cell
+        set wire [$input getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $delayed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach cell $delayed {
+        $cell setPlacementStatus FIRM
+        set_dont_touch [get_cells [$cell getName]]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M5
+    extract_parasitics -ext_model_file $rules -for_timing
+}
+puts "ECO: [llength $delay_taps] delay buffers ahead of taps whose port registers are all early"
+balance_report "port registers after balance" $port_registers [register_means]
+
 # REPAIR ON EXTRACTED WIRES
-# Slews are held to 290 ps, as in the route stage.
+# Slews are held to 290 ps, as in the route stage. The outputs are held to 130 ps: at the top, dm_ready
+# runs from its pin to the top's port by a short wire and meets the top's output slew limit of 150 ps
+# there, and its driver stood 63 um inside the partition with a slew of 169 ps at the port.
 set_max_transition 290 [current_design]
+set_max_transition 130 [all_outputs]
 # Rounds of setup, hold and electrical repair, each routed and extracted again; a round that makes
-# things worse is undone. The hold margin is the one of the tree stage; the setup margin covers
-# sign-off's extraction, which read 1.6 ps worse than the flow's on the first clean route.
-repair_routed_timing -rounds 4 -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+# things worse is undone. The hold margin is the one of the tree stage. The setup margin covers
+# sign-off's extraction, which read 1.6 ps worse than the flow's on the first clean route, and the
+# views' session, which times the ports from a reference register of its own without the driving
+# cells: after the port-register balance it read core_rst_n to ready_q 7.9 ps worse than this stage,
+# and a view's minimum period over the clock period fails at the top.
+repair_routed_timing -rounds 4 -setup_margin 12 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer M1 -top_routing_layer M5]
 report_corners "repaired"
 
