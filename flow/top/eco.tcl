@@ -41,101 +41,93 @@ extract_parasitics -ext_model_file $rules -for_timing
 report_corners "routed"
 
 # LATE PATHS
-# The repair's own setup steps were all taken back on these extracted wires, while a larger driver on a
-# long wire gained up to 60 ps. Along the worst path of each late end, a buffer therefore goes where that
-# gains in total negative slack without losing hold, and every other cell takes the size or threshold
-# voltage of its function that gains most.
-proc cell_families {} {
-  set families {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      set name [$master getName]
-      if {[string match *xp* $name] || [string match *x1p* $name]} {
-        continue
-      }
-      if {[regexp {^([A-Z][A-Za-z0-9]*?)x[0-9]+(p[0-9]+)?f?_ASAP7_75t_(R|SL)$} $name -> stem]
-          && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} $stem]} {
-        dict lappend families $stem $name
-      }
-    }
-  }
-  return $families
-}
-
-proc size_paths {rounds} {
-  set families [cell_families]
-  set changes 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set changed 0
-    set ends [lmap path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-      get_full_name [get_property $path_end endpoint]
-    }]
-    foreach end $ends {
-      set target [get_pins -quiet $end]
-      if {![llength $target]} {
-        set target [get_ports $end]
-      }
-      set outputs {}
-      foreach point [get_property [find_timing_paths -path_delay max -to $target] points] {
-        if {[get_property [get_property $point pin] direction] eq "output"} {
-          lappend outputs [get_full_name [get_property $point pin]]
-        }
-      }
-      foreach output $outputs {
-        set pin [get_pins -quiet $output]
-        if {![llength $pin]} {
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        set setup [sta::total_negative_slack -max]
-        set hold [sta::total_negative_slack -min]
-        if {[string match BUF* $master]} {
-          begin_trial
-          remove_buffers [list $cell]
-          if {[sta::total_negative_slack -max] > $setup + 0.5 && [sta::total_negative_slack -min] >= $hold - 0.5} {
-            end_trial -keep
-            incr changed
-            continue
-          }
-          end_trial -undo
-        }
-        if {![regexp {^([A-Z][A-Za-z0-9]*?)x[0-9]+(p[0-9]+)?f?_ASAP7_75t_(R|SL)$} $master -> stem]
-            || ![dict exists $families $stem]} {
-          continue
-        }
-        set best $master
-        foreach candidate [dict get $families $stem] {
-          if {$candidate eq $master} {
-            continue
-          }
-          replace_cell $cell $candidate
-          if {[sta::total_negative_slack -max] > $setup + 0.5 && [sta::total_negative_slack -min] >= $hold - 0.5} {
-            set best $candidate
-            set setup [sta::total_negative_slack -max]
-          }
-        }
-        replace_cell $cell $best
-        if {$best ne $master} {
-          incr changed
-        }
-      }
-    }
-    incr changes $changed
-    if {!$changed} {
-      break
-    }
-  }
-  return $changes
-}
-
-# The hold of dec_ready is padded on its branches below, after its shared logic has been made as fast as
-# it goes here.
+# The setup repair here sizes no cells. A stage of its own that sized the cells along the worst paths
+# made 242 changes on this build, with 874 late ends from dec_ready, and their incremental route moved
+# the trunk to a row of partitions: that tap's delay doubled at the fast corner and the demapper inputs
+# missed hold by 36 ps. Setup is left to the repair rounds below.
 global_route -start_incremental
-set_false_path -hold -from [get_ports dec_ready*]
-puts "ECO: [size_paths 3] cells sized or taken out on late paths"
-unset_path_exceptions -hold -from [get_ports dec_ready*]
-report_corners "sized"
+
+# DEMAPPER INPUT HOLD
+# The demapper inputs reach the partition pins by straight wires across the outer strips, where the top
+# has no rows for hold cells, and their budget counts from the spine's mean arrival with no minimum delay.
+# Their hold at the fast corner is therefore set by the spine's clock against the partition pins alone.
+# The tree stage balances the two on estimates that came 10 to 30 ps off the routed design for these
+# inputs, so here, on the extracted wires, the spine buffer first takes its RVT twin, which has the same
+# footprint and pins and so moves no wire, and only then do delay buffers go after it, at its loads,
+# until that hold holds a margin. A buffer ahead of it had the trunk's centre net routed again, which
+# slowed the branch to two partition rows by 40 ps at the fast corner. Each step costs these inputs
+# about twice its delay in setup at the slow corner.
+set dm_hold_margin 3.0
+set dm_inputs [get_ports {dm_valid* dm_header* dm_count* dm_data*}]
+proc dm_hold {} {
+  global dm_inputs
+  set path [lindex [find_timing_paths -from $dm_inputs -path_delay min -group_path_count 1] 0]
+  return [get_property $path slack]
+}
+set spine_buffer [$block findInst clock_trunk_spine]
+set spine_delays {}
+if {[dm_hold] < $dm_hold_margin} {
+  set twin [[ord::get_db] findMaster [regsub {_SL$} [[$spine_buffer getMaster] getName] {_R}]]
+  if {$twin ne "NULL"} {
+    $spine_buffer setDoNotTouch 0
+    $spine_buffer swapMaster $twin
+    $spine_buffer setDoNotTouch 1
+  }
+}
+while {[dm_hold] < $dm_hold_margin && [llength $spine_delays] < 4} {
+  # The buffer goes after the spine buffer, at its loads, so that the trunk's nets keep their wires.
+  set input [[$spine_buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$input getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set held_input [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  set name clock_trunk_spine_hold_delay[expr {[llength $spine_delays] + 1}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $output
+  $input setDoNotTouch $held_input
+  $output setDoNotTouch $held_input
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set wire [$input getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set spine_buffer $cell
+  lappend spine_delays $cell
+}
+puts [format "ECO: spine buffer %s, %d delay buffers after it, demapper input hold %.1f ps" \
+  [[[$block findInst clock_trunk_spine] getMaster] getName] [llength $spine_delays] [dm_hold]]
+if {[llength $spine_delays]} {
+  # Only the new buffers move in this legalisation.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $spine_delays $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach cell $spine_delays {
+    $cell setPlacementStatus FIRM
+    set_dont_touch [get_cells [$cell getName]]
+  }
+}
+report_corners "spine delayed"
 
 # DECODER READY BRANCHES
 # dec_ready reaches about thirty registers and clock gates of its port through shared logic, and each
@@ -143,6 +135,10 @@ report_corners "sized"
 # leave, since the registers sit some 770 ps down the tree. A delay cell is therefore put on the one
 # branch of a path that misses hold, at the input along it that gains most over the whole cone, counting
 # the misses of setup and of hold alike. The lower threshold buffer comes first, being the finer step.
+# Each branch is padded to a hold margin of 8 ps. Padded to zero on the estimate here, before detailed
+# routing, these paths met hold by 1.8 ps at the fast corner in the flow's last extraction, and sign-off
+# read -1.5 ps.
+set ready_hold_margin 8.0
 proc cone_endpoints {ports} {
   global block
   set nets [lmap port $ports { [$block findBTerm $port] getNet }]
@@ -175,10 +171,10 @@ proc cone_endpoints {ports} {
   return [lsort -unique $ends]
 }
 
-proc cone_misses {ends} {
+proc cone_misses {ends margin} {
   set total 0.0
   foreach pin $ends {
-    set total [expr {$total + min(0.0, [get_property $pin slack_min]) + min(0.0, [get_property $pin slack_max])}]
+    set total [expr {$total + min(0.0, [get_property $pin slack_min] - $margin) + min(0.0, [get_property $pin slack_max])}]
   }
   return $total
 }
@@ -197,22 +193,22 @@ proc hold_path_inputs {pin} {
   return $inputs
 }
 
-proc pad_branches {ports masters} {
+proc pad_branches {ports masters margin} {
   set ends [cone_endpoints $ports]
   set added 0
   for {set round 1} {$round <= 6} {incr round} {
     set changed 0
     foreach pin $ends {
-      if {[get_property $pin slack_min] >= 0} {
+      if {[get_property $pin slack_min] >= $margin} {
         continue
       }
       set best ""
-      set best_misses [cone_misses $ends]
+      set best_misses [cone_misses $ends $margin]
       foreach input [hold_path_inputs $pin] {
         foreach master $masters {
           begin_trial
           insert_buffer -buffer_cell $master -load_pins $input -buffer_name hold -net_name hold_net
-          set misses [cone_misses $ends]
+          set misses [cone_misses $ends $margin]
           end_trial -undo
           if {$misses > $best_misses + 0.5} {
             set best_misses $misses
@@ -235,7 +231,7 @@ proc pad_branches {ports masters} {
 }
 
 set ready_ports [lmap port [get_ports dec_ready*] { get_full_name $port }]
-puts "ECO: [pad_branches $ready_ports {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R}] delay cells on dec_ready branches"
+puts "ECO: [pad_branches $ready_ports {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R} $ready_hold_margin] delay cells on dec_ready branches"
 report_corners "padded"
 
 # ROUTE THE CHANGES
@@ -246,19 +242,14 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 
 # REPAIR ON EXTRACTED WIRES
 # Rounds of hold and electrical repair, each routed and extracted again; a round that makes things worse
-# is undone. The hold of dec_ready stays with its branches. The demapper and partition scan wires cross
-# the outer strips, which have no rows, so their hold is padded inside the partition and left out here;
-# the repair spent every round on them.
-set outer_inputs [get_ports {dm_valid* dm_header* dm_count* dm_data*}]
-foreach pin [get_pins gen_channel*/scan_in*] {
-  lappend outer_inputs [get_ports -of_objects [get_nets -of_objects $pin]]
-}
+# is undone. The hold of dec_ready stays with its branches. The demapper and partition scan inputs cross
+# the outer strips, which have no rows, so repair cannot pad them; their hold is met above by the spine's
+# delay. Their hold stays in view here: left out, the repair moved the trunk to a row of partitions for
+# their setup and broke their hold at the fast corner by 36 ps.
 set_false_path -hold -from [get_ports dec_ready*]
-set_false_path -hold -from $outer_inputs
 repair_routed_timing -rounds 4 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 unset_path_exceptions -hold -from [get_ports dec_ready*]
-unset_path_exceptions -hold -from $outer_inputs
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners "repaired"
 
