@@ -56,8 +56,11 @@ global_route -start_incremental
 # footprint and pins and so moves no wire, and only then do delay buffers go after it, at its loads,
 # until that hold holds a margin. A buffer ahead of it had the trunk's centre net routed again, which
 # slowed the branch to two partition rows by 40 ps at the fast corner. Each step costs these inputs
-# about twice its delay in setup at the slow corner.
-set dm_hold_margin 3.0
+# about twice its delay in setup at the slow corner, and gives it back to the paths from the partitions
+# into the spine. The margin is 25 ps: on the same build, where this stage read +7.6 ps, sign-off's
+# extraction read the trunk's centre net at 62.7 fF of wire against about 44 fF here, and these inputs'
+# hold at -14.3 ps.
+set dm_hold_margin 25.0
 set dm_inputs [get_ports {dm_valid* dm_header* dm_count* dm_data*}]
 proc dm_hold {} {
   global dm_inputs
