@@ -23,15 +23,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 # spacing rules fail; pdngen's default arrays are denser. Under a 1.6 um M8 strap, a stack from M5 took 20
 # rows of cuts, whose M6 landing broke the kit's widest M6 of 640 nm across its direction, and whose V7 row
 # more than V6's stood outside the M7 landing. Six rows keep the landings at 422 nm, with V6 and V7 alike.
-# The partitions' stacks keep their full arrays: with six rows there, static IR drop at the partitions
-# rose from 0.82% to 5.1%.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # The M8 straps cross each partition's M5 straps, and via stacks join them there.
 define_pdn_grid -name partition -macro -cells dint_channel
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 
