@@ -106,3 +106,15 @@ signoff: gds-channel views-channel gds-top
 	signoff run signoff/dint_top.toml || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# INTERFACE SLACK
+# Worst setup and hold of each group of interface paths and the budgets' reference arrival on the final
+# databases, as the run records quote them. It reports and judges nothing.
+.PHONY: interface-slack
+interface-slack: $(BUILD)/dint_channel/final/dint_channel.odb $(BUILD)/dint_top/final/dint_top.odb
+	mkdir -p $(BUILD)/dint_channel/reports $(BUILD)/dint_top/reports
+	LEVEL=dint_channel DB=$(BUILD)/dint_channel/final/dint_channel.odb $(PNR) -exit scripts/interface_slack.tcl \
+	  > $(BUILD)/dint_channel/reports/interface.log 2>&1 || { tail -5 $(BUILD)/dint_channel/reports/interface.log; exit 1; }
+	LEVEL=dint_top DB=$(BUILD)/dint_top/final/dint_top.odb $(PNR) -exit scripts/interface_slack.tcl \
+	  > $(BUILD)/dint_top/reports/interface.log 2>&1 || { tail -5 $(BUILD)/dint_top/reports/interface.log; exit 1; }
+	grep -h "^Interface:" $(BUILD)/dint_channel/reports/interface.log $(BUILD)/dint_top/reports/interface.log
