@@ -74,3 +74,6 @@ of 30 and 14 of 20, which meets both bars, and the pending row for the control b
 control survivors are again a lane gate's reset term, the gearbox's ``staged_valid`` reset value,
 bit 30 of a counter, the input queue's ``load_head``, the readout credit compare, bank 1's age pick
 (104) and bit 0 of the bank writer's ``word`` register (107), for the reasons above.
+
+The whole sign-off runs of the README's build give the same counts: the partition 26 of 30 and 18 of
+20, the top 28 of 30 (one more proved equivalent) and 14 of 20.

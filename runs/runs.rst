@@ -97,6 +97,15 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - 14,000 tracks at global route, cleared by the router
      - 0
      - 29,097 synthesized
+   * - channel_route, port registers balanced in the eco stage
+     - dint_channel
+     - eco stage, GDS, sign-off (SIGNOFF PASS)
+     - +12.4 ps
+     - 0
+     - +5.4 ps (fast)
+     - none
+     - 0
+     - 29,097 synthesized, 39,610 final
    * - top_route, balanced delay chains
      - dint_top
      - eco stage, GDS, sign-off
@@ -124,6 +133,33 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - none
      - 0
      - 1.82% hold cells
+   * - top_route, spine delayed after its buffer, hold margin 3 ps
+     - dint_top
+     - eco stage, GDS
+     - -65.8 ps
+     - -28,400 ps
+     - +7.6 ps (fast)
+     - none
+     - 0
+     -
+   * - top_route, hold margin 25 ps, full partition grid vias
+     - dint_top
+     - eco stage, GDS, sign-off
+     - -114.6 ps
+     - -43,994 ps
+     - +8.6 ps (fast)
+     - none
+     - 0
+     - 373,505 final in the block, 2.47% hold cells
+   * - top_route, hold margin 25 ps, six-row grid vias in every stack (the README's build)
+     - dint_top
+     - eco stage, GDS, sign-off
+     - -97.5 ps
+     - -50,800 ps
+     - +10.6 ps (fast)
+     - none
+     - 0
+     - 373,875 final in the block, 2.94% hold cells
 
 Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``channel_route.rst``,
 ``top_placement.rst``, ``top_route.rst``, ``mutants.rst``, ``measurements.rst``, and excerpts of the

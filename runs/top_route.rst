@@ -53,10 +53,23 @@ after extraction unless named; every run below had 0 router violations and no gl
      - +2.8 ps
      - +1.8 ps (0)
      - 1.82%
+   * - spine buffer RVT, delay after it to a hold margin of 25 ps, full stacks at the partitions
+     - partition with balanced port registers
+     - -114.6 ps (-44.0 ns)
+     - +0.4 ps
+     - +8.6 ps (0)
+     - 2.47%
+   * - the same, six rows of cuts in every M5 to M8 stack
+     - the same
+     - -97.5 ps (-50.8 ns)
+     - +17.6 ps
+     - +10.6 ps (0)
+     - 2.94%
 
-The last row is the build that the README names; the rows before it are described below. Its tree stage put the partition clock pins at 324
-to 338 ps and the spine registers at 607 to 659 ps (mean 635 ps), against the partitions' registers
-at about 608 to 624 ps.
+The last row is the build that the README names; the rows before it are described below. Its tree
+stage put the partition clock pins at 222 to 228 ps and the spine registers at 480 to 535 ps (mean
+510 ps) at the slow corner, against the partitions' registers at about 489 to 498 ps. After routing
+the partition pins arrive at 248 to 259 ps and the spine registers at 485 to 528 ps (mean 508 ps).
 
 Findings, in the order they were met:
 
@@ -127,3 +140,124 @@ and their hold sets its other edge; moving the spine earlier trades one for the 
 window needs the partition's input padding moved onto the top's side, where the outer strips now
 have no rows (see the trial above).
 
+
+Demapper input hold on the routed database
+------------------------------------------
+
+The ``dm_`` inputs cross the outer strips on straight wires, so their hold at the fast corner rests on
+the spine's clock against the partition pins alone. The tree stage balances the two on estimates,
+and with the balanced partition the routed databases missed it on these inputs by up to 20.1 ps after
+extraction.
+The eco stage now first gives the spine buffer its RVT twin, which has the same footprint and moves
+no wire, and then adds BUFx2 SLVT delay buffers after it, at its loads, until that hold reaches a
+margin. A delay buffer ahead of the spine buffer had the trunk's centre net routed again, which slowed
+the branch to rows 2 and 3 by about 40 ps at the fast corner and cost 36 ps of hold there.
+
+The margin was first 3 ps. On that build the eco stage read the ``dm_`` hold at +7.6 ps and the
+sign-off run read -14.3 ps: its extraction gave the trunk's centre net 62.7 fF of wire against about
+44 fF in the flow. The margin is now 25 ps. Each step of delay costs these inputs about twice its
+delay in setup at the slow corner.
+
+The eco stage also used to size the cells of the worst paths itself. With 874 late ends from
+``dec_ready`` it ran for over an hour, and its 242 changes rerouted the trunk near a row of
+partitions. It is taken out, and setup is left to the repair rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Spine delay buffers
+     - Setup, slow (TNS), eco stage
+     - ``dm_`` hold, fast, eco stage
+     - Sign-off setup, SS
+     - Sign-off hold, FF
+   * - margin 25 ps, full stacks at the partitions
+     - 4 (the limit)
+     - -114.6 ps (-44.0 ns)
+     - +19.4 ps
+     - -107.3 ps, 1,770 endpoints
+     - +0.6 ps
+   * - margin 25 ps, six rows of cuts in every stack (the README's build)
+     - 3
+     - -97.5 ps (-50.8 ns)
+     - +25.5 ps
+     - -68.6 ps, 1,457 endpoints
+     - +2.6 ps
+
+The demapper input window
+-------------------------
+
+``make interface-slack`` reads the worst path of each interface group on the final databases. On
+the README's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup, slow corner
+     - Hold, fast corner
+   * - ``dm_valid`` into the partitions
+     - -97.5 ps
+     - +61.9 ps
+   * - ``dm_header``
+     - -74.4 ps
+     - +89.0 ps
+   * - ``dm_count``
+     - -81.7 ps
+     - +28.2 ps
+   * - ``dm_data``
+     - -91.1 ps
+     - +27.8 ps
+   * - partition outputs into the spine (``cw_data`` to stage B)
+     - +13.2 ps
+     - +33.6 ps
+   * - spine registers into the partitions (``cw_ready``, ``cfg_profiles``)
+     - -21.9 ps
+     - +48.4 ps
+   * - ``dec_data`` outputs
+     - -24.5 ps
+     - +64.5 ps
+
+Inside the partition, against its own budgets of 280 ps and -40 ps from its reference register, the
+same inputs keep -0.2 to +22.7 ps of setup and 24.6 to 85.8 ps of hold. The ``dm_data`` paths hold up
+to seven delay cells for that hold, about 250 ps at the slow corner for about 100 ps at the fast one,
+and ``dm_valid`` reaches the enables of the input skid gates through ten levels of logic.
+
+At the top, the ``dm_`` budget counts from the spine's reference register, whose clock arrives at
+615 ps at the slow corner, while the partition counts from its own, at its pin (248 to 259 ps) plus
+289 ps inside. The spine's reference thus comes some 70 ps after the partitions' at the slow corner,
+and that, with the wire across the strip and the view's rounding of the partition's inside, is the
+miss. Moving the spine earlier does not close it at the slow corner alone: the paths from the
+partitions into stage B keep 13.2 ps and lose whatever the spine gains. The ``dm_`` inputs need the
+spine's reference about 85 ps earlier against the partitions than ``cw_data`` into stage B allows,
+before the fast corner's hold is counted. The corners widen the gap, as the spine's tree (about ten
+levels of RVT buffers and gates) runs about twice as slow at the slow corner as at the fast one, and
+the partition's path to its registers, mostly wire on its SLVT trunk, only about 1.4 times. The
+delay buffers after the spine buffer, which the fast corner's hold asks for, cost the ``dm_`` inputs
+about twice their delay at the slow corner.
+
+Closing it needs slack inside the partition on these inputs or on ``cw_data``: a register ahead of
+the skid gates' enables, hold padding for ``dm_data`` in cells that change less from corner to
+corner, or a shorter hop from the partitions into stage B. Each is a change to the RTL or the
+partition, and none was made in this pass.
+
+Grid vias, DRC and IR drop
+--------------------------
+
+Under the 1.6 um M8 straps the M5 to M8 stacks took 20 rows of cuts. The sign-off DRC of the build
+with full stacks at the partitions read 523 markers of M6.W.2 (widest M6 of 640 nm, the stack's M6
+landing being 1.536 um) and 102 of V7.M7.EN.1 (21 rows of V7 over 20 of V6). Six rows of cuts keep
+the landings at 422 nm, with V6 and V7 alike, and every stack, in the spine and over the partitions,
+now takes six. The sign-off run of the README's build read neither rule on its 674 windows. Its only
+DRC markers beyond a stock block's are 62 of M4.S.2 inside the partitions, at one SRAM's pin edge
+(see "Partition clock tree and routing", section "Supply vias at an SRAM pin edge, a fix not
+taken").
+
+The static IR drop of the top reads 5.12% on VDD and 5.14% on VSS against the top's 1.5% share, at
+the partitions' supply terminals. The top's run takes each partition's 63.0 mW from the partition's
+own record and draws it there, while the spine's own cells see at most 1.05% on VDD and 0.89% on
+VSS. Cut rows explain little of it: full stacks at the partitions read 4.35%. A run on a layout with
+full stacks everywhere and without the partition's record, so with no power drawn by the
+partitions, read 1.62% on VDD at a spine clock buffer. The earlier figure of 0.82% came from a run
+of the previous layout and was not repeated. How the drop inside the partitions' M5 straps adds up
+under that load is not yet understood, and the item stays listed.

@@ -11,25 +11,27 @@ bits, and streams (16200,14400) codewords in the decoder's layout of 225 words o
 
 ![Routed partition](runs/dint_channel_route.png)
 
-**Not signed off.** Both levels are routed at full size with no router violations, streamed to GDS and
-judged by the sign-off command. The partition meets setup and hold after its ECO stage and its sign-off
-run is OPEN, failing only the port-register skew, which is listed. The top meets hold in the flow and
-misses setup at its slow corner on the partitions' `dm_` inputs; its sign-off run (all checks but DRC,
-bench and mutants, which ran on their own, see `runs/signoff_excerpts.rst`) and the project's own
-measurements are recorded in `runs/`. The figures below come from the build of the commit that carries
-this README, at 8 threads, by the runs named. Open items stand in `signoff/pending` with their figures
-and reasons.
+**Not signed off.** The partition `dint_channel` is signed off: its sign-off run reads SIGNOFF PASS
+on all 28 checks. The top `dint_top` routes with no router violations, streams to GDS and runs the
+whole sign-off command, which reads SIGNOFF FAIL on its static IR drop and DRC, and open items on
+setup and unbuffered ports. Its main miss is setup at the slow corner on the partitions' `dm_` inputs,
+which need the spine's clock earlier against the partitions than the partitions' outputs into the
+spine allow (runs/top_route.rst, "The demapper input window"). The figures below come from the build
+of the commit that carries this README, at 8 threads. Open items stand in `signoff/pending` with their
+figures and reasons.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | setup +8.7 ps, hold +28.7 ps slow and +5.7 ps fast (flow, extracted); sign-off slack passes | runs/channel_route.rst, runs/signoff_excerpts.rst | met |
-| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | setup -65.7 ps at the slow corner (TNS -10.3 ns), hold +2.8 ps slow and +1.8 ps fast after the eco stage; sign-off read setup -72.2 ps and hold -1.5 ps at FF on two `dec_ready` paths | runs/top_route.rst, runs/signoff_excerpts.rst | not met |
-| Insertion delay, block pin to every flop and SRAM | 650 ps | 576.5 ps flat through both levels at the slow corner (late derated arrival, 99,689 sinks); partition alone 257 to 349 ps | runs/measurements.rst | met |
-| Core skew, flat | 120 ps | 155.0 ps flat at the slow corner with derates, 91.6 ps without, 113.3 ps at the fast corner; partition alone 127.5 ps (85.7 ps) | runs/measurements.rst | not met |
-| Hold buffers | under 7% of cell area | partition 4.61%, spine 1.82%, whole block 4.27% | runs/measurements.rst, runs/top_route.rst | met |
-| Idle standard-cell power | 15% of full load | 7.40% for the block (12.2 of 164.9 mW), partition 5.17% | runs/measurements.rst | met |
-| SLVT share | 35% of cells | 20.5% of 371,891 cells in the final databases (partition 17.3%) | runs/measurements.rst | met |
-| Static IR drop | 3% per rail (1.5% a level) | partition 1.05% on VDD and 0.98% on VSS, top 0.82% and 0.65% | runs/signoff_excerpts.rst | met |
+| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +13.0 ps at SS, hold +4.9 ps at FF; eco stage setup +12.4 ps, hold +7.6 ps slow and +5.4 ps fast | runs/channel_route.rst, runs/signoff_excerpts.rst | met |
+| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup -68.6 ps at SS on the `dm_` inputs (1,457 endpoints, TNS -26.7 ns) and -9.2 ps on two `dec_data` outputs; hold met at every corner (+2.6 ps at FF on the `dm_data` inputs); eco stage setup -97.5 ps (TNS -50.8 ns), hold +17.6 ps slow and +10.6 ps fast | runs/top_route.rst, runs/signoff_excerpts.rst | not met |
+| Partition port registers within 5% of the period of the mean | 34.9 ps | 22.7 ps at SS, 21.2 ps at TT, 26.1 ps at FF | runs/channel_route.rst | met |
+| Insertion delay, block pin to every flop and SRAM | 650 ps | 636.1 ps flat through both levels at the slow corner (99,689 sinks), 411.0 ps at the fast one; partition alone 312.1 ps | runs/measurements.rst | met |
+| Core skew, flat | 120 ps | 189.0 ps flat at the slow corner with derates (115.3 ps without), 104.8 ps at the fast corner; partition alone 88.9 ps | runs/measurements.rst | not met |
+| Hold buffers | under 7% of cell area | partition 4.62%, spine 2.94%, whole block 4.88% | runs/measurements.rst | met |
+| Idle standard-cell power | 15% of full load | 7.24% for the block (11.9 of 164.7 mW), partition 5.21% | runs/measurements.rst | met |
+| SLVT share | 35% of cells | 20.7% of 373,875 cells in the final databases (partition 17.1% of 39,610) | runs/measurements.rst | met |
+| Static IR drop | 3% per rail (1.5% a level) | partition 1.05% on VDD and 1.00% on VSS; top 5.12% on VDD and 5.14% on VSS at the partitions' supply terminals, 1.05% at the spine's own cells | runs/signoff_excerpts.rst, runs/top_route.rst | not met at the top |
+| DRC, no class beyond a stock block's | | partition none in its 59 windows; top 62 markers of M4 spacing inside the partitions, at one SRAM pin edge, on 674 of 3,366 windows | runs/signoff_excerpts.rst | not met at the top |
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
 | Throughput, eight channels | 7.9 subcarriers a cycle | 7.993 | bench run `workload` | met |
 | Codeword transfer | 225 cycles | 225 | bench runs with `dec_ready` high | met |
@@ -54,7 +56,8 @@ four-state reset run and the scan shift of the routed netlists (the simulator), 
 insertion table and flat skew, hold-buffer share and idle power (`measure-channel`, `measure-top`),
 and the equivalence of the last netlists with the RTL as a chain of two proved steps (`equiv-final`). Each own check has a fault target that shows
 it failing on a bad input (`check-floorplan-fault`, `check-slvt-fault`, `check-reset-fault`,
-`check-scan-fault`, `measure-faults`, `equiv-layout-fault`).
+`check-scan-fault`, `measure-faults`, `equiv-layout-fault`). `make interface-slack` reports the worst
+interface paths of both final databases and judges nothing.
 
 Stages restart from the previous stage's saved database and are redone when the content of their inputs
 changes. `make clean` removes the build.
