@@ -42,7 +42,7 @@ check-floorplan-fault: $(BUILD)/dint_channel/place.odb
 	grep "FAIL  dint_channel macro_orientation" $(BUILD)/checks/turned_macro.log
 
 ci-flow: gds-channel check-floorplan-channel check-floorplan-fault early-channel gds-top check-floorplan-top early-top \
-  check-slvt check-slvt-fault check-slack equiv
+  check-slvt check-slvt-fault check-slack equiv-final
 
 # TOP TARGETS
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top gds-top picture-top

@@ -46,7 +46,7 @@ figures and reasons.
 The test command is `make test`: the reference model's tests and the sign-off command's design, bench
 and mutant checks at both levels. `make ci-flow` runs both levels at full size through synthesis,
 floorplan, power grid, scan, placement, clock tree, routing, the ECO stage and GDS, then the
-equivalence of each synthesized netlist with its RTL, the early sign-off of each placed level, the
+equivalence of each level's final netlist with its RTL (`equiv-final`), the early sign-off of each placed level, the
 floorplan and scan check, the SLVT share and the slack check, which fails on router violations or
 negative slack that `signoff/pending` does not list. `.ci/run` calls both from a clean checkout.
 
