@@ -284,14 +284,14 @@ TT and 26.1 ps at FF (limit 34.9 ps); setup +13.0 ps at SS, hold +4.9 ps at FF; 
 found no marker outside the stock rules on its 59 windows; mutants 26 of 30 and 18 of 20.
 
 
-Supply vias at an SRAM pin edge, a fix not taken
-------------------------------------------------
+Supply vias at an SRAM pin edge
+-------------------------------
 
 The top's sign-off DRC found 62 markers of M4.S.2 (40 nm spacing) inside every partition, at one
 SRAM's pin edge (x 67.97 um in the partition), a spot that the partition's own run had not sampled.
 A VSS strap on M5 runs 114 nm inside the pin edge of ``gen_bank[0].gen_macro[1]``, and its vias onto
 the SRAM's M4 supply bars end 38 nm from the router's wires on that edge's pins. The partition's run
-draws 59 of its 294 deck windows, the top's run others. Two fixes were tried:
+draws 59 of its 294 deck windows, the top's run others. Three fixes were tried:
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +306,19 @@ draws 59 of its 294 deck windows, the top's run others. Two fixes were tried:
      - +11.6 ps
      - +9.3 ps
      - -29.2 to +3.9 ps
-   * - straps kept, 219 supply vias within 0.2 um of a pin edge removed
+   * - straps kept, 219 supply vias within 0.2 um of a pin edge removed in the power grid stage
      - 0
      - +13.4 ps
      - +7.3 ps
      - -36.2 to 0.0 ps
+   * - straps kept, 110 supply vias within 0.1 um of a pin edge removed at the end of the eco stage
+     - 0
+     - +12.4 ps
+     - +5.4 ps
+     - -25.5 to +1.2 ps
 
 The first broke the routing of a pin-channel mouth, and sign-off's LVS read 100 shorts there. The
-second routed clean, but its port registers came 36.2 ps early at the fast corner in the eco stage,
-against the 34.9 ps limit, and there was no time left in this pass for its sign-off and a rebuilt
-top. Neither is in the flow. The markers stay listed, and the second trial, with the port-register
-balance tuned again, is the next step.
+second changed the whole layout from the power grid on, and its port registers came 36.2 ps early at
+the fast corner, against the 34.9 ps limit. The third is in the flow: the vias go after fill, on the
+routed database, and every other shape stays. The eco stage's figures and the partition's views are
+the same as before, and the supply bars of that macro keep the vias of the strap 10.8 um away.

@@ -254,6 +254,41 @@ filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_R D
 global_connect
 check_placement
 
+# SUPPLY VIAS AT SRAM PIN EDGES
+# A strap that crosses an SRAM right at its pin edge drops vias onto the SRAM's M4 supply bars within
+# 40 nm of the wires on the signal pins there, which breaks M4's spacing. Those vias are removed; the
+# bars keep the vias of the other straps across the macro.
+set edge_distance [ord::microns_to_dbu 0.1]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+  lappend edges [list $x [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      foreach edge $edges {
+        lassign $edge x left right bottom top
+        if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top
+            && min(abs([$box xMin] - $x), abs([$box xMax] - $x)) < $edge_distance} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "ECO: $removed supply vias removed at SRAM pin edges"
+
 # CHECKS
 puts "ECO: [count_violations $reports/final_drc.rpt] router violations after fill"
 puts "ECO: [check_antennas -report_file $reports/antenna_final.rpt] antenna violations"
