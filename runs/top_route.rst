@@ -248,10 +248,10 @@ Under the 1.6 um M8 straps the M5 to M8 stacks took 20 rows of cuts. The sign-of
 with full stacks at the partitions read 523 markers of M6.W.2 (widest M6 of 640 nm, the stack's M6
 landing being 1.536 um) and 102 of V7.M7.EN.1 (21 rows of V7 over 20 of V6). Six rows of cuts keep
 the landings at 422 nm, with V6 and V7 alike, and every stack, in the spine and over the partitions,
-now takes six. The sign-off run of the README's build read neither rule on its 674 windows. Its only
-DRC markers beyond a stock block's are 62 of M4.S.2 inside the partitions, at one SRAM's pin edge
-(see "Partition clock tree and routing", section "Supply vias at an SRAM pin edge, a fix not
-taken").
+now takes six. The sign-off run of the README's build read neither rule on its 674 windows, nor the
+62 markers of M4.S.2 that the build before it had inside the partitions at one SRAM's pin edge,
+which the partition's eco stage now removes (see "Partition clock tree and routing", section
+"Supply vias at an SRAM pin edge").
 
 The static IR drop of the top reads 5.12% on VDD and 5.14% on VSS against the top's 1.5% share, at
 the partitions' supply terminals. The top's run takes each partition's 63.0 mW from the partition's
