@@ -104,17 +104,38 @@ foreach {half first second} {0 0 1 1 2 3} {
 }
 
 # SINKS ON THE TAPS
-# The partition pins of a row hang on its tap directly. The spine's registers and clock gates all hang
-# on one spine buffer at the centre tap, below which the tree builder works. They then share the trunk
-# and the spine's delay chain, so paths between spine registers, and port paths, which count from a
-# spine register, lose less to the derates than on the four row taps.
-set spine_net [trunk_buffer clock_trunk_spine $centre_x [expr {$centre_y - 2 * $dbu}] $centre_net]
-set spine_buffer [$block findInst clock_trunk_spine]
+# The partition pins of a row hang on its tap directly. Each spine register and clock gate hangs on the
+# spine branch of the row tap nearest to it, so a spine register shares the trunk with the partitions
+# beside it, and the derates of the skew between them fall only below that tap. A branch is built of the
+# same kinds of stages as a partition's own clock path, SLVT buffers above the clock gates and leaf
+# buffers, so that its delay scales with the partitions' from corner to corner.
+set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set branch_offset [expr {5 * $dbu}]
+set branch_nets {}
+foreach row [lsort -integer [dict keys $partition_pins]] tap_net $tap_nets y $row_y {
+  set branch [odb::dbInst_create $block $branch_master clock_spine_row$row]
+  $branch setLocation [expr {$centre_x - $branch_offset - [$branch_master getWidth]}] $y
+  $branch setPlacementStatus PLACED
+  [$branch findITerm A] connect $tap_net
+  set net [odb::dbNet_create $block clock_spine_row${row}_out]
+  $net setSigType CLOCK
+  [$branch findITerm Y] connect $net
+  dict set branch_nets $row $net
+  lappend trunk_cells $branch
+}
+set branch_sinks {}
 foreach iterm $sinks {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    $iterm disconnect
-    $iterm connect $spine_net
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest 0
+  foreach row [dict keys $branch_nets] tap_y $row_y {
+    if {abs($y - $tap_y) < abs($y - [lindex $row_y $nearest])} {
+      set nearest $row
+    }
   }
+  $iterm disconnect
+  $iterm connect [dict get $branch_nets $nearest]
+  dict incr branch_sinks $nearest
 }
 dict for {row iterms} $partition_pins {
   foreach iterm $iterms {
@@ -126,24 +147,26 @@ detailed_placement
 foreach cell $trunk_cells {
   $cell setPlacementStatus FIRM
 }
-puts [format "Clock tree: trunk of %d buffers, taps at %s um" [llength $trunk_cells] \
-  [join [lmap y $row_y { format %.1f [expr {double($y) / $dbu}] }] " "]]
+puts [format "Clock tree: trunk of %d buffers, taps at %s um, spine sinks by row %s" [llength $trunk_cells] \
+  [join [lmap y $row_y { format %.1f [expr {double($y) / $dbu}] }] " "] [join [dict values $branch_sinks] " "]]
 
 # CLOCK TREE
-# The trees behind the spine's clock gates are built first, so that the tree below the spine buffer
-# can allow for them when it is balanced. The hclk tree is built with the second call.
+# The trees behind the spine's clock gates are built first, of the partitions' leaf buffers, so that the
+# branch trees above them, of SLVT buffers, can allow for them. The hclk tree is built last.
 set gate_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-clock_tree_synthesis -clk_nets $gate_nets -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_R -no_inverters \
-  -max_skew 30 -max_slew 80 -sink_clustering_size 40
-set tree_nets [list [$spine_net getName] [[[$block findBTerm hclk] getNet] getName]]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_R -no_inverters \
-  -max_skew 30 -max_slew 80 -sink_clustering_size 40
+set leaf_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set branch_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets $gate_nets -buf_list $leaf_buffers -root_buf BUFx16f_ASAP7_75t_R -no_inverters \
+  -max_skew 30 -max_slew 80 -sink_clustering_size 24
+clock_tree_synthesis -clk_nets [lmap net [dict values $branch_nets] { $net getName }] -buf_list $branch_buffers \
+  -root_buf BUFx16f_ASAP7_75t_SL -no_inverters -max_skew 30 -max_slew 80 -sink_clustering_size 24
+clock_tree_synthesis -clk_nets [[[$block findBTerm hclk] getNet] getName] -buf_list $leaf_buffers \
+  -root_buf BUFx16f_ASAP7_75t_R -no_inverters -max_skew 30 -max_slew 80 -sink_clustering_size 40
 set_propagated_clock [all_clocks]
 
 # TRUNK WIRES
@@ -237,134 +260,60 @@ proc mean {values} {
 }
 
 # BALANCE WITH THE PARTITIONS
-# The spine registers and the registers inside every row of partitions are brought to one time, the
-# latest of them all before balancing. The time is the mean of the slow and the fast corner, as the
-# delay chains scale more from corner to corner than the partitions' trees: the spine then comes as
-# much after the partitions at the slow corner as before them at the fast one, which halves the hold
-# padding on the paths into the partitions. Delay buffers go ahead of the spine buffer, or ahead of a row's
-# partition pins, as with views of a partition whose clock is still ideal. Times are taken on global
-# routes, since estimates from the placement put the trunk 40 ps early against the spine, and the
-# mean of every fourth spine register is measured. A round adds no more buffers of 25 ps than fit in
-# the gap, as the chains load each other, so each approaches its length from one side. The partition
-# side uses strong buffers, as a partition pin of such a view carries the whole ungated clock net
-# inside. Each chain stands in a column of rows beside its tap, the spine's west of the centre line.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set column_offset [expr {5 * $dbu}]
-set delay_cells {}
-set delay_names 0
-proc delay_buffer {prefix master input loads x y} {
-  global block delay_cells delay_names
-  set name $prefix[incr delay_names]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  lappend delay_cells $buffer
-  return $buffer
-}
-
-proc remove_delay {buffer} {
-  global delay_cells
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $input
-    }
-  }
-  set delay_cells [lsearch -all -inline -not -exact $delay_cells $buffer]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-
-proc chain_time {chain} {
-  global partition_pins spine_buffer
+# The spine branch of each row is brought to the mean arrival at the registers of that row's partitions,
+# at both corners. A branch that comes early gets another SLVT stage between the tap and its root, as a
+# partition's trunk has; then its root takes the SLVT size that leaves the least gap summed over both
+# corners. Times are taken on global routes, since estimates from the placement put the trunk 40 ps early,
+# and the mean of every fourth register of the branch is measured.
+proc branch_times {row} {
+  global partition_pins branch_nets
   set times {}
   foreach scene {slow fast} {
-    if {[dict get $chain side] eq "spine"} {
-      lappend times [mean [lmap pin [tree_registers [[$spine_buffer findITerm Y] getNet] 4] { pin_latency $pin $scene }]]
-    } else {
-      set iterms [dict get $partition_pins [dict get $chain row]]
-      lappend times [mean [lmap iterm $iterms { tcl::mathop::+ {*}[partition_latency $iterm $scene] }]]
-    }
+    set spine [mean [lmap pin [tree_registers [dict get $branch_nets $row] 4] { pin_latency $pin $scene }]]
+    set partitions [mean [lmap iterm [dict get $partition_pins $row] { tcl::mathop::+ {*}[partition_latency $iterm $scene] }]]
+    lappend times $spine $partitions
   }
-  return [mean $times]
+  return $times
 }
 
-# One chain ahead of the spine buffer, and one ahead of the partition pins of each row.
-set chains [list [dict create side spine row "" x [expr {$centre_x - $column_offset}] y $centre_y \
-  net $centre_net master BUFx2_ASAP7_75t_R]]
-foreach row [lsort -integer [dict keys $partition_pins]] net $tap_nets y $row_y {
-  lappend chains [dict create side partition row $row x [expr {$centre_x + $column_offset}] y $y \
-    net $net master BUFx16f_ASAP7_75t_R]
+proc branch_gap {row} {
+  lassign [branch_times $row] spine_slow partitions_slow spine_fast partitions_fast
+  list [expr {$partitions_slow - $spine_slow}] [expr {$partitions_fast - $spine_fast}]
 }
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set root_masters [lmap name {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} { [ord::get_db] findMaster $name }]
+set root_masters [lsearch -all -inline -not -exact $root_masters NULL]
+set stage_cells {}
 global_route -allow_congestion
 estimate_parasitics -global_routing
-set target 0.0
-foreach chain $chains {
-  set target [expr {max($target, [chain_time $chain])}]
-}
-puts [format "Clock tree: spine and partition registers balanced at %.1f ps" $target]
-
-set step 25.0
-for {set round 1} {$round <= 10} {incr round} {
-  # The whole tree moves by up to 25 ps with each new global route. The chains are therefore balanced
-  # against the latest chain without delay buffers, which can come no earlier, on the same estimate, and
-  # after the first round only a gap of a whole buffer is acted on, as smaller ones are within that noise.
-  set times {}
-  set latest {}
-  foreach chain $chains {
-    set time [chain_time $chain]
-    lappend times $time
-    if {![dict exists $chain cells] || ![llength [dict get $chain cells]]} {
-      lappend latest $time
-    }
-  }
-  if {[llength $latest]} {
-    set target [tcl::mathfunc::max {*}$latest]
-  }
+for {set round 1} {$round <= 6} {incr round} {
   set changed 0
-  set updated {}
-  foreach chain $chains time $times {
-    set cells [expr {[dict exists $chain cells] ? [dict get $chain cells] : {}}]
-    set gap [expr {$target - $time}]
-    set count [expr {int(abs($gap) / $step)}]
-    if {$count == 0 && abs($gap) > $step / 2 && $round == 1} {
-      set count 1
+  foreach row [lsort -integer [dict keys $branch_nets]] {
+    lassign [branch_gap $row] gap_slow gap_fast
+    set root [$block findInst clock_spine_row$row]
+    puts [format "Clock tree: round %d, spine branch of row %d %.1f ps early at the slow corner and %.1f ps at the fast one, root %s" \
+      $round $row $gap_slow $gap_fast [[$root getMaster] getName]]
+    if {$gap_slow + $gap_fast < 30.0} {
+      continue
     }
-    puts [format "Clock tree: round %d, %s registers%s %.1f ps before the target, %d delay buffers" \
-      $round [dict get $chain side] [expr {[dict get $chain row] eq "" ? "" : " of row [dict get $chain row]"}] \
-      $gap [llength $cells]]
-    for {} {$count > 0} {incr count -1} {
-      if {$gap < 0} {
-        if {![llength $cells]} {
-          break
-        }
-        remove_delay [lindex $cells end]
-        set cells [lrange $cells 0 end-1]
-      } else {
-        if {[dict get $chain side] eq "spine"} {
-          set loads [list [$spine_buffer findITerm A]]
-        } else {
-          set loads [dict get $partition_pins [dict get $chain row]]
-        }
-        lappend cells [delay_buffer "[[dict get $chain net] getName]_[dict get $chain side]_delay" [dict get $chain master] \
-          [[lindex $loads 0] getNet] $loads [dict get $chain x] [expr {[dict get $chain y] + [llength $cells] * $row_height}]]
-      }
-      incr changed
-    }
-    dict set chain cells $cells
-    lappend updated $chain
+    set input [[$root findITerm A] getNet]
+    set name clock_spine_row${row}_stage[llength [lsearch -all -glob [lmap cell $stage_cells { $cell getName }] clock_spine_row${row}_*]]
+    set stage [odb::dbInst_create $block $branch_master $name]
+    lassign [$root getLocation] x y
+    $stage setLocation $x [expr {$y + $row_height}]
+    $stage setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $output
+    [$stage findITerm A] connect $input
+    [$stage findITerm Y] connect $output
+    lappend stage_cells $stage
+    lappend trunk_cells $stage
+    incr changed
   }
-  set chains $updated
   if {!$changed} {
     break
   }
@@ -372,7 +321,24 @@ for {set round 1} {$round <= 10} {incr round} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
 }
-foreach cell [concat $trunk_cells $delay_cells] {
+foreach row [lsort -integer [dict keys $branch_nets]] {
+  set root [$block findInst clock_spine_row$row]
+  set best ""
+  foreach master $root_masters {
+    $root swapMaster $master
+    lassign [branch_gap $row] gap_slow gap_fast
+    set cost [expr {abs($gap_slow) + abs($gap_fast)}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $master $cost]
+    }
+  }
+  $root swapMaster [lindex $best 0]
+  lassign [branch_gap $row] gap_slow gap_fast
+  puts [format "Clock tree: spine branch of row %d, root %s, %.1f ps early at the slow corner and %.1f ps at the fast one" \
+    $row [[lindex $best 0] getName] $gap_slow $gap_fast]
+}
+detailed_placement
+foreach cell $trunk_cells {
   $cell setPlacementStatus FIRM
   set_dont_touch [get_cells [$cell getName]]
 }
@@ -416,6 +382,12 @@ proc tree_figures {label scene} {
     [tcl::mathfunc::min {*}$fabric] [tcl::mathfunc::max {*}$fabric]]
   puts [format "Clock tree: %s, %s corner, spread of spine registers and partition register means %.1f ps" \
     $label $scene [expr {[tcl::mathfunc::max {*}$core] - [tcl::mathfunc::min {*}$core]}]]
+  foreach row [lsort -integer [dict keys $::branch_nets]] {
+    set spine [lmap pin [tree_registers [dict get $::branch_nets $row]] { pin_latency $pin $scene }]
+    set partitions [lmap iterm [dict get $partition_pins $row] { tcl::mathop::+ {*}[partition_latency $iterm $scene] }]
+    puts [format "Clock tree: %s, %s corner, row %d: spine registers %.1f to %.1f ps (mean %.1f), partition registers about %.1f" \
+      $label $scene $row [tcl::mathfunc::min {*}$spine] [tcl::mathfunc::max {*}$spine] [mean $spine] [mean $partitions]]
+  }
 }
 
 # Figures on global routes, which come within about 30 ps of the extracted tree.

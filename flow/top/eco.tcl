@@ -47,91 +47,6 @@ report_corners "routed"
 # missed hold by 36 ps. Setup is left to the repair rounds below.
 global_route -start_incremental
 
-# DEMAPPER INPUT HOLD
-# The demapper inputs reach the partition pins by straight wires across the outer strips, where the top
-# has no rows for hold cells, and their budget counts from the spine's mean arrival with no minimum delay.
-# Their hold at the fast corner is therefore set by the spine's clock against the partition pins alone.
-# The tree stage balances the two on estimates that came 10 to 30 ps off the routed design for these
-# inputs, so here, on the extracted wires, the spine buffer first takes its RVT twin, which has the same
-# footprint and pins and so moves no wire, and only then do delay buffers go after it, at its loads,
-# until that hold holds a margin. A buffer ahead of it had the trunk's centre net routed again, which
-# slowed the branch to two partition rows by 40 ps at the fast corner. Each step costs these inputs
-# about twice its delay in setup at the slow corner, and gives it back to the paths from the partitions
-# into the spine. The margin is 25 ps: on the same build, where this stage read +7.6 ps, sign-off's
-# extraction read the trunk's centre net at 62.7 fF of wire against about 44 fF here, and these inputs'
-# hold at -14.3 ps.
-set dm_hold_margin 25.0
-set dm_inputs [get_ports {dm_valid* dm_header* dm_count* dm_data*}]
-proc dm_hold {} {
-  global dm_inputs
-  set path [lindex [find_timing_paths -from $dm_inputs -path_delay min -group_path_count 1] 0]
-  return [get_property $path slack]
-}
-set spine_buffer [$block findInst clock_trunk_spine]
-set spine_delays {}
-if {[dm_hold] < $dm_hold_margin} {
-  set twin [[ord::get_db] findMaster [regsub {_SL$} [[$spine_buffer getMaster] getName] {_R}]]
-  if {$twin ne "NULL"} {
-    $spine_buffer setDoNotTouch 0
-    $spine_buffer swapMaster $twin
-    $spine_buffer setDoNotTouch 1
-  }
-}
-while {[dm_hold] < $dm_hold_margin && [llength $spine_delays] < 4} {
-  # The buffer goes after the spine buffer, at its loads, so that the trunk's nets keep their wires.
-  set input [[$spine_buffer findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$input getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set held_input [$input isDoNotTouch]
-  $input setDoNotTouch 0
-  set name clock_trunk_spine_hold_delay[expr {[llength $spine_delays] + 1}]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$cell findITerm A] connect $input
-  [$cell findITerm Y] connect $output
-  $input setDoNotTouch $held_input
-  $output setDoNotTouch $held_input
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  set wire [$input getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set spine_buffer $cell
-  lappend spine_delays $cell
-}
-puts [format "ECO: spine buffer %s, %d delay buffers after it, demapper input hold %.1f ps" \
-  [[[$block findInst clock_trunk_spine] getMaster] getName] [llength $spine_delays] [dm_hold]]
-if {[llength $spine_delays]} {
-  # Only the new buffers move in this legalisation.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $spine_delays $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach cell $spine_delays {
-    $cell setPlacementStatus FIRM
-    set_dont_touch [get_cells [$cell getName]]
-  }
-}
-report_corners "spine delayed"
-
 # DECODER READY BRANCHES
 # dec_ready reaches about thirty registers and clock gates of its port through shared logic, and each
 # of them has little more time between its hold and setup checks at the slow corner than the 5% derates
@@ -245,10 +160,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 
 # REPAIR ON EXTRACTED WIRES
 # Rounds of hold and electrical repair, each routed and extracted again; a round that makes things worse
-# is undone. The hold of dec_ready stays with its branches. The demapper and partition scan inputs cross
-# the outer strips, which have no rows, so repair cannot pad them; their hold is met above by the spine's
-# delay. Their hold stays in view here: left out, the repair moved the trunk to a row of partitions for
-# their setup and broke their hold at the fast corner by 36 ps.
+# is undone. The hold of dec_ready stays with its branches. The demapper and partition scan inputs are
+# padded in the rows of the outer strips, behind their port buffers.
 set_false_path -hold -from [get_ports dec_ready*]
 repair_routed_timing -rounds 4 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
