@@ -77,41 +77,88 @@ if {[llength $partition_instances] != 16} {
 }
 
 # KEEP-OUTS
-# Each column of partitions, with its outer strip and its channels, is closed to cells. The channels stay plain
-# and the demapper wires run straight from the die edge to the partition pins. Rows stop 1.08 um short of a
-# partition, which keeps its inner-edge pins free for the top's wires.
+# Each column of partitions, with its channels, is closed to cells, and the channels stay plain. The outer
+# strips keep short rows beside each partition, where the port buffers of the demapper and partition scan
+# ports stand and where repair can pad those inputs for hold. Rows stop 1.08 um short of a partition, which
+# keeps its pins free for the top's wires.
 set column_bottom [lindex $row_y 0]
-create_blockage -region [list 0 $column_bottom $spine_west $partitions_top]
-create_blockage -region [list $spine_east $column_bottom $die_width $partitions_top]
+set east_strip_x [expr {$east_x + $partition_width}]
+create_blockage -region [list [expr {$west_x - 0.5}] $column_bottom $spine_west $partitions_top]
+create_blockage -region [list $spine_east $column_bottom [expr {$east_strip_x + 0.5}] $partitions_top]
 set halo_x 1.08
 set halo_y 0.54
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Rows beside the columns keep only their spine part, so no tap lands in a closed area.
+# Rows beside the columns keep their spine part, and their strip parts where they lie beside a partition,
+# so no tap lands in a closed area.
 set keep_west [expr {round(($spine_west + $halo_x) * $dbu)}]
 set keep_east [expr {round(($spine_east - $halo_x) * $dbu)}]
+set strip_west_end [expr {round(($west_x - $halo_x) * $dbu)}]
+set strip_east_start [expr {round(($east_strip_x + $halo_x) * $dbu)}]
 set closed_bottom [expr {round($column_bottom * $dbu)}]
 set closed_top [expr {round($partitions_top * $dbu)}]
+proc beside_partition {y_min y_max} {
+  global row_y partition_height halo_y dbu
+  foreach y $row_y {
+    if {$y_min >= round(($y + $halo_y) * $dbu) && $y_max <= round(($y + $partition_height - $halo_y) * $dbu)} {
+      return 1
+    }
+  }
+  return 0
+}
+set strip_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $closed_bottom || [$box yMin] >= $closed_top} continue
   if {[$box xMin] >= $keep_west && [$box xMax] <= $keep_east} continue
   set site [$row getSite]
   set site_width [$site getWidth]
-  set first [expr {max([$box xMin], $keep_west)}]
-  set first [expr {[$box xMin] + (($first - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
-  set sites [expr {(min([$box xMax], $keep_east) - $first) / $site_width}]
   set name [$row getName]
   set orient [$row getOrient]
   set y [$box yMin]
+  set spans [list [list $keep_west $keep_east spine]]
+  if {[beside_partition [$box yMin] [$box yMax]]} {
+    lappend spans [list [$box xMin] $strip_west_end west] [list $strip_east_start [$box xMax] east]
+  }
   odb::dbRow_destroy $row
-  if {$sites > 0} {
-    odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $sites $site_width
+  foreach span $spans {
+    lassign $span from to part
+    set first [expr {max([$box xMin], $from)}]
+    set first [expr {[$box xMin] + (($first - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set sites [expr {(min([$box xMax], $to) - $first) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$part $site $first $y $orient HORIZONTAL $sites $site_width
+      if {$part ne "spine"} {
+        incr strip_rows
+      }
+    }
   }
 }
 
 # TAPS
+# A strip row that the tap placer leaves without a tap, as at a partition's corners, gets one at its
+# outer end.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -halo_width_x $halo_x -halo_width_y $halo_y
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tapped {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    lassign [$inst getLocation] x y
+    dict set tapped $y,[expr {$x < $keep_west ? "west" : ($x > $keep_east ? "east" : "spine")}] 1
+  }
+}
+set added_taps 0
+foreach row [$block getRows] {
+  if {![regexp {_(west|east)$} [$row getName] -> part]} continue
+  set box [$row getBBox]
+  if {[dict exists $tapped [$box yMin],$part]} continue
+  set tap [odb::dbInst_create $block $tap_master TAP_strip_[incr added_taps]]
+  set x [expr {$part eq "west" ? [$box xMin] : [$box xMax] - [$tap_master getWidth]}]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus FIRM
+}
+puts "Floorplan: $strip_rows rows in the outer strips, $added_taps of them tapped by script"
 
 # DEMAPPER AND PARTITION SCAN PINS
 # Each bit goes on the die edge beside the partition pin that it feeds, at the same height, so its wire is one

@@ -117,19 +117,47 @@ foreach order $chains {
 }
 close $report
 
-# OUTER STRIPS
-# A port on a partition's outer edge is joined to the partition pin by a straight wire across a strip
-# without rows, so a repair buffer on it would land in the spine, 200 um away. Such nets are kept as
-# they are, in this stage and the later ones.
-set strip_nets 0
-foreach net [$block getNets] {
-  set iterms [$net getITerms]
-  if {[llength [$net getBTerms]] && [llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
-    $net setDoNotTouch 1
-    incr strip_nets
+# PORT BUFFERS
+# Every port that switches gets a buffer beside its pin: the demapper and partition scan ports in the rows
+# of the outer strips, the decoder ports in the north band and the AHB, reset and scan ports in the south
+# band. Scan enable is held by case analysis in both modes, so the case is lifted while it is buffered.
+# The buffers are held against repair, which may still pad the nets behind them for hold.
+unset_case_analysis [get_ports scan_en]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_SL
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_SL
+set_case_analysis 0 [get_ports scan_en]
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend port_buffers [$inst getName]
   }
 }
-puts "Placement: $strip_nets nets across the outer strips kept as straight wires"
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+# A port that synthesis already buffered keeps that buffer.
+set unbuffered {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$term getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend port_buffers [[[lindex $iterms 0] getInst] getName]
+  } elseif {[llength $iterms]} {
+    lappend unbuffered [$term getName]
+  }
+}
+set port_buffers [lsort -unique $port_buffers]
+detailed_placement
+set_dont_touch [get_cells $port_buffers]
+puts "Placement: [llength $port_buffers] port buffers, ports without one: [expr {[llength $unbuffered] ? [join [lrange $unbuffered 0 9]] : "none"}]"
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
