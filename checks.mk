@@ -1,5 +1,7 @@
 # CHECKS
-# The test command of the README, and what CI runs after it. Mutants run from the first bench that passed.
+# The test command of the README, and what CI runs beside it. Mutants run from the first bench that passed,
+# coverage from the RTL freeze. Each level's run has its own folder, so that the flow's early sign-off can
+# run at the same time.
 PYTHON ?= python3
 ASAP7_LEF := $(PLATFORM_DIR)/lef
 FLOORPLAN_LEFS := $(addprefix --lef $(ASAP7_LEF)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
@@ -11,9 +13,12 @@ test: test-model test-bench
 test-model:
 	$(PYTHON) -m pytest -q model
 
+BENCH_JOBS ?= 6
 test-bench:
-	signoff run signoff/dint_channel.toml --only lock,design,bench,mutants
-	signoff run signoff/dint_top.toml --only lock,design,bench,mutants
+	signoff run signoff/dint_channel.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) \
+	  --out $(BUILD)/test/dint_channel
+	signoff run signoff/dint_top.toml --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) \
+	  --out $(BUILD)/test/dint_top
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps of each placed level, with ideal clocks.
