@@ -3,7 +3,7 @@
 # level's final database is copied into MEASURE, and every session reads only the copy. laypnr extracts and
 # times, Poppy simulates the routed netlists inside the bench for their switching activity.
 MEASURE ?= $(BUILD)/measure
-MEASURE_THREADS ?= 4
+MEASURE_THREADS ?= $(THREADS)
 MEASURE_CHANNEL_DB ?= $(BUILD)/dint_channel/final/dint_channel.odb
 MEASURE_TOP_DB ?= $(BUILD)/dint_top/final/dint_top.odb
 MEASURE_MODES := func shift
@@ -124,21 +124,31 @@ $(foreach level,$(LEVELS),$(foreach state,$(MEASURE_STATES),$(eval $(call measur
 # The partition alone is timed from its own clock pin, the top flat with every copy of the partition.
 .PHONY: measure-channel measure-top measure-faults check-flat-timing-channel check-flat-timing-top \
   check-hold-buffers-channel check-hold-buffers-top check-idle-power-channel check-idle-power-top \
-  check-flat-timing-fault check-hold-buffers-fault check-idle-power-fault
+  check-flat-timing-fault check-hold-buffers-fault check-idle-power-fault measure-tables
 
 measure-channel: check-flat-timing-channel check-hold-buffers-channel check-idle-power-channel
 measure-top: check-flat-timing-top check-hold-buffers-top check-idle-power-top
 measure-faults: check-flat-timing-fault check-hold-buffers-fault check-idle-power-fault
 
+MEASURE_COMMIT = $(shell git describe --always --dirty --abbrev=7)
 flat_figures = $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/$(1)/flat_$(mode)_$(corner).txt))
 power_inputs = --idle $(MEASURE)/$(1)/power_$(2).json $(MEASURE)/$(1)/$(2).saif $(MEASURE)/sim/$(2).window \
   --full $(MEASURE)/$(1)/power_workload.json $(MEASURE)/$(1)/workload.saif $(MEASURE)/sim/workload.window
 
 check-flat-timing-channel: $(call flat_figures,dint_channel)
-	$(PYTHON) scripts/check_flat_timing.py $^ --table $(MEASURE)/dint_channel/insertion.rst
+	$(PYTHON) scripts/check_flat_timing.py $^ --table $(MEASURE)/dint_channel/insertion.rst \
+	  --summary $(MEASURE)/dint_channel/flat_timing.rst --commit $(MEASURE_COMMIT)
 
 check-flat-timing-top: $(call flat_figures,dint_top)
-	$(PYTHON) scripts/check_flat_timing.py $^ --table $(MEASURE)/dint_top/insertion.rst
+	$(PYTHON) scripts/check_flat_timing.py $^ --table $(MEASURE)/dint_top/insertion.rst \
+	  --summary $(MEASURE)/dint_top/flat_timing.rst --commit $(MEASURE_COMMIT)
+
+# COMMITTED TABLES
+# The insertion table and the flat timing summary of the top, written whether or not its figures meet
+# their targets.
+measure-tables: $(call flat_figures,dint_top)
+	$(PYTHON) scripts/check_flat_timing.py $^ --tables-only --table runs/insertion.rst --summary runs/flat_timing.rst \
+	  --commit $(MEASURE_COMMIT) > $(MEASURE)/dint_top/tables.log || { tail -20 $(MEASURE)/dint_top/tables.log; exit 1; }
 
 check-hold-buffers-channel: $(MEASURE)/dint_channel/dint_channel.def
 	$(PYTHON) scripts/hold_share.py dint_channel $< $(MEASURE_LEFS)
@@ -154,17 +164,42 @@ check-idle-power-top: $(foreach state,$(MEASURE_STATES),$(MEASURE)/dint_top/powe
 	$(PYTHON) scripts/check_idle_power.py dint_top $(call power_inputs,dint_top,idle)
 
 # FAULTS
-# Each check must fail on a bad input: figures of a session cut short and with a damaged line, a hold share
+# Each check must fail on a bad input: figures of a session cut short and with a damaged line, a skew that
+# is not its pair's, a skew taken from the candidates below the bound for pairs outside them, a hold share
 # held to a limit that the partition exceeds, and idle power taken from the full-load run.
-check-flat-timing-fault: $(MEASURE)/dint_channel/flat_func_slow.txt
+check-flat-timing-fault: $(MEASURE)/dint_channel/flat_func_slow.txt $(MEASURE)/faults/flat_two_candidates.txt
 	mkdir -p $(MEASURE)/faults
-	sed -e '/^skew /d' -e '/^end$$/d' -e 's/^group core_clk dint_channel flops/group core_clk dint_channel flop/' \
-	  $< > $(MEASURE)/faults/flat_cut.txt
+	sed -e '/^skew /d' -e '/^path /d' -e '/^end$$/d' \
+	  -e 's/^group core_clk dint_channel flops/group core_clk dint_channel flop/' $< > $(MEASURE)/faults/flat_cut.txt
 	! $(PYTHON) scripts/check_flat_timing.py $(MEASURE)/faults/flat_cut.txt --modes func --corners slow \
 	  > $(MEASURE)/faults/flat_cut.log
 	grep "FAIL  .*line not understood" $(MEASURE)/faults/flat_cut.log
 	grep "FAIL  .*no end line" $(MEASURE)/faults/flat_cut.log
 	grep "FAIL  .*no insertion, sink groups or skew of core_clk" $(MEASURE)/faults/flat_cut.log
+	grep "FAIL  .*no setup path of the core_clk group" $(MEASURE)/faults/flat_cut.log
+	awk '$$1 == "skew" { $$3 = sprintf("%.1f", $$3 - 20) } { print }' $< > $(MEASURE)/faults/flat_skew_figure.txt
+	! $(PYTHON) scripts/check_flat_timing.py $(MEASURE)/faults/flat_skew_figure.txt --modes func --corners slow \
+	  > $(MEASURE)/faults/flat_skew_figure.log
+	grep "FAIL  .*is not that of its pair" $(MEASURE)/faults/flat_skew_figure.log
+	awk '$$1 == "skew" { $$4 = "candidate"; $$5 = $$3; $$6 = sprintf("%.1f", $$3 + 30) } { print }' $< \
+	  > $(MEASURE)/faults/flat_skew_source.txt
+	! $(PYTHON) scripts/check_flat_timing.py $(MEASURE)/faults/flat_skew_source.txt --modes func --corners slow \
+	  > $(MEASURE)/faults/flat_skew_source.log
+	grep "FAIL  .*skew taken from the candidates, but the bound" $(MEASURE)/faults/flat_skew_source.log
+	test "$$(awk '$$1 == "skew" { print $$3, $$8, $$10 }' $<)" = \
+	  "$$(awk '$$1 == "skew" && $$4 == "exact" { print $$3, $$8, $$10 }' $(MEASURE)/faults/flat_two_candidates.txt)"
+
+# With two candidates the bound exceeds them, so the figure comes from the walk of the whole tree, which
+# must name the pair and figure of the full session.
+$(MEASURE)/faults/flat_two_candidates.txt: $(dint_channel_MEASURE_NETLISTS) $(dint_channel_MEASURE_PARASITICS) \
+  $(dint_channel_func_SDC) scripts/flat_timing.tcl scripts/read_levels.tcl flow/channel/libraries.tcl
+	mkdir -p $(MEASURE)/faults
+	MEASURE_TOP=dint_channel MEASURE_NETLISTS="$(dint_channel_MEASURE_NETLISTS)" \
+	  MEASURE_SPEF=$(MEASURE)/dint_channel/dint_channel.spef MEASURE_BLOCKS= MODE=func CORNER=slow \
+	  SDC=$(dint_channel_func_SDC) NUM_CORES=$(MEASURE_THREADS) SKEW_CANDIDATES=2 FIGURES=$@.new \
+	  $(PNR) -exit scripts/flat_timing.tcl > $(MEASURE)/faults/flat_two_candidates.log 2>&1 \
+	  || { tail -20 $(MEASURE)/faults/flat_two_candidates.log; exit 1; }
+	mv $@.new $@
 
 check-hold-buffers-fault: $(MEASURE)/dint_channel/dint_channel.def
 	mkdir -p $(MEASURE)/faults
