@@ -31,9 +31,9 @@ Partition, flat from its own clock pin (``make measure-channel``):
      - 167.4 to 221.0 ps
      - 650 ps through both levels
      - within the partition's part
-   * - Core skew, derated (without derates)
-     - 88.9 ps (47.5 ps)
-     - 76.3 ps (48.2 ps)
+   * - Core skew, derated, worst pair
+     - 88.9 ps, candidate pair
+     - 76.3 ps, candidate pair
      - 120 ps
      - met
    * - Hold buffers
@@ -47,10 +47,13 @@ Partition, flat from its own clock pin (``make measure-channel``):
      - at most 15%
      - met
 
-The shift mode gives the same hold and skew, with thousands of picoseconds of setup to spare. The
-skew runs from ``u_gearbox.route[10]`` to ``u_input.skid_data[1]`` at the slow corner.
+The shift mode gives the same hold and skew, with thousands of picoseconds of setup to spare. At the
+slow corner the skew pair launches at ``u_input.skid_data[1]`` (310.6 ps late) and captures at
+``u_gearbox.route[10]`` (221.8 ps early). The two share only the clock pin, so there is no credit.
+The mean arrivals of all sinks span 47.5 ps (slow) and 48.2 ps (fast).
 
-Whole block, flat across both levels with extracted parasitics (``make measure-top``):
+Whole block, flat across both levels with extracted parasitics (``make THREADS=2 measure-top`` at
+commit 8db23ea, on the final databases of both levels built at commit 0d7abf3):
 
 .. list-table::
    :header-rows: 1
@@ -61,18 +64,18 @@ Whole block, flat across both levels with extracted parasitics (``make measure-t
      - Target
      - Result
    * - Setup, functional mode
-     - -127.6 ps (TNS -80.3 ns), on ``dec_data`` outputs
-     - +101.9 ps
+     - -117.8 ps (TNS -61.3 ns, 1,984 endpoints), on ``dec_data`` outputs
+     - +93.2 ps
      - at least 0
      - missed
    * - Hold, both modes
-     - -28.2 ps (TNS -3.7 ns), ``dec_ready`` to stage B
-     - +6.0 ps
+     - -18.3 ps (TNS -0.58 ns, 115 endpoints), ``dec_ready`` to stage B
+     - +4.3 ps
      - at least 0
      - missed at the slow corner
    * - Insertion of ``core_clk``, late derated arrival (99,689 sinks)
      - 636.1 ps
-     - 411.0 ps
+     - 422.5 ps
      - 650 ps
      - met
    * - Insertion of ``hclk`` (1,246 sinks)
@@ -80,28 +83,88 @@ Whole block, flat across both levels with extracted parasitics (``make measure-t
      - 123.5 ps
      - 650 ps
      - met
-   * - Core skew, derated (without derates)
-     - 189.0 ps (115.3 ps)
-     - 104.8 ps (56.3 ps)
+   * - Core skew, derated, worst pair
+     - 165.6 ps, exact pair (bound 177.2 ps)
+     - 92.2 ps, exact pair (bound 102.4 ps)
      - 120 ps
      - missed at the slow corner
    * - Hold buffers
-     - 2.94% of the spine (3,018 cells), 4.88% of the block (40,330 cells, 3,247.4 of 66,589.4 um2)
+     - 2.94% of the spine (3,018 cells), 4.41% of the block (36,002 cells, 2,931.4 of 66,521.9 um2)
      -
      - under 7%
      - met
    * - Idle standard-cell power
-     - 7.24% of full load (11.921 of 164.740 mW, typical corner)
+     - 7.36% of full load (12.171 of 165.390 mW, typical corner)
      -
      - at most 15%
      - met
 
-The insertion table (``build/measure/dint_top/insertion.rst``) shows the corners apart. At the slow
-corner the spine's flops average 614.9 ps and the partitions' 540 to 554 ps; at the fast corner both
-average about 386 ps. The skew pair runs from a partition's SRAM slice register to stage B's output
-register. The flat setup miss is on outputs because the flat budget counts from the mean of all
-registers, partitions included, which lies earlier than the spine's own. The hold miss is the
-``dec_ready`` load select at stage B, which the eco stage reads at +17.6 ps and sign-off meets.
+The tables of this run are committed as generated files. ``runs/insertion.rst`` gives the least, mean
+and largest insertion at the flops and SRAM clock pins of the spine and each partition copy, and
+``runs/flat_timing.rst`` gives the worst slack, TNS and failing endpoints of each path group in both
+modes at both corners, with the worst path of each. ``make measure-tables`` writes both again. At the
+slow corner the spine's flops average 614.9 ps and the partitions' 552.0 to 565.7 ps. At the fast
+corner the spine's flops average 385.8 ps and the partitions' 393.8 to 398.0 ps. The flat setup miss
+is on outputs because the flat budget counts from the mean of all registers, partitions included,
+which lies earlier than the spine's own. The hold miss is the ``dec_ready`` load select at stage B,
+which the eco stage reads at +17.6 ps and sign-off meets.
+
+The figures moved from the previous record (setup -127.6 ps, hold -28.2 ps, skew 189.0 ps, fast
+insertion 411.0 ps, block hold buffers 4.88%). The partition's final database was rebuilt after that
+measurement, and the top's figures had been taken with an earlier copy of it. The partition's own
+figures above are the same on both.
+
+Skew
+----
+
+Skew is taken over every pair of rising-edge ``core_clk`` sinks, flops and SRAM clock pins of the
+spine and all eight partition copies, whether or not a timing path joins the two. For a pair it is the
+late arrival at the launch sink, with the late derate, less the early arrival at the capture sink,
+with the early derate, less the clock reconvergence pessimism credit. The credit is the largest
+difference of late and early arrival on the tree pins that the two share. The derates are those of the
+constraints: 5% on cells and wires, 10% on the SRAM.
+
+The script first pairs the 200 latest with the 200 earliest sinks. A pair outside these can exceed
+their worst by no more than a bound, the larger of the 201st late arrival less the earliest early
+arrival and the latest late arrival less the 201st early arrival, with no credit. Where the worst
+candidate pair is at least the bound, it is the figure. Otherwise the script walks the whole clock
+tree up from every sink and back down from the root, keeping the latest and the earliest sink below
+each pin. Two sinks that lie below different fanouts of a pin branch there, so the worst pair across
+the fanouts of each pin, less that pin's credit, gives the exact worst pair. Each figure line says
+which of the two it is, and names the pair, its arrivals, the credit and the branch pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Skew
+     - Source
+     - Launch, late arrival
+     - Capture, early arrival
+     - Credit, branch pin
+   * - slow
+     - 165.6 ps
+     - exact pair; candidates 165.6 ps, bound 177.2 ps
+     - ``u_collector.gen_port[3].u_stage_b.gen_group[4].out_part[55]``, 636.1 ps
+     - ``gen_channel[6].u_channel/u_gearbox.route[10]``, 453.6 ps
+     - 16.8 ps, ``clock_trunk_centre/Y``
+   * - fast
+     - 92.2 ps
+     - exact pair; candidates 92.2 ps, bound 102.4 ps
+     - ``gen_channel[2].u_channel/u_bank.gen_bank[1].write_data_q[41]``, 422.5 ps
+     - ``u_collector.gen_port[1].u_stage_b.group_select[0][4]``, 317.9 ps
+     - 12.4 ps, ``clock_trunk_centre/Y``
+
+At both corners the exact pair equals the worst candidate pair, so the bound alone had overstated the
+slow corner's skew by 11.6 ps. The shift mode gives the same pairs. The slow pair is the latest sink of
+the block, a stage B output register, against one of the earliest partition registers. No timing path
+joins either pair, so a skew counted only between registers that share a path would be lower, and is
+not measured. The mean arrivals of all sinks span 102.8 ps (slow) and 52.3 ps (fast).
+
+``make measure-faults`` now also fails a skew line whose figure is not its pair's, and one that is
+taken from the candidates while the bound lies above them. It times the partition with two candidates
+(``SKEW_CANDIDATES=2``), which forces the walk, and requires the pair and figure of the full session
+(88.9 ps, ``u_input.skid_data[1]`` to ``u_gearbox.route[10]``).
 
 Other checks of the same build:
 
