@@ -46,6 +46,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/measure.mk
+include tools/handoff.mk
 
 # PARTITION TARGETS
 .PHONY: synth-channel floorplan-channel pdn-channel scan-channel place-channel views-channel cts-channel \
