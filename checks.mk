@@ -98,7 +98,7 @@ equiv-final: $(BUILD)/dint_channel/final/dint_channel.v $(BUILD)/dint_top/final/
 # Every level is rebuilt to GDS, the sign-off command judges the partition and then the top, and the
 # project's own checks follow. Each part runs even when one before it fails; the target fails if any did.
 OWN_CHECKS := check-floorplan-channel check-floorplan-top check-slvt check-slack check-reset check-scan \
-  measure-channel measure-top equiv-final
+  measure-channel measure-top equiv-final handoff
 .PHONY: signoff
 signoff: gds-channel views-channel gds-top
 	status=0; \
