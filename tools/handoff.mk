@@ -84,12 +84,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 # MANIFEST
 # Each file with the target and script that made it; scripts/handoff.py adds its size, its sum and the commit.
+# It is written on every run, so that it names the commit of the checkout that made the views.
 handoff_files = $(1).gds $(1).lef $(1).v $(1)_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
   $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(1)_$(mode)_$(corner).sdc))
 
 define handoff_manifest_rule
-$(HANDOFF)/$(1)/manifest.tsv: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) scripts/handoff.py
+$(HANDOFF)/$(1)/manifest.tsv: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) scripts/handoff.py FORCE
 	$(PYTHON) scripts/handoff.py manifest $(HANDOFF)/$(1) \
 	  "$(1).gds|$$($(1)_HANDOFF_GDS) ($(BUILD)/$(1)/final/$(1).gds), copied by handoff|flow/channel/gds.py" \
 	  "$(1).lef|handoff|flow/handoff/abstract.tcl" \
