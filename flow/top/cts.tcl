@@ -288,7 +288,50 @@ set root_masters [lsearch -all -inline -not -exact $root_masters NULL]
 set stage_cells {}
 global_route -allow_congestion
 estimate_parasitics -global_routing
-for {set round 1} {$round <= 6} {incr round} {
+
+# The north half of the trunk carries more of the spine than the south half, so the last buffers of the
+# two quarter branches take the SLVT sizes that bring the partitions of both halves closest together,
+# summed over both corners, before the spine branches are balanced against them.
+proc half_gap {} {
+  global partition_pins
+  set gap 0.0
+  foreach scene {slow fast} {
+    set halves {}
+    foreach rows {{0 1} {2 3}} {
+      set times {}
+      foreach row $rows {
+        foreach iterm [dict get $partition_pins $row] {
+          lappend times [tcl::mathop::+ {*}[partition_latency $iterm $scene]]
+        }
+      }
+      lappend halves [mean $times]
+    }
+    set gap [expr {$gap + abs([lindex $halves 0] - [lindex $halves 1])}]
+  }
+  return $gap
+}
+set quarters [list [$block findInst clock_trunk_quarter0] [$block findInst clock_trunk_quarter1]]
+set best [list [lmap quarter $quarters { $quarter getMaster }] [half_gap]]
+puts [format "Clock tree: partitions of the two trunk halves %.1f ps apart over both corners" [lindex $best 1]]
+foreach south [lrange $root_masters 0 5] {
+  foreach north [lrange $root_masters 0 5] {
+    [lindex $quarters 0] swapMaster $south
+    [lindex $quarters 1] swapMaster $north
+    set gap [half_gap]
+    if {$gap < [lindex $best 1]} {
+      set best [list [list $south $north] $gap]
+    }
+  }
+}
+foreach quarter $quarters master [lindex $best 0] {
+  $quarter swapMaster $master
+}
+puts [format "Clock tree: quarter buffers %s, partitions of the two halves %.1f ps apart over both corners" \
+  [join [lmap master [lindex $best 0] { $master getName }] " and "] [lindex $best 1]]
+detailed_placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 10} {incr round} {
   set changed 0
   foreach row [lsort -integer [dict keys $branch_nets]] {
     lassign [branch_gap $row] gap_slow gap_fast
@@ -298,21 +341,24 @@ for {set round 1} {$round <= 6} {incr round} {
     if {$gap_slow + $gap_fast < 30.0} {
       continue
     }
-    set input [[$root findITerm A] getNet]
-    set name clock_spine_row${row}_stage[llength [lsearch -all -glob [lmap cell $stage_cells { $cell getName }] clock_spine_row${row}_*]]
-    set stage [odb::dbInst_create $block $branch_master $name]
-    lassign [$root getLocation] x y
-    $stage setLocation $x [expr {$y + $row_height}]
-    $stage setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $output
-    [$stage findITerm A] connect $input
-    [$stage findITerm Y] connect $output
-    lappend stage_cells $stage
-    lappend trunk_cells $stage
-    incr changed
+    # A stage adds about 16 ps at the slow corner and 11 ps at the fast one; a wide gap takes several.
+    for {set count [expr {max(1, int(($gap_slow + $gap_fast) / 40.0))}]} {$count > 0} {incr count -1} {
+      set input [[$root findITerm A] getNet]
+      set name clock_spine_row${row}_stage[llength [lsearch -all -glob [lmap cell $stage_cells { $cell getName }] clock_spine_row${row}_*]]
+      set stage [odb::dbInst_create $block $branch_master $name]
+      lassign [$root getLocation] x y
+      $stage setLocation $x [expr {$y + $row_height}]
+      $stage setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $output
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $output
+      lappend stage_cells $stage
+      lappend trunk_cells $stage
+      incr changed
+    }
   }
   if {!$changed} {
     break

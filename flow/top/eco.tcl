@@ -55,7 +55,7 @@ global_route -start_incremental
 # the misses of setup and of hold alike. The lower threshold buffer comes first, being the finer step.
 # Each branch is padded to a hold margin of 8 ps. Padded to zero on the estimate here, before detailed
 # routing, these paths met hold by 1.8 ps at the fast corner in the flow's last extraction, and sign-off
-# read -1.5 ps.
+# read -1.5 ps. The held port buffers take no delay cell ahead of them.
 set ready_hold_margin 8.0
 proc cone_endpoints {ports} {
   global block
@@ -103,7 +103,8 @@ proc hold_path_inputs {pin} {
   foreach line [split $text \n] {
     if {[regexp {^\s*-?[\d.]+\s+-?[\d.]+\s+[v^]\s+(\S+) \(} $line -> name]} {
       set found [get_pins -quiet $name]
-      if {[llength $found] && [get_property $found direction] eq "input"} {
+      if {[llength $found] && [get_property $found direction] eq "input" &&
+          ![[$::block findInst [get_full_name [get_property $found instance]]] isDoNotTouch]} {
         lappend inputs $found
       }
     }
