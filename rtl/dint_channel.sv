@@ -48,10 +48,14 @@ module dint_channel
   end
 
   // ROOT CLOCK GATE
-  // The input unit and the slot table stay on the free-running clock; the
-  // enable is registered because the root gate sees the clock before the leaves.
+  // The input unit and the slot table stay on the free-running clock. The
+  // root gate sees the clock before the leaves, so its enable comes from
+  // registers only: the wake register, and the head valid flop of the input
+  // queue, which opens the gate in the cycle that a pin beat reaches the head.
   logic wake;
   logic wake_q;
+  logic input_beat;
+  logic root_enable;
   logic clock;
 
   always_ff @(posedge core_clk) begin
@@ -62,9 +66,11 @@ module dint_channel
     end
   end
 
+  assign root_enable = wake_q | input_beat;
+
   dint_clock_gate u_root_gate (
     .clock       (core_clk),
-    .enable      (wake_q),
+    .enable      (root_enable),
     .reset       (root_reset),
     .scan_en     (scan_en),
     .gated_clock (clock)
@@ -134,7 +140,8 @@ module dint_channel
     .info_near_end         (info_near_end),
     .info_end              (info_end),
     .codeword_end          (codeword_end),
-    .wake                  (input_wake)
+    .wake                  (input_wake),
+    .beat_valid            (input_beat)
   );
 
   // SLOT TABLE

@@ -49,7 +49,8 @@ module dint_input
   output logic                  codeword_end,
 
   // WAKE
-  output logic                  wake
+  output logic                  wake,
+  output logic                  beat_valid           // registered, opens the root gate at once
 );
 
   typedef enum logic [1:0] {
@@ -73,15 +74,21 @@ module dint_input
   end
 
   // INPUT QUEUE
-  // The head always sits in the same register, so the beat decode starts
-  // from a flop; a second beat waits in the skid register behind it.
-  logic                  push;
+  // Every dm_ input goes straight into the head or the skid register, with
+  // at most a select in front, and no load or select depends on dm_valid.
+  // The head therefore loads whenever it is free and ready is high, with or
+  // without a beat, and the valid bits are plain flops beside the registers.
+  // The selects and hold values are kept nets, so that synthesis does not
+  // pull their logic in behind dm_valid.
   logic                  pop;
-  logic [1:0]            queue_count;
-  logic [1:0]            queue_count_next;
   logic                  ready_q;
+  logic                  head_valid;
+  logic                  skid_valid;
+  logic                  head_free;
+  (* keep *) logic       head_from_pin;
+  logic                  head_from_skid;
+  (* keep *) logic       skid_from_pin;
   logic                  load_head;
-  logic                  load_skid;
   logic                  head_clock;
   logic                  skid_clock;
   logic                  head_header;
@@ -91,9 +98,12 @@ module dint_input
   logic [3:0]            skid_count;
   logic [BEAT_WIDTH-1:0] skid_data;
 
-  assign push = dm_valid & ready_q;
-  assign load_head = (push & (queue_count == 2'd0)) | (pop & ((queue_count == 2'd2) | push));
-  assign load_skid = push & (queue_count == 2'd1) & !pop;
+  // Ready promises an empty skid register, so a pin beat never meets a full queue.
+  assign head_free = !head_valid | pop;
+  assign head_from_pin = ready_q & head_free;
+  assign head_from_skid = skid_valid & pop;
+  assign skid_from_pin = ready_q & !head_free;
+  assign load_head = head_from_pin | head_from_skid;
 
   dint_clock_gate u_head_gate (
     .clock       (clock),
@@ -105,14 +115,14 @@ module dint_input
 
   dint_clock_gate u_skid_gate (
     .clock       (clock),
-    .enable      (load_skid),
+    .enable      (skid_from_pin),
     .reset       (reset),
     .scan_en     (scan_en),
     .gated_clock (skid_clock)
   );
 
   always_ff @(posedge head_clock) begin
-    if (queue_count == 2'd2) begin
+    if (skid_valid) begin
       head_header <= skid_header;
       head_count <= skid_count;
       head_data <= skid_data;
@@ -129,39 +139,47 @@ module dint_input
     skid_data <= dm_data;
   end
 
-  // The pin valid only selects between two precomputed counts.
-  logic [1:0] count_after_pop;
+  // VALID BITS
+  (* keep *) logic head_hold;
+  (* keep *) logic skid_hold;
 
-  assign count_after_pop = queue_count - {1'b0, pop};
-  assign queue_count_next = push ? count_after_pop + 2'd1 : count_after_pop;
+  assign head_hold = (head_valid & !pop) | skid_valid;
+  assign skid_hold = skid_valid & !pop;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      queue_count <= '0;
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      queue_count <= queue_count_next;
+      head_valid <= head_from_pin ? dm_valid : head_hold;
+      skid_valid <= skid_from_pin ? dm_valid : skid_hold;
     end
   end
 
   // Ready is registered, so it promises room for one more beat. It falls at
   // the edge that clears enable_q and stays low until the disable has acted.
-  logic halt_next;
+  // A beat at the pin fills the queue only when the head stays, and there
+  // dm_valid alone picks the next ready.
+  logic            halt_next;
+  logic            ready_allowed;
+  (* keep *) logic ready_take;
+  (* keep *) logic ready_hold;
+
+  assign ready_allowed = !reset_request & cfg_enable & !halt_next;
+  assign ready_take = skid_from_pin & ready_allowed;
+  assign ready_hold = ready_allowed & !skid_hold;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !reset_request & cfg_enable & !halt_next
-               & (push ? (count_after_pop != 2'd1) : (count_after_pop != 2'd2));
+      ready_q <= ready_take ? !dm_valid : ready_hold;
     end
   end
 
   assign dm_ready = ready_q;
 
   // HEAD OF QUEUE
-  logic head_valid;
-
-  assign head_valid = queue_count != 2'd0;
   assign beat_soft = head_data;
 
   // HEADER DECODE
@@ -507,7 +525,10 @@ module dint_input
   assign discard_pulse_slot = discard_slot_q;
 
   // WAKE
-  assign wake = head_valid | push | discard | discard_q;
+  // A beat taken at the pin reaches the root gate through beat_valid in its
+  // first cycle at the head, and through the wake register after that.
+  assign wake = head_valid | discard | discard_q;
+  assign beat_valid = head_valid;
 
   bit reset_seen = 1'b0;                     // assertions only
 
@@ -521,11 +542,11 @@ module dint_input
 
   always_ff @(posedge clock) begin
     if (!reset & reset_seen) begin
-      assert (!(push & (queue_count == 2'd2)))
-        else $error("input queue overrun");
+      assert (!(ready_q & skid_valid))
+        else $error("ready with a full input queue");
       assert (!(advance & !gearbox_room))
         else $error("beat advanced without staging room");
-      assert (!(push & stopping))
+      assert (!(dm_valid & ready_q & stopping))
         else $error("beat accepted while a disable waits");
     end
   end
