@@ -35,12 +35,12 @@ check-reset:
 	$(call run_check,$(SIMCHECK)/reset_top.log,$(SIM) sim $(RESET_TOP_FILES) $(RESET_BENCH) \
 	  --top dint_reset_tb -G TOP_LEVEL=1 $(SIM_CHECK_OPTIONS),RESET)
 
-# Both levels must fail on a copy of the RTL whose input queue count has no reset.
+# Both levels must fail on a copy of the RTL whose input queue head valid flop has no reset.
 check-reset-fault:
 	rm -rf $(SIMCHECK)/reset_fault
 	mkdir -p $(SIMCHECK)/reset_fault/rtl
 	cp $(sort $(RESET_TOP_FILES)) $(SIMCHECK)/reset_fault/rtl/
-	sed -i "/^ *queue_count <= '0;$$/d" $(SIMCHECK)/reset_fault/rtl/dint_input.sv
+	sed -i "/^ *head_valid <= 1'b0;$$/d" $(SIMCHECK)/reset_fault/rtl/dint_input.sv
 	! cmp -s rtl/dint_input.sv $(SIMCHECK)/reset_fault/rtl/dint_input.sv
 	! $(SIM) sim $(addprefix $(SIMCHECK)/reset_fault/,$(RESET_CHANNEL_FILES)) $(RESET_BENCH) \
 	  --top dint_reset_tb -G TOP_LEVEL=0 $(SIM_CHECK_OPTIONS) > $(SIMCHECK)/reset_fault/channel.log 2>&1
