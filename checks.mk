@@ -41,8 +41,8 @@ check-floorplan-fault: $(BUILD)/dint_channel/place.odb
 	  --start $(BUILD)/dint_channel/floorplan.def --flow flow/channel $(FLOORPLAN_LEFS) > $(BUILD)/checks/turned_macro.log
 	grep "FAIL  dint_channel macro_orientation" $(BUILD)/checks/turned_macro.log
 
-ci-flow: gds-channel check-floorplan-channel check-floorplan-fault early-channel gds-top check-floorplan-top early-top \
-  check-slvt check-slvt-fault check-slack equiv-final
+ci-flow: gds-channel check-port-registers check-port-registers-fault check-floorplan-channel check-floorplan-fault \
+  early-channel gds-top check-floorplan-top early-top check-slvt check-slvt-fault check-slack equiv-final
 
 # TOP TARGETS
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top gds-top picture-top
@@ -80,6 +80,23 @@ check-slvt: $(BUILD)/dint_channel/final/dint_channel.odb $(BUILD)/dint_top/final
 check-slvt-fault: $(BUILD)/dint_channel/final/dint_channel.odb
 	! $(PYTHON) scripts/cell_mix.py $(BUILD)/dint_channel/final/dint_channel.def --slvt-limit 5
 
+# DEMAPPER PORT REGISTERS
+# Every dm_ input of the synthesized partition reaches flop data pins only, through one select at most.
+.PHONY: check-port-registers check-port-registers-fault
+PORT_REGISTER_OPTIONS = $(addprefix --liberty ,$(EQUIV_LIBS)) --ports 'dm_*'
+
+check-port-registers: $(BUILD)/dint_channel/synth/dint_channel.v
+	$(PYTHON) scripts/check_port_registers.py $< $(PORT_REGISTER_OPTIONS)
+
+# The check must fail on a copy of the netlist whose head clock gate takes dm_valid as its enable.
+check-port-registers-fault: $(BUILD)/dint_channel/synth/dint_channel.v
+	mkdir -p $(BUILD)/checks
+	sed '/u_input\.u_head_gate\.u_cell /,/);/s/\.ENA([^)]*)/.ENA(dm_valid)/' $< > $(BUILD)/checks/gate_on_pin.v
+	! cmp -s $< $(BUILD)/checks/gate_on_pin.v
+	! $(PYTHON) scripts/check_port_registers.py $(BUILD)/checks/gate_on_pin.v $(PORT_REGISTER_OPTIONS) \
+	  > $(BUILD)/checks/gate_on_pin.log
+	grep "dm_valid reaches clock gate pin u_input.u_head_gate" $(BUILD)/checks/gate_on_pin.log
+
 # SLACK AND ROUTER VIOLATIONS
 # Each level is judged on its final database, after its ECO stage.
 .PHONY: check-slack
@@ -97,7 +114,7 @@ equiv-final: $(BUILD)/dint_channel/final/dint_channel.v $(BUILD)/dint_top/final/
 # SIGN-OFF
 # Every level is rebuilt to GDS, the sign-off command judges the partition and then the top, and the
 # project's own checks follow. Each part runs even when one before it fails; the target fails if any did.
-OWN_CHECKS := check-floorplan-channel check-floorplan-top check-slvt check-slack check-reset check-scan \
+OWN_CHECKS := check-port-registers check-floorplan-channel check-floorplan-top check-slvt check-slack check-reset check-scan \
   measure-channel measure-top equiv-final
 .PHONY: signoff
 signoff: gds-channel views-channel gds-top

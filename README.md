@@ -49,14 +49,15 @@ and mutant checks at both levels. `make ci-flow` runs both levels at full size t
 floorplan, power grid, scan, placement, clock tree, routing, the ECO stage and GDS, then the
 equivalence of each level's final netlist with its RTL (`equiv-final`), the early sign-off of each placed level, the
 floorplan and scan check, the SLVT share and the slack check, which fails on router violations or
-negative slack that `signoff/pending` does not list. `.ci/run` calls both from a clean checkout.
+negative slack that `signoff/pending` does not list. `check-port-registers` holds the synthesized
+partition's `dm_` inputs to flop data pins behind one select, with no clock gate enable in their cone. `.ci/run` calls both from a clean checkout.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the partition and then on
-the top, and then the project's own checks: floorplan and scan structure, SLVT share, slack, the
+the top, and then the project's own checks: the partition's `dm_` port registers, floorplan and scan structure, SLVT share, slack, the
 four-state reset run and the scan shift of the routed netlists (the simulator), flat timing with the
 insertion table and flat skew, hold-buffer share and idle power (`measure-channel`, `measure-top`),
 and the equivalence of the last netlists with the RTL as a chain of two proved steps (`equiv-final`). Each own check has a fault target that shows
-it failing on a bad input (`check-floorplan-fault`, `check-slvt-fault`, `check-reset-fault`,
+it failing on a bad input (`check-port-registers-fault`, `check-floorplan-fault`, `check-slvt-fault`, `check-reset-fault`,
 `check-scan-fault`, `measure-faults`, `equiv-layout-fault`). `make interface-slack` reports the worst
 interface paths of both final databases and judges nothing.
 
