@@ -160,8 +160,17 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - none
      - 0
      - 373,875 final in the block, 2.94% hold cells
+   * - input_port_registers, dm_ inputs at pin registers
+     - dint_channel
+     - synthesis
+     - +4 ps (estimate)
+     - 0
+     -
+     -
+     -
+     - 29,755
 
-Records: ``first_synthesis.rst``, ``channel_placement.rst``, ``channel_route.rst``,
+Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``, ``channel_route.rst``,
 ``top_placement.rst``, ``top_route.rst``, ``mutants.rst``, ``measurements.rst``, and excerpts of the
 sign-off reports in ``signoff_excerpts.rst``; ``signoff.csv`` holds the sign-off command's recorded
 figures. Pictures: ``dint_channel_place.png`` and ``dint_top_place.png`` of the placed levels, and

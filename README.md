@@ -68,10 +68,12 @@ changes. `make clean` removes the build.
 
 The RTL is frozen at commit 8ec7948 ("Select the output word on the FIFO count rather than on
 cw_ready"). A later RTL change needs a reason from a report, a review or a failing test, written in its
-commit. Two have been made since, both described in `doc/plan.rst`: stage B's output gates open on
-registered state and `dec_ready` picks load or hold at each bit (the top's setup miss from `dec_ready`,
-commit 5ee62e4), and the partition's assertions wait until a reset has been seen (the gate-level runs
-of the top from a random start, commit aa65066).
+commit. Three have been made since: stage B's output gates open on registered state and `dec_ready`
+picks load or hold at each bit (the top's setup miss from `dec_ready`, commit 5ee62e4), the
+partition's assertions wait until a reset has been seen (the gate-level runs of the top from a random
+start, commit aa65066), and every `dm_` input of the partition lands in a flop at its pin with no
+clock gate enable behind it (the top's setup miss on the `dm_` inputs, commit 72d950c,
+`runs/input_port_registers.rst`).
 
 ## Tools
 
