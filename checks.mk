@@ -73,6 +73,8 @@ runs-pictures: $(BUILD)/dint_channel/place.odb $(BUILD)/dint_top/place.odb $(BUI
 	  IMAGE=runs/dint_channel_route.png WIDTH=1000 HEIGHT=680 LAYERS=M1,M2,M3,M4,M5 $(PYTHON_EXE) scripts/layout_picture.py
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/dint_top/final/dint_top.def EXTRA_LEF=$(abspath $(CHANNEL_VIEWS))/dint_channel.lef \
 	  IMAGE=runs/dint_top_route.png WIDTH=800 HEIGHT=1040 LAYERS=M1,M2,M3,M4,M5,M6,M7 $(PYTHON_EXE) scripts/layout_picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/dint_top/final/dint_top.def EXTRA_LEF=$(abspath $(CHANNEL_VIEWS))/dint_channel.lef \
+	  IMAGE=runs/dint_top_units.png WIDTH=480 HEIGHT=625 $(PYTHON_EXE) scripts/block_picture.py
 
 # SLVT SHARE
 # The whole block counts: the top's own cells and every copy of the partition.
