@@ -33,26 +33,46 @@ set macro_area [expr {$macro_count * $macro_width * $macro_height}]
 puts [format "Floorplan: %d macros of %.2f x %.2f um, %.1f um2 of logic" $macro_count $macro_width $macro_height $logic_area]
 
 # OUTLINE
-# The width is the macro row: facing pairs with a pin channel between their pin edges and backs abutted.
-# The outline is sized once, from the logic area of the first synthesis at full size, for 1.5:1 at 62%:
-# the channel (14 to 18 um) sets the width and the height sets the utilization. Later netlists are
-# placed in the same outline, and their own utilization is reported below.
-set planned_logic_area 5600.0 ;# um2
-# 60% rather than the plan's 62%: at 62% the pin channel mouths did not route on M1 to M5.
-set utilization 0.60
+# The outline is sized once, from the logic area of the first synthesis at full size, for 62% at
+# about 1.5:1. The height is taken from the aspect on the grid below, and the width from the area.
+# Later netlists are placed in the same outline, and their own utilization is reported below.
+set planned_logic_area 5380.0 ;# um2
+set utilization 0.62
 set aspect 1.5
 set site_width 0.054
 set grid_step 2.16 ;# common multiple of the row height and the M4 pitch, so macro pins sit on tracks
 set planned_area [expr {$planned_logic_area + $macro_area}]
-set ideal_width [expr {sqrt($aspect * $planned_area / $utilization)}]
-set channel [expr {($ideal_width - $macro_count * $macro_width) / $pair_count}]
-set channel [expr {min(18.0, max(14.0, $channel))}]
-set channel [expr {round($channel / $site_width) * $site_width}]
-set die_width [expr {ceil(($macro_count * $macro_width + $pair_count * $channel) / $site_width) * $site_width}]
-set die_height [expr {round($planned_area / ($utilization * $die_width) / $grid_step) * $grid_step}]
-puts [format "Floorplan: die %.3f x %.3f um (%.2f:1), pin channel %.3f um, utilization %.1f%% planned, %.1f%% now" \
-    $die_width $die_height [expr {$die_width / $die_height}] $channel \
-    [expr {100.0 * $planned_area / ($die_width * $die_height)}] \
+set die_height [expr {round(sqrt($planned_area / $utilization / $aspect) / $grid_step) * $grid_step}]
+set die_width [expr {floor($planned_area / $utilization / $die_height / $site_width) * $site_width}]
+
+# PIN CHANNEL WIDTHS
+# A pair whose macros hold fewer data bits than the others carries fewer wires through its mouth,
+# so its channel takes the narrowest width that keeps taps in its rows. The full pairs share the
+# rest of the width, up to 18 um.
+proc used_bits {macro} {
+    set bits 0
+    foreach iterm [$macro getITerms] {
+        if {[string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" \
+                && [llength [[$iterm getNet] getITerms]] > 1} {
+            incr bits
+        }
+    }
+    return $bits
+}
+
+set pair_bits {}
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+    lappend pair_bits [used_bits [$block findInst [lindex $macro_names $pair]]]
+}
+set full_bits [tcl::mathfunc::max {*}$pair_bits]
+set narrow_channel 14.04
+set full_pairs [llength [lsearch -all -exact $pair_bits $full_bits]]
+set free_width [expr {$die_width - $macro_count * $macro_width - ($pair_count - $full_pairs) * $narrow_channel}]
+set full_channel [expr {min(18.0, floor($free_width / $full_pairs / $site_width) * $site_width)}]
+set channels [lmap bits $pair_bits { expr {$bits == $full_bits ? $full_channel : $narrow_channel} }]
+puts [format "Floorplan: die %.3f x %.3f um (%.2f:1), pin channels %s um for %s data bits, utilization %.1f%% planned, %.1f%% now" \
+    $die_width $die_height [expr {$die_width / $die_height}] [join [lmap width $channels { format %.3f $width }] ", "] \
+    [join $pair_bits ", "] [expr {100.0 * $planned_area / ($die_width * $die_height)}] \
     [expr {100.0 * ($logic_area + $macro_area) / ($die_width * $die_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
@@ -61,12 +81,17 @@ source $platform/openRoad/make_tracks.tcl
 # MACRO ROW ALONG THE NORTH EDGE
 # Pair p holds slice p of both banks: bank 0 on the west of the channel (MY, pins facing east) and
 # bank 1 on the east (R0, pins facing west), so each channel carries one 128-bit slice of both banks.
+# Whatever width is left over stays at the east end of the row.
 set macro_y [expr {$die_height - $macro_height}]
+set channel_xs {}
+set west_x 0.0
 for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set west_x [expr {$pair * (2 * $macro_width + $channel)}]
+    set channel [lindex $channels $pair]
     set east_x [expr {$west_x + $macro_width + $channel}]
     place_macro -macro_name [lindex $macro_names $pair] -location [list $west_x $macro_y] -orientation MY -exact
     place_macro -macro_name [lindex $macro_names [expr {$pair + $pair_count}]] -location [list $east_x $macro_y] -orientation R0 -exact
+    lappend channel_xs [expr {$west_x + $macro_width}]
+    set west_x [expr {$east_x + $macro_width}]
 }
 foreach name $macro_names {
     [$block findInst $name] setPlacementStatus FIRM
@@ -86,7 +111,8 @@ set room_inside 8.0
 set room_below 5.4
 set room_margin 3.0
 for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set channel_x [expr {$pair * (2 * $macro_width + $channel) + $macro_width}]
+    set channel_x [lindex $channel_xs $pair]
+    set channel [lindex $channels $pair]
     set boxes [list \
         [list [expr {$channel_x - $room_margin}] [expr {$macro_y - $halo - $room_below}] \
             [expr {$channel_x + $channel + $room_margin}] [expr {$macro_y - $halo}]] \
