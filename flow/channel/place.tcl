@@ -18,11 +18,19 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # A quarter of each layer is held back from the global router, which the placer reads too, since
 # detailed routing on these four layers fills less than the global router counts.
 set_global_routing_layer_adjustment M2-M5 0.25
-global_placement -timing_driven -density 0.7
+# The band under the macros holds nearly every cell at about 61%. A target density just above that
+# spreads them along the whole band: at 0.7 the placer packed its middle, and the horizontal tracks
+# through each supply strap's via stacks there overflowed.
+global_placement -timing_driven -density 0.62
+
+# SRAM INTERFACE REGISTERS
+source [file dirname [info script]]/pin_channels.tcl
+puts "Placement: [place_at_pins [ord::get_db_block]] cells placed at their SRAM pins"
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+puts "Placement: [join_pin_channels [ord::get_db_block]] repair cells join the pin channels"
 
 # SETUP REPAIR
 puts [format "Placement: worst slack %.1f ps before setup repair" [sta::worst_slack -max]]
