@@ -14,8 +14,8 @@ Where the area goes
 On the 59.2% build the placed cells fill the pin channels to only 4 to 15%, since each channel holds
 just the registers on its two macros' data pins, while the band under the macros holds 6,519 um2 of
 the 7,269 um2 of cells, at 62% of its area. The macros are 84 um tall, so at a fixed area the band
-height and the aspect are tied: 26,800 um2 leaves a band of 49.9 um at 1.49:1, 52.1 um at 1.45:1 and 54.2 um at
-1.40:1. Each micron of pin channel width costs the band about 85 um2.
+height and the aspect are tied: 26,800 um2 leaves a band of 49.9 um at 1.49:1, 52.1 um at 1.45:1
+and 54.2 um at 1.40:1. Each micron of pin channel width costs the band about 85 um2.
 
 The last pair uses 48 of its 128 data bits, and its unused write pins are tied off, so its mouth
 carries about 340 wires against about 460 for each other channel. Its channel now takes 14.04 um, the
