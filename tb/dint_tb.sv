@@ -13,6 +13,7 @@ module dint_tb;
   localparam int CORE_RESET_QUIET_EDGE = 4;       // dm_ready and dec_valid low from this edge after core_rst_n falls
   localparam real CONFIG_CROSSING_NS = 17.0;      // end of a write to its effect at a channel
   localparam real COUNTER_AGE_NS = 400.0;         // a counter read is at most this old
+  localparam int FIRST_WORD_LATENCY = 14;         // last soft bit to word 0 at a decoder port, without contention
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real HCLK_PHASE_NS = 0.1234;
 
@@ -1132,7 +1133,7 @@ module dint_tb;
     $display("FIGURE first_word_latency %0d", largest_latency);
     if (latency_samples < 20)
       fail($sformatf("latency: only %0d codewords measured", latency_samples));
-    if (largest_latency > 14)
+    if (largest_latency > FIRST_WORD_LATENCY)
       fail($sformatf("latency: first word %0d cycles after the last beat", largest_latency));
     check_counters("after latency");
   endtask
@@ -1596,6 +1597,17 @@ module dint_tb;
     endcase
   endtask
 
+  // Codeword X completes group 1 on its last beat, and the header of Y follows 0 to 4 cycles later. The
+  // protocol error then ends X while bank 1 writes X's group 1, before each of words 1 to 4. Y's group 1 is
+  // the next write of that bank, so a write that the discard leaves half done must not leak into it.
+  localparam int ERROR_WRITE_GAPS = 5;
+
+  task automatic error_during_write(int c, int header_gap);
+    push_header(c, c, 0, 0);
+    void'(push_soft_bits(c, 728, {14}));
+    push_codeword(c, (c + 3) % 16, 13600, 1440, {14}, 0, header_gap);
+  endtask
+
   task automatic run_errors();
     ready_always_high = 0;
     set_mask(5, 16'hFDFB);
@@ -1627,6 +1639,13 @@ module dint_tb;
     ready_low_all = 0;
     wait_quiet("errors, disable with both slots full");
     check_counters("after the disable with both slots full");
+
+    // Errors that meet a bank write of the codeword that they end
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      for (int n = 0; n < ERROR_WRITE_GAPS; n++)
+        error_during_write(c, (n + c) % ERROR_WRITE_GAPS);
+    wait_quiet("errors during bank writes");
+    check_counters("after the errors during bank writes");
   endtask
 
   // Enable and mask changes in mid-codeword
