@@ -212,8 +212,9 @@ southmost), west for even c and east for odd c.
 Ports of dint_channel
 =====================
 
-Every port is on ``core_clk``. Every output comes straight from a flop, and every input goes into a
-flop after at most a little logic, except ``cw_ready``.
+Every port is on ``core_clk``. Every output comes straight from a flop. Every ``dm_`` input goes
+into a flop at its pin through at most a load select, and every other input into a flop after at
+most a little logic, except ``cw_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +385,7 @@ repeated. With ``dec_ready`` held high a codeword leaves in 225 consecutive cycl
 Every codeword committed by a channel leaves on exactly one decoder port, and its word 0 leaves
 after the last word of the channel's previous codeword has entered the collector. A channel's next
 codeword can start on another port while the previous one still drains. A port that has delivered
-its last word can carry word 0 of its next codeword 6 cycles later at the earliest.
+its last word can carry word 0 of its next codeword 7 cycles later at the earliest.
 
 
 Register map

@@ -112,6 +112,41 @@ from one source through its own clock gate.
 Restoration is done on read, so the write side never spends cycles on filler positions and the
 macros hold only received soft bits.
 
+Demapper input
+--------------
+
+Every ``dm_`` input lands in a register at the partition's pin, through at most a load select whose
+control comes from registered state, and ``dm_ready`` leaves a register. No clock-gate enable
+depends on a ``dm_`` input in the same cycle.
+
+- The head and second registers of the input queue load from the pins whenever they are free. The
+  head is free when it is empty or its beat is decoded in this cycle, and the second register when
+  it is empty or its beat moves to the head. Their clock gates open on these conditions alone.
+- A valid flop beside each register records whether it took a beat. It takes ``dm_valid`` while
+  ``dm_ready`` is high, and its select comes from the same registered conditions.
+- ``dm_ready`` is loaded from registered state alone. It counts a beat in every cycle in which it is
+  high, so it can fall for one cycle that no beat used. In a steady stream the head is decoded in
+  every cycle and ``dm_ready`` stays high.
+- The wake register takes the head's valid flop in place of the pin. The root gate's enable is the
+  OR of the wake register and the head's valid flop, so a beat that lands at the head is taken by
+  the gearbox at the next edge, as before, and the input adds no cycle.
+
+The root gate's enable path then starts at the head's valid flop on the outer edge and runs about
+200 um to the gate at the clock pin on the inner edge. The gate sees the clock about 220 ps before
+the leaves and needs about 64 ps of setup. At the slow corner this leaves about 315 ps from the
+valid flop's clock edge for its 100 ps clock to output, about 150 ps of wire and the OR, which is
+25 to 40 ps to spare. The latency table under Budgets assumes this form. If the RTL needs a cycle
+here, for example with the enable taken from the wake register alone, a beat that lands while the
+gate is closed waits one cycle, and the table gains one.
+
+In the final build ``dm_valid`` reached the enables of the input gates through ten levels of logic
+and kept -0.2 ps against the partition's own input budget (``make interface-slack`` on the build
+that the README names). The budget of 397.5 ps now holds only the wire from the pin, the hold delay
+cells and the load select. The ``dm_`` inputs keep their hold padding of 40 ps inside the
+partition, as delay cells between the pin and the register, because the outer strips at the top
+have no rows. The head register takes a clock edge in every idle cycle of an enabled channel, about
+90 flops a channel, and the idle power measurement includes them.
+
 Storage
 -------
 
@@ -273,7 +308,7 @@ A root gate at the partition's clock pin drives everything except the always-on 
 input unit, the slot table, the reset register and the wake register. The always-on part holds the
 configuration input registers, ``dm_ready``, the ``cw_req`` and ``stat_`` flops, the open, hunting
 and filtered flags, the disable state and the slot state, about 255 flops in all, and its two beat registers have
-their own gates. The wake register drives the root gate's enable.
+their own gates. The wake register and the head's valid flop drive the root gate's enable.
 
 The root gate sees the clock ahead of the leaves, so the wake register is loaded one edge before
 the gated logic must act. For each gated edge it holds the condition of the cycle before.
@@ -285,7 +320,8 @@ the gated logic must act. For each gated edge it holds the condition of the cycl
    * - Gated edge
      - Wake term in the cycle before
    * - Gearbox and chunk register take a beat
-     - A beat at the head of the queue, or a beat taken at the pin
+     - A beat at the head of the queue, and the head's valid flop in the same cycle, which the root
+       gate's enable takes directly
    * - Staging lanes take the chunks
      - A beat at the head of the queue
    * - Gearbox end points and chunk valids clear
@@ -316,13 +352,13 @@ The partition has 227 gates, all ``dint_clock_gate`` with the reset ORed into th
      - Enable
    * - Root
      - 1
-     - Wake register
+     - Wake register or the head's valid flop
    * - Staging lane
      - 216
      - Registered lane enable, loaded with the chunk register
    * - Input head and second register
      - 2
-     - A beat is loaded into that register
+     - That register is free, from registered state
    * - Bank write data
      - 2
      - The writer issues a word
@@ -353,52 +389,65 @@ Spine
 Collector
 ---------
 
-Each decoder port has two register slices. Stage A selects among the four partitions of rows 0
-and 1, and stage B among stage A and the four partitions of rows 2 and 3. We planned stage A in the
-spine between rows 1 and 2 and all four ports' stage B at the north end, with only their pin wires
-spread along the north edge. Where the placer puts them is given under Top floorplan.
+Each decoder port has three register slices. First stage A0 selects among the four partitions of
+rows 0 and 1 (channels 0 to 3), first stage A1 among the four partitions of rows 2 and 3 (channels 4
+to 7), and stage B between A0 and A1. Every word passes a first stage and stage B, and every hop
+between two slices runs from a register to a register through at most a short select, of four ways
+at a first stage and two at stage B. With ``NUM_CHANNELS`` at 6, A1 selects between the two
+partitions of row 2. At 4 it is left out, and stage B takes A0 alone. The places of the slices are
+given under Top floorplan.
 
 A word carries 441 bits: data in bits 431 to 0, last in 432, first in 433, the profile in 437 to
 434 and the channel in 440 to 438. The collector adds the channel number from the source index.
 
-A slice is an output register and a second entry. The ready passed upstream is registered, and the
-second entry takes the word in flight. ``dec_ready`` is the load enable of stage B's output
-register in the same cycle, and it also steps that slice's few control flops. Every ``dec_`` output
-is a bit of that register.
+A first stage is an output register and a second entry. The ready that it passes to its partitions
+is registered, and the second entry takes the word in flight. Stage B is an output register and two
+more entries. ``dec_ready`` is the load enable of its output register in the same cycle, and it also
+steps that slice's few control flops. Every ``dec_`` output is a bit of that register.
+
+Stage B's ready towards A0 and A1 is registered at stage B and registered once more at each first
+stage, where it steers the load of all 441 bits of the first stage's output register. Without the
+second register this ready would cross up to 489 um from the north band to A0 and steer those
+selects in the same cycle, about 10 ps over the hop's budget (see Timing). Two words can therefore
+be in flight when stage B stops, and its second and third entries take them. Stage B takes a word
+from a first stage in the cycles in which its own copy of the ready, delayed by one edge, is high.
+That copy equals the register at the first stage, so both ends agree on every transfer.
 
 A slice is cut into seven groups of 64 data bits, the last of 56 or 57. Each group keeps its own
 copy of the source select, the second-entry valid and the output valid, loaded from the same
 next-state logic as the main registers, so no control flop drives more than about 64 loads. Each
-group also has two clock gates, one for its output register and one for its second entry, which
-gives 14 gates a slice and 112 in the collector. The output gate opens on registered state alone,
-while the group holds or receives a word, and ``dec_ready`` picks load or hold at each bit of the
-output register. A gate sees the clock a buffer tree ahead of its registers, so an enable taken
-from ``dec_ready`` had about 80 ps less than a register input and missed setup. The control flops
-that stage B feeds form both next values from registered state, one for a taken and one for a held
-output word, and ``dec_ready`` picks between them at the last gate.
-Stage B clears its flag bits in reset, so no ``dec_`` flag is unknown after reset.
+group also has a clock gate for its output register and one for each further entry, which gives 14
+gates in a first stage, 21 in stage B and 196 in the collector. The output gate opens on registered
+state alone, while the group holds or receives a word, and ``dec_ready`` picks load or hold at each
+bit of the output register. A gate sees the clock a buffer tree ahead of its registers, so an enable
+taken from ``dec_ready`` had about 80 ps less than a register input and missed setup. The control
+flops that stage B feeds form both next values from registered state, one for a taken and one for a
+held output word, and ``dec_ready`` picks between them at the last gate. Stage B clears its flag
+bits in reset, so no ``dec_`` flag is unknown after reset.
 
 Ownership
 ---------
 
-A slice holds a one-hot source select. The grant loads it, and it clears in the cycle that the
-slice accepts the word with ``cw_last``. While the select is zero the slice accepts nothing.
-Stage A is opened only for channels 0 to 3, and stage B for every grant, from stage A or from the
-channel itself. ``cw_ready`` of a channel is one flop, loaded with "some slice will be open for
-this channel and its second entry will be empty". The slice's own ready flop holds the same value,
-so the channel and the slice always agree on a transfer.
+A slice holds a one-hot source select. The grant loads it, and it clears in the cycle that the slice
+accepts the word with ``cw_last``. While the select is zero the slice accepts nothing. A0 is opened
+only for channels 0 to 3 and A1 only for channels 4 to 7. Stage B is opened for every grant, from
+the first stage of the channel's rows. ``cw_ready`` of a channel is one flop at that first stage,
+loaded with "some slice will be open for this channel and its second entry will be empty". The
+slice's own ready flop holds the same value, so the channel and the slice always agree on a
+transfer.
 
 Arbiter
 -------
 
-The arbiter is planned at the north end next to stage B. For each channel it keeps a pending count of 0
-to 2 and a flag for a port open at a first stage, and for each port a busy flag and its owner. It
-gives one grant a cycle, to the first eligible channel after the last one granted, with the lowest
-free port. Each channel keeps a registered eligible flag, which equals a pending count above 0 with
-no port held. The flag is formed from the state before the cycle's grant, so it costs no cycle. The
-grant path is then the flags, the round-robin mask, a priority tree and the grant register, with no
-pending count or carry chain in it, which keeps the choice within one cycle at the slow corner. A
-port is busy until its last word is taken at the decoder port.
+The arbiter stands in the middle of the north band, beside the decoder control pins. For each
+channel it keeps a pending count of 0 to 2 and a flag for a port open at a first stage, and for each
+port a busy flag and its owner. It gives one grant a cycle, to the first eligible channel after the
+last one granted, with the lowest free port. Each channel keeps a registered eligible flag, which
+equals a pending count above 0 with no port held. The flag is formed from the state before the
+cycle's grant, so it costs no cycle. The grant path is then the flags, the round-robin mask, a
+priority tree and the grant register, with no pending count or carry chain in it, which keeps the
+choice within one cycle at the slow corner. A port is busy until its last word is taken at the
+decoder port.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +455,7 @@ port is busy until its last word is taken at the decoder port.
 
    * - Step, counted from the edge that raises ``cw_req``
      - Edge
-   * - Row register next to the row
+   * - Request register at the first stage of the channel's rows
      - 1
    * - Request register at the arbiter
      - 2
@@ -414,18 +463,21 @@ port is busy until its last word is taken at the decoder port.
      - 3
    * - Grant register
      - 4
-   * - Grant copies at stage A and stage B
+   * - Grant copies at the first stage and at stage B
      - 5
    * - Port open, ``cw_ready`` high
      - 6
 
-A word at ``cw_data`` with ``cw_ready`` high is in stage A one edge later and in stage B two edges
-later for rows 0 and 1. Rows 2 and 3 go straight to stage B in one edge.
+A word at ``cw_data`` with ``cw_ready`` high is in its first stage one edge later and in stage B
+two edges later, for every row. The request register replaces the row register of the earlier
+plan at the same edge, and the first stage's close reaches the arbiter over one registered hop as
+before.
 
 A channel's next codeword waits for the close of the previous one at its first stage, which gives at
 least five idle cycles between codewords on a channel's ``cw_`` port. A freed port can be granted
-two edges after its last word leaves. Four ports give one codeword in about 58 cycles, and eight
-channels at 14 soft bits a beat need one in about 145.
+two edges after its last word leaves, and its next word 0 can leave 7 cycles after that last word.
+Four ports give one codeword in about 58 cycles, and eight channels at 14 soft bits a beat need one
+in about 145.
 
 Register file and crossings
 ---------------------------
@@ -444,9 +496,10 @@ longest increment is 16 bits.
 
 The enable and mask registers are copied into a held set and sent to the core domain again and
 again, each time the previous set is acknowledged, with a synchronized toggle. The core takes the
-whole set when the synchronized toggle changes, and the set is then relayed by one register to each
-row. A write is carried by the next complete set, and a reset of either side needs no special case.
-The core copies stay disabled until the first complete set after a core reset.
+whole set when the synchronized toggle changes, and the set is then relayed by one register that
+stands at each partition's configuration pins. A write is carried by the next complete set, and a
+reset of either side needs no special case. The core copies stay disabled until the first complete
+set after a core reset.
 
 The counters are copied to ``hclk`` shadows by a toggle handshake, one counter at a time in the
 order stored, dropped, errored and delivered, and reads return the shadows. Every synchronizer sits
@@ -457,12 +510,13 @@ Resets
 
 ``core_rst_n`` is asserted asynchronously into a synchronizer of two flops at the south end of the
 spine. These flops have an asynchronous clear and are not scanned. A pipeline of three registers
-then carries the reset to each row, to stage A, to the north band and to the south band, with the
-same depth everywhere. ``hresetn`` follows the AMBA convention (asserted asynchronously, released on
-an ``hclk`` edge), and the register file and the ``hclk`` side of both crossings use it as a
-synchronous reset, so the AHB port leaves reset with the pin. All other registers take a
-synchronous reset or none, because the ASAP7 scan flop has no asynchronous reset. The synchronized
-reset is ORed into every clock-gate enable, so gated registers see their reset.
+then carries the reset to each partition, to A0, to A1, to the north band and to the south band,
+with the same depth everywhere. The last register for a partition stands at its pins. ``hresetn``
+follows the AMBA convention (asserted asynchronously, released on an ``hclk`` edge), and the
+register file and the ``hclk`` side of both crossings use it as a synchronous reset, so the AHB port
+leaves reset with the pin. All other registers take a synchronous reset or none, because the ASAP7
+scan flop has no asynchronous reset. The synchronized reset is ORed into every clock-gate enable, so
+gated registers see their reset.
 
 The counter handshake sets the core reset's minimum length. Its sender stops while the reset is
 asserted, and a second reset 16 cycles later clears its held word, so the word stays stable for at
@@ -489,8 +543,9 @@ Clocks, modes and scan
   No chain crosses clocks or ends on a synchronizer's first stage, and the reset synchronizer flops
   are not scanned.
 - The scan ports are declared in the RTL and the chains are stitched in layout by location. A
-  partition's chains hold about 2,830 flops each. The spine's core chains hold about 2,240 flops
-  each and its ``hclk`` chain about 1,250. A synchronizer's first stage that would end a chain is
+  partition's chains hold about 2,830 flops each. The spine's core chains held about 2,240 flops
+  each in the final build and grow to about 3,570 with the collector of this plan (estimate). Its
+  ``hclk`` chain holds about 1,250. A synchronizer's first stage that would end a chain is
   moved to its start.
 
 
@@ -581,9 +636,10 @@ southmost), west for even c and east for odd c.
    * - Outer strips
      - 10 um at the west and east die edges, crossed by the ``dm_`` and partition scan wires
    * - Spine
-     - 69.9 um wide, between the inner edges
+     - 69.9 um wide, between the inner edges, with the first stages A0 and A1 of the collector
    * - North band
-     - 40 um, the decoder pins, planned for stage B and the arbiter
+     - 40 um, the decoder pins, stage B of each port under its own data pins, and the arbiter in
+       the middle
    * - South band
      - 40 um, the clock, reset, AHB and spine scan pins, planned for the register file and the
        synchronizers
@@ -608,23 +664,72 @@ and has no rows, so no cell lands in a channel.
 - ``core_clk`` is at the centre of the south edge, and the other 99 south pins are within the
   spine's width.
 
-The buses are widest just under the north band, where the four stage A outputs and the four
-partitions of rows 2 and 3 run north, 8 x 441 = 3,528 wires. The spine has 1,456 vertical
-M5 tracks and 1,092 vertical M7 tracks, fewer than the wires, so the router takes part of the
-buses on M6 and M7 over the partitions. Forcing the ``cw_`` buses onto M6 and M7 crowded the pin
-edges and was dropped. The spine width is set from the global-route congestion map, whose tightest
-cells lie in the spine at stage A and at the inner edges of the partitions.
+The collector's slices stand where its hops are shortest, held there by placement regions.
+Coordinates are taken from the die's south-west corner. The ``cw_`` pins of a partition lie 6 to
+48 um above its south edge, which puts them at y = 47 to 89, 192 to 234, 337 to 378 and 481 to
+523 um for rows 0 to 3.
 
-The spine units are not fenced, and the placer puts them nearer the middle than planned. Stage A
-stands at y = 320 to 440 um, between rows 1 and 2 and beside row 2, stage B beside row 3, and the
-register file, counters and crossings between rows 0 and 1. Guides to the planned places were
-tried and dropped. The guides for stage A and stage B made global routing overflow by up to 365%
-near the north end of the spine, and a guide for the south band crowded the spine's south entrance
-to 124%. Without guides global routing ends without overflow, and its tightest cells reach 118% of
-what detailed routing can fill. Rows 0 and 1 then reach stage A over 250 to 350 um, and stage B
-reaches the far decoder pins over about 310 um, longer than the hop that the timing budget assumes.
-One more register stage before the decoder pins would cost one of the two cycles left in the
-latency budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Unit
+     - Place
+     - Longest hop
+   * - A0, four slices
+     - Spine, y = 235 to 285 um, just above the pins of row 1
+     - 273 um from row 0, 489 um to stage B
+   * - A1, four slices
+     - Spine, y = 380 to 430 um, between the pins of rows 2 and 3
+     - 178 um from row 3, 344 um to stage B
+   * - Stage B of port p
+     - North band, y = 612 to 632 um, under the data pins of port p
+     - 50 um to its ``dec_`` pins
+   * - Arbiter with its request and grant registers
+     - North band, x = 240 to 260 um, beside the control pins
+     - 432 um to A0
+   * - Request registers of the channels, ``cw_ready`` flops, relay of stage B's ready
+     - At the first stage of their rows, each ``cw_ready`` flop on the stage's edge nearest its
+       partition
+     - 224 um from A0 to the ``cw_ready`` pin of row 0
+   * - Configuration relay, last reset register and first stat relay register of each partition
+     - Spine, within 100 um of the partition's pins
+     - 495 um from the crossing in the south band to row 3
+   * - Stored, stat and delivered relays
+     - Spine, spaced along the way to the counters
+     - about 330 um
+   * - Register file, crossings, counters, reset synchronizer
+     - South band and the spine above it, without a region
+     -
+
+The data pins of a port span 62 um of the north edge, port 0 at x = 123 to 185 um, port 1 at 185 to
+247 um, port 2 at 253 to 315 um and port 3 at 316 to 378 um. The bits of every slice follow the
+order of the decoder pins. A first stage and stage B then hold their bits in the same order, and no
+hop runs more than about 90 um across.
+
+The ``cw_`` buses stay in the spine on M4 and M5 from the pins to their first stage. The outputs of
+the first stages, 1,764 wires from each, climb the spine on M5 and M7 from A0 to the level of A1.
+There the outputs of both first stages leave the spine on M6, westward for ports 0 and 1 and
+eastward for ports 2 and 3, and rise on M7 over the inner parts of the partitions of rows 2 and 3,
+which route only M1 to M5, to reach stage B from below. Above A1 the spine carries only the buses of
+row 3 on their way down to A1 and the control wires. The partitions and the channels between them
+have no rows, so a wire cannot be repeated over them. Each such wire is driven by a buffer at the
+spine's edge, and its run over the partitions stays under about 280 um. In the kit's layer values
+for the router's estimates M6 and M7 have about 12 ohm/um against 20 ohm/um on M4 and M5, with about
+the same capacitance, so such a run is no slower than the repeated wire that the budgets assume.
+
+The spine stays 69.9 um wide, with 1,456 vertical M5 tracks and 1,092 vertical M7 tracks. Its widest
+segment is now the pin band of row 2, where A0's 1,764 outputs pass and row 2's 882 bus wires rise
+to A1. These 2,646 wires need about 100 M3 tracks besides M5 and M7. The global-route congestion map
+of the first placement with these regions checks the width, and the spine is widened if the segments
+around A1 overflow.
+
+The final build placed the spine's units without regions. Guides that held stage A between rows 1
+and 2 and all four stage B at the north end of the spine, where 3,528 wires then met, made global
+routing overflow by up to 365% there (runs/top_placement.rst). The placer then put stage A at
+y = 320 to 440 um and stage B beside row 3. Rows 0 and 1 reached stage A over 250 to 350 um, and
+stage B reached its far decoder pins over about 310 um. The places above spread stage B over 250 um
+of the north band and take the widest buses off the spine.
 
 The top routes signals on M2 to M7 and the clock on M4 to M7. Its rails are on M1 and M2, with M5 straps of 0.12 um at a
 pitch of 10.8 um in the spine and bands. The M8 and M9 straps are 1.6 um wide at a pitch of
@@ -639,39 +744,93 @@ Clocking
 The trunk rises to a tap between rows 1 and 2, and two equal branches go on to taps between rows 0
 and 1 and between rows 2 and 3. Each of these splits into two equal branches to the clock pins of
 its two rows, which face each other across the spine in the middle of each partition's pin band.
-Spine sinks join the nearest tap. The collector slices and the counters have their own gates.
 The trunk buffers are SLVT BUFx16f at most 150 um apart, on wires of twice the width and spacing on
 M4 to M7. With RVT buffers the trunk's slews reached 144 ps and the partition pins about 380 ps
-after routing; with the SLVT trunk they arrive at 210 to 215 ps.
+after routing; with the SLVT trunk they arrive at 210 to 215 ps, and at 248 to 259 ps in the final
+build.
 
-Inside a partition the root clock gate sits at the clock pin, ahead of the partition's own tree,
-and the always-on part takes the clock ahead of it. The SRAM clock pins are on the register tree
-and are balanced with the registers. The root gate sees the clock about 220 ps earlier than the
-leaves, so its enable comes straight from the wake register, which is loaded one edge ahead. The
-lane gates of the staging buffers see the clock before their flops as well, which shortens their
-enable paths.
+The spine's registers take the clock from the row-pair tap nearest them. A0, the south band and the
+spine between rows 0 and 1 hang from the tap between rows 0 and 1, and A1, stage B, the arbiter and
+the rest of the north band from the tap between rows 2 and 3. Each spine branch leaves its tap with
+a segment like the one to a partition pin. Below that it is built from the same kinds of stages as a
+partition's path below its pin, and as many: SLVT trunk buffers (BUFx24 and BUFx16f) with about
+50 um of wire per stage, then the same gate and leaf buffer cells as inside a partition, ahead of
+RVT registers. The collector's slice gates and the counters' gates stand where a partition has its
+lane gates. A spine register and a partition register then pass the same kinds of cells and similar
+wire, so their arrivals follow each other from corner to corner. The mean arrival at the spine's
+registers must stay within about 20 ps of the partitions' at both the slow and the fast corner.
+
+No delay cell is placed on a clock branch to meet a data path's hold. Hold is met with delay cells
+on the data paths.
+
+In the final build the spine hung below one RVT buffer at the centre tap, through three delay
+buffers that the eco stage added for the hold of the ``dm_`` inputs, and about ten levels of RVT
+buffers and gates from the tree builder. Its registers arrived at 615 ps at the slow corner, about
+70 ps after the partitions' registers, and at about 386 ps at the fast corner, together with them
+(``make interface-slack`` and ``make measure-top``, runs/top_route.rst and runs/measurements.rst).
+The RVT tree runs about twice as slow at the slow corner as at the fast one and the partition's path
+about 1.7 times, so a delay set for one corner left the other unbalanced.
+
+Inside a partition the root clock gate sits at the clock pin, ahead of the partition's own tree, and
+the always-on part takes the clock ahead of it. The SRAM clock pins are on the register tree and are
+balanced with the registers. The root gate sees the clock about 220 ps earlier than the leaves, so
+its enable comes straight from registers, the wake register, which is loaded one edge ahead, and the
+head's valid flop of the input queue (see Demapper input). The lane gates of the staging buffers see
+the clock before their flops as well, which shortens their enable paths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 55 15 15 15
 
-   * - Slow corner budget
-     - Top
-     - Partition
+   * - Clock arrival, late at the slow corner and early at the fast corner
+     - Slow corner
+     - Fast corner
      - Target
-   * - Insertion delay
-     - 380 ps
-     - 220 ps
+   * - Block pin to the partition pins, through the trunk and the row-pair taps
+     - 250 ps
+     - 219 ps
+     -
+   * - Partition pin to the mean of its registers and SRAM clock pins
+     - 289 ps
+     - 167 ps
+     -
+   * - Mean at the partitions' registers
+     - 539 ps
+     - 386 ps
+     -
+   * - Mean at the spine's registers
+     - 519 to 559 ps
+     - 366 to 406 ps
+     -
+   * - Latest register, with the 5% derate
+     - about 610 ps
+     - about 410 ps
      - 650 ps
-   * - Skew
+   * - Skew budget, spine means against partition means
      - 20 ps
+     - 20 ps
+     -
+   * - Skew budget inside a partition or a spine branch
      - 50 ps
+     - 50 ps
+     -
+   * - Skew budget left for the 5% derate
+     - 50 ps
+     - 50 ps
+     -
+   * - Core skew, flat
+     - 120 ps
+     - 120 ps
      - 120 ps
 
-The insertion split leaves 50 ps against the target. The skew split leaves about 50 ps for the 5%
-derate on the unshared part of the tree. A row 0 register and a stage A register share the tree
-only up to the centre tap, with about 390 ps of separate path each, and the derate costs about
-40 ps there.
+The figures of the first two rows come from the final build (``make interface-slack``). The
+latest register lies about 40 ps after the mean, and the 5% derate adds about 30 ps to it at the
+slow corner. The final build measured 636.1 ps and 411.0 ps flat, and its slow figure came from the
+late spine. A register of rows 0 and 1, or of A0, and a register of stage B share the tree only up
+to the centre tap, with about 400 ps of separate path each, and the derate costs about 40 ps there.
+The flat skew of the final build, 189.0 ps at the slow corner and 104.8 ps at the fast one
+(runs/measurements.rst), holds the spine's 70 ps at the slow corner. The partition's own 88.9 ps
+with derates is over its share, so the flat skew stays near the limit even with the spine balanced.
 
 Inside a partition the tree is built by hand above its leaves. A root buffer beside the root gate
 drives two centre buffers, ten branch buffers along the middle of the band and 70 taps of at most
@@ -692,16 +851,17 @@ about 70 ps off the insertion; registers, gates and leaf buffers stay RVT.
      - Budget
    * - Insertion at the registers
      - 220 to 304 ps, mean 252 ps
-     - 220 ps
+     - 289 ps
    * - Insertion at the SRAM clock pins
      - 248 to 253 ps
-     - 220 ps
+     - 289 ps
    * - Skew over registers and SRAMs
      - 84 ps
      - 50 ps
 
 The figures are midway between early and late, from the tree stage of the build that the README
-names (runs/channel_route.rst). The mean is about 30 ps over the partition's share. The skew comes
+names (runs/channel_route.rst). After routing and the eco stage the mean lies at 289 ps, which the
+budget above takes as the partition's share. The skew comes
 from a few late leaf groups of one to four registers, which sizing the taps cannot reach, and is
 over its share by 34 ps.
 
@@ -743,20 +903,29 @@ otherwise empty, as it does in a steady stream.
    * - Port open, ``cw_ready`` high at the channel
      - 7
      - 7
-   * - ``dec_valid``, rows 0 and 1 (stages A and B)
-     - 9
-     - 12
-   * - ``dec_valid``, rows 2 and 3 (stage B)
+   * - Word 0 in the first stage of its rows, A0 or A1
      - 8
      - 11
+   * - ``dec_valid`` from stage B
+     - 9
+     - 12
 
-The worst case is a codeword whose first written groups close on its last beat. It leaves two
-cycles against the limit. Each register added between the last beat and ``cw_data`` costs one of
-them, so the partition's 10 cycles are a hard budget, and the first-word path of the writers is
-needed to keep it. In the usual case the grant sets the latency. A header that waits for a slot
-leaves a beat in the second queue register and adds its wait, but the other slot then holds a
-codeword, so the codeword is contended. A legal header inside an open codeword takes the free slot
-in its own cycle, so the codeword after a discarded one keeps the worst case of 10 cycles.
+Every row now passes a first stage and stage B. Rows 0 and 1 keep 9 and 12 cycles, and rows 2 and
+3, which went straight to stage B in the earlier plan, take one cycle more and reach the same
+figures. The worst case is a codeword whose first written groups close on its last beat. It leaves
+two cycles against the limit. Each register added between the last beat and ``dec_valid`` costs one
+of them, so the partition's 10 cycles are a hard budget, and the first-word path of the writers is
+needed to keep it. The registers that this plan adds elsewhere stay off that path. The request
+register at the first stage takes the row register's edge, the relay of stage B's ready feeds a
+load select, and stage B's third entry fills only while its port stalls. The configuration relay
+stays a single register, so the configuration latency of the Interface specification holds.
+
+The table takes the last beat into the head register at the edge that accepts it, and the gearbox
+takes it at the next edge (see Demapper input). If the RTL needs a cycle there, the table gains one.
+In the usual case the grant sets the latency. A header that waits for a slot leaves a beat in the
+second queue register and adds its wait, but the other slot then holds a codeword, so the codeword
+is contended. A legal header inside an open codeword takes the free slot in its own cycle, so the
+codeword after a discarded one keeps the worst case of 10 cycles.
 
 Ports
 -----
@@ -787,10 +956,11 @@ insertion. Each of these ports has a register at its pin.
      - 1.38 ns on ``hclk``
 
 The partition's port budgets share each path between the partition and the spine. The spine's share
-of a ``cw_`` path is a hop of 350 ps and a setup of 25 ps with the 5% derate, and that of an input
-is the spine register's clock to output of 55 ps and its hop. All budgets count from the mean clock
-arrival at the partition's registers, with 20 ps setup uncertainty. In mode ``shift`` every port
-gets a fifth of the 10 ns period outside.
+holds the offset of 20 ps between the two ends' mean clocks, the derate of 32 ps on their separate
+clock paths, and its own wire, select and register, from the hop lengths under Top floorplan and
+the terms under Timing. All budgets count from the mean clock arrival at the partition's
+registers, with 20 ps setup uncertainty. In mode ``shift`` every port gets a fifth of the 10 ns
+period outside.
 
 .. list-table::
    :header-rows: 1
@@ -814,39 +984,198 @@ gets a fifth of the 10 ns period outside.
      - as its inputs
      - 280 ps
      - 397.5 ps
-   * - ``cw_`` outputs, ``cw_req``, ``stat_``
+   * - ``cw_valid``, ``cw_first``, ``cw_last``, ``cw_profile``, ``cw_data``
      - inner
      - out
-     - 1.05 x (350 + 25)
+     - 20 + 32 + 0.75 x 287 um + 140 + 40
+     - 447.5 ps
+     - 230 ps
+   * - ``cw_req``, ``stat_``
+     - inner
+     - out
+     - 20 + 32 + 0.75 x 404 um + 40
      - 395 ps
      - 282.5 ps
    * - ``cw_ready``
      - inner
      - in
-     - 1.05 x (55 + 290)
-     - 365 ps
-     - 312.5 ps
+     - 20 + 32 + 100 + 0.75 x 224 um
+     - 320 ps
+     - 357.5 ps
    * - ``cfg_``, ``core_rst_n``, ``scan_en``
      - inner
      - in
-     - 1.05 x (55 + 350)
-     - 425 ps
-     - 252.5 ps
+     - 20 + 32 + 100 + 0.75 x 104 um
+     - 230 ps
+     - 447.5 ps
 
-``cw_ready`` has no select in its hop, so its hop is 290 ps. The inputs are driven by ``BUFx4`` and
-``core_clk`` by ``BUFx8``, and every output sees 5 fF.
+The ``cw_`` word outputs go to a first stage, through its select and entries, over at most 287 um,
+and the partition's share falls from 282.5 to 230 ps. In the final build their clock to pin, read
+from the partition's timing view with the top's loads, was 185 to 228 ps. The top therefore puts a
+buffer next to each ``cw_`` pin, which keeps the load on the partition's driver light. ``cw_req``
+and the ``stat_`` pulses go to plain registers at the first stage and at the pins and keep their
+budget. ``cw_ready`` comes from a flop at the first stage over at most 224 um, and the configuration
+inputs and the partition's reset from registers within about 100 um of the pins, so the partition
+gains 45 ps and 195 ps on them. The inputs are driven by ``BUFx4`` and ``core_clk`` by ``BUFx8``,
+and every output sees 5 fF.
 
 Timing
 ------
 
-The longest wire hop was planned at about 300 um, from a partition to stage A or B, and is 250 to
-350 um as placed. At 697.5 ps with 20 ps uncertainty and 5% derate, a hop has about 350 ps for wire
-and a 5:1 select. The select, skid and load controls of a slice each drive all 441 bits, so the
-slice keeps a copy of each control for every group of 64 bits, loaded from the same next-state
-logic, which saves two buffer levels. ``dec_ready`` also reaches the ``cw_ready`` flops of rows 2
-and 3 in the same cycle through the slice's load and skid terms, which is the tightest port path. The SRAM gives read data 218 ps after its
-clock, or 240 ps with a 10% derate for its typical-only view, and its 50 ps setup and hold apply at
-every corner.
+Every hop of the top is budgeted at the slow corner with the terms below, as the timer reports them,
+with the 5% derate in. The clock to output and the setup are those of the scan flop SDFHx1 on the
+final build's interface paths, which read 90 to 121 ps and 25 to 46 ps. A wire with the repeaters
+that the router and the repair gave it there took 0.6 to 0.77 ps/um (the ``cw_ready`` path of
+channel 0, 356 um in 227 ps, and the bus of channel 0 to stage A, about 290 um in 224 ps), and we
+plan with 0.75 ps/um. The figures come from the full reports of the worst paths of
+``make interface-slack`` on the build that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Term
+     - Spine to spine
+     - Partition to spine
+     - Spine to partition
+   * - Period
+     - 697.5 ps
+     - 697.5 ps
+     - 697.5 ps
+   * - Setup uncertainty
+     - 20 ps
+     - 20 ps
+     - 20 ps
+   * - Offset between the two ends' mean clocks
+     - 20 ps
+     - 20 ps
+     - 20 ps
+   * - 5% derate on the separate clock paths (about 400 or 320 ps each)
+     - 40 ps
+     - 32 ps
+     - 32 ps
+   * - Launch, clock to output or to the partition's pin
+     - 100 ps
+     - 230 ps
+     - 100 ps
+   * - Capture, setup or the partition's share from its pin
+     - 40 ps
+     - 40 ps
+     - partition's share
+   * - Left for wire and select
+     - 477.5 ps
+     - 355.5 ps
+     - 525.5 ps less the partition's share
+
+A first stage's four-way select, with the load or hold of its entries, takes about 140 ps when it
+stands next to its registers, and stage B's two-way select with its entries about 100 ps. In the
+final build stage B's five-way select was spread along its hop and its cells alone took up to about
+245 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Hop
+     - Longest
+     - Wire
+     - Select
+     - Left
+     - Margin
+   * - Row 0 ``cw_`` pins to A0
+     - 273 um
+     - 205 ps
+     - 140 ps
+     - 355.5 ps
+     - 10.5 ps
+   * - Row 1 pins to A0
+     - 128 um
+     - 96 ps
+     - 140 ps
+     - 355.5 ps
+     - 119.5 ps
+   * - Row 2 pins to A1
+     - 128 um
+     - 96 ps
+     - 140 ps
+     - 355.5 ps
+     - 119.5 ps
+   * - Row 3 pins to A1
+     - 178 um
+     - 134 ps
+     - 140 ps
+     - 355.5 ps
+     - 81.5 ps
+   * - A0 to stage B
+     - 489 um
+     - 367 ps
+     - 100 ps
+     - 477.5 ps
+     - 10.5 ps
+   * - A1 to stage B
+     - 344 um
+     - 258 ps
+     - 100 ps
+     - 477.5 ps
+     - 119.5 ps
+   * - Stage B's ready to its relay at A0
+     - 489 um
+     - 367 ps
+     -
+     - 477.5 ps
+     - 110.5 ps
+   * - Grant register to its copy at A0, and A0's request and close registers to the arbiter
+     - 432 um
+     - 324 ps
+     -
+     - 477.5 ps
+     - 153.5 ps
+   * - Configuration crossing to the relay at the pins of row 3
+     - 495 um
+     - 371 ps
+     -
+     - 477.5 ps
+     - 106.5 ps
+   * - A0's ``cw_ready`` flop to the pin of row 0
+     - 224 um
+     - 168 ps
+     -
+     - 168 ps
+     - sets the budget
+   * - Configuration relay to its partition's pins
+     - 104 um
+     - 78 ps
+     -
+     - 78 ps
+     - sets the budget
+   * - Stage B to its ``dec_`` pins, against 315 ps outside
+     - 50 um
+     - 38 ps
+     -
+     - 210.5 ps
+     - 172.5 ps
+   * - ``dec_ready``, against 350 ps outside, to stage B's load select, control and ready flops
+     - 130 um
+     - 98 ps
+     - 110 ps
+     - 235.5 ps
+     - 27.5 ps
+
+The two tight hops, row 0 to A0 and A0 to stage B, keep about 10 ps each at 0.75 ps/um, and A0
+stands where they share what is left. The hop from A0 to stage B runs partly on M6 and M7 over the
+partitions, which is faster than the planning figure. If a placement shows either hop longer, A0
+moves along the spine before anything else changes. For the ``dec_`` ports the offset and the derate
+are taken against the sign-off's reference register, and the ``dec_ready`` row holds about 75 ps of
+fan-out to the 441 load selects and 35 ps for the select. ``dec_ready`` reaches nothing but stage B,
+and the ``cw_ready`` flops of rows 2 and 3, which it reached in the same cycle in the earlier plan,
+now take stage B's relayed ready at A1. Had stage B's ready steered A0's load selects directly, the
+hop would need 367 ps of wire, about 60 ps of fan-out to the seven groups, 25 ps for the load enable
+and 35 ps for the select, 487 ps against 477.5 ps, which is why it is registered again at A0.
+
+The select, skid and load controls of a slice each drive all 441 bits, so the slice keeps a copy of
+each control for every group of 64 bits, loaded from the same next-state logic, which saves two
+buffer levels. The SRAM gives read data 218 ps after its clock, or 240 ps with a 10% derate for its
+typical-only view, and its 50 ps setup and hold apply at every corner.
 
 Hold
 ----
@@ -857,6 +1186,14 @@ up the partition's skew budget. The SRAM clock pins are therefore balanced with 
 the hold is met with delay cells, two or three per pin, which we estimated at about 3% of cell area.
 All hold buffers must stay under 7% of cell area. Hold repair after the partition's tree added 5,026
 cells, 5.8% of its cell area (runs/channel_route.rst).
+
+No delay cell is placed on a clock branch to meet a data path's hold. With the spine's registers
+within 20 ps of the partitions' at the fast corner, a path between a partition and the spine needs
+hold delay only for that offset, the 8 ps uncertainty and the derate, and the top's repair puts it
+on the data path in the spine. The ``dm_`` inputs keep the partition's own 40 ps of padding, since
+the outer strips have no rows. In the final build the eco stage added three delay buffers after the
+spine's clock buffer for the hold of the ``dm_`` inputs, and each step of that delay cost these
+inputs about twice its size in setup at the slow corner (runs/top_route.rst).
 
 Power and IR drop
 -----------------
@@ -874,6 +1211,10 @@ for about 33,400 cells, besides the tap cells (runs/channel_route.rst). The firs
 partitions as cells, gives 36,234 cells and 10,215 registers, against 35,000 planned
 (runs/first_synthesis.rst). ``NUM_CHANNELS`` stays at 8, which gives the 64 macros. These
 figures are from synthesis and placement without a clock tree or hold repair.
+
+The collector of this plan adds A1, four slices of 882 flops, and a third entry of 441 flops in each
+stage B, 5,292 flops in all, while stage B's select shrinks from five ways to two. We expect the
+spine to synthesize to about 43,000 cells and 15,500 registers (estimate).
 
 Synthesis maps registers, clock gates and clock buffers to RVT and uses SLVT only where paths need
 it, within 35% of cells. The partition has about 5% SLVT after synthesis and 16% after placement,
@@ -948,3 +1289,32 @@ a reason from a report, a review or a failing test, written in its commit. Two h
   runs from a random or all-ones start they fired before the core reset had come down the top's
   reset pipeline. Each unit's assertions now wait for a flag that its reset sets. The flag is read
   by assertions only, and the synthesized partition is unchanged (commit aa65066).
+
+
+Changes after the final build
+=============================
+
+The final build of both levels, the one that the README names, left the top's setup open. Its
+interface analysis (``make interface-slack``, runs/top_route.rst, "The demapper input window") and
+the sign-off run (runs/signoff_excerpts.rst) showed that the crossbar fitted its cycle only through
+an unbalanced clock. This plan changes three things, each described in its own section above.
+
+- Collector. Each port has a first stage for each pair of rows, A0 and A1, and stage B stands in the
+  north band under its own pins, with a third entry and a relayed ready. In the final build
+  ``cw_data`` into stage B kept +13.2 ps at the slow corner only because the spine's clock arrived
+  about 70 ps after the partitions', and with balanced clocks it would read about -57 ps. The
+  ``dec_data`` outputs read -24.5 ps in the flow and -9.2 ps at sign-off, with stage B about 310 um
+  from its far decoder pins, and ``cw_ready`` and ``cfg_profiles`` from the spine into the
+  partitions read -21.9 ps. Rows 2 and 3 take one cycle more, and the worst case stays at 12 cycles.
+- Demapper input. Each ``dm_`` input lands in a register at its pin with at most a load select, and
+  no clock-gate enable depends on it. The ``dm_`` inputs missed setup at the top by up to 97.5 ps,
+  and inside the partition ``dm_valid`` kept -0.2 ps on its way through ten levels of logic to the
+  input gates' enables.
+- Spine clock. The spine's branches hang from the row-pair taps and are built from the same kinds of
+  stages as a partition's path, and no delay cell on a clock branch meets a hold. The spine's
+  registers arrived 70 ps after the partitions' at the slow corner and with them at the fast corner,
+  and delay buffers on the spine's branch traded the ``dm_`` inputs' setup against their hold.
+
+These are RTL changes after the freeze, and the reports above are their reason. The partition's
+port constraints change with the budgets under Ports, and the partition is signed off again with
+them.
