@@ -17,7 +17,7 @@ VIEW_LEVELS := dint_channel
 # The partition is a hardened cell here: synthesis links gen_channel[c].u_channel to its slow view.
 dint_top_RTL := $(addprefix rtl/,dint_top.sv dint_arbiter.sv dint_cfg_cdc.sv dint_collector.sv \
   dint_count_cdc.sv dint_counter.sv dint_delay.sv dint_regfile.sv dint_reset_pipe.sv dint_reset_sync.sv \
-  dint_slice.sv dint_sync.sv dint_clock_gate.sv)
+  dint_slice.sv dint_port_slice.sv dint_sync.sv dint_clock_gate.sv)
 dint_top_SDC := constraints/dint_top.sdc
 dint_top_FLOW := flow/top
 dint_top_STAGES := floorplan pdn scan place cts route eco

@@ -34,6 +34,7 @@
       "rtl/dint_delay.sv",
       "rtl/dint_counter.sv",
       "rtl/dint_slice.sv",
+      "rtl/dint_port_slice.sv",
       "rtl/dint_collector.sv",
       "rtl/dint_arbiter.sv",
       "rtl/dint_regfile.sv",

@@ -4,7 +4,7 @@ module dint_arbiter #(
 ) (
   input  logic                clock,
   input  logic                reset_n,
-  input  logic [CHANNELS-1:0] request,        // stored codeword, registered at its row
+  input  logic [CHANNELS-1:0] request,        // stored codeword, registered at the first stage of its rows
   input  logic [3:0]          closed,         // first stage of the port accepted the last word
   input  logic [3:0]          delivered,      // last word taken at the decoder port
   output logic                grant_valid,

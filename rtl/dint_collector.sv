@@ -3,7 +3,8 @@ module dint_collector #(
   parameter int CHANNELS = 8
 ) (
   input  logic                  clock,
-  input  logic                  reset_middle_n,   // stage A, between rows 1 and 2
+  input  logic                  reset_a0_n,       // first stages of rows 0 and 1
+  input  logic                  reset_a1_n,       // first stages of rows 2 and 3
   input  logic                  reset_north_n,    // stage B, north band
   input  logic                  scan_en,
 
@@ -33,38 +34,20 @@ module dint_collector #(
 );
 
   localparam int WIDTH = 441;
-  localparam int WIDTH_A = WIDTH - 1;               // channels 0 to 3 leave the top channel bit at 0
+  localparam int FIRST_WIDTH = WIDTH - 1;           // the top channel bit names the first stage
   localparam int LAST_BIT = 432;
   localparam int FIRST_BIT = 433;
   localparam int NORTH = CHANNELS - 4;              // channels of rows 2 and 3
-  localparam int SOURCES_B = NORTH + 1;             // stage A and the north channels
+  localparam int STAGES = (NORTH > 0) ? 2 : 1;      // first stages of a port
   localparam logic [WIDTH-1:0] SIDEBAND = {9'h1FF, 432'h0};
 
-  logic [WIDTH-1:0]       channel_word [CHANNELS];
-  logic [4*WIDTH_A-1:0]   source_word_a;
-  logic [SOURCES_B*WIDTH-1:0] source_word_b [4];
-  logic [SOURCES_B-1:0]   source_valid_b [4];
-
-  logic                   grant_middle_valid;
-  logic [3:0]             grant_middle_port;
-  logic [3:0]             grant_middle_channel;
-  logic                   grant_north_valid;
-  logic [3:0]             grant_north_port;
-  logic [CHANNELS-1:0]    grant_north_channel;
-  logic [SOURCES_B-1:0]   open_select_b;
-
-  logic [3:0]             ready_taken_a [4];
-  logic [3:0]             ready_held_a [4];
-  logic [SOURCES_B-1:0]   ready_taken_b [4];
-  logic [SOURCES_B-1:0]   ready_held_b [4];
-  logic [CHANNELS-1:0]    ready_next_channel;
-  logic [3:0]             closed_a;
-  logic [3:0]             closed_b;
-  logic [3:0]             valid_a;
-  logic [WIDTH_A-1:0]     word_a [4];
-  logic [WIDTH-1:0]       word_b [4];
-  logic [3:0]             ready_a;                  // stage B ready towards stage A
-  logic [3:0]             from_middle;              // port open for a channel of rows 0 and 1
+  logic [WIDTH-1:0]            channel_word [CHANNELS];
+  logic [4*FIRST_WIDTH-1:0]    source_word_a0;
+  logic [CHANNELS-1:0]         ready_channel [4];
+  logic [CHANNELS-1:0]         ready_next_channel;
+  logic [STAGES-1:0]           grant_stage;
+  logic [3:0]                  closed_a0;
+  logic [3:0]                  closed_a1;
 
   // CODEWORD WORDS WITH CHANNEL TAG
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_word
@@ -77,77 +60,79 @@ module dint_collector #(
     };
   end
 
-  for (genvar c = 0; c < 4; c++) begin : gen_word_a
-    assign source_word_a[c*WIDTH_A +: WIDTH_A] = channel_word[c][WIDTH_A-1:0];
+  for (genvar c = 0; c < 4; c++) begin : gen_word_a0
+    assign source_word_a0[c*FIRST_WIDTH +: FIRST_WIDTH] = channel_word[c][FIRST_WIDTH-1:0];
   end
 
-  for (genvar p = 0; p < 4; p++) begin : gen_word_b
-    assign source_word_b[p][0 +: WIDTH] = {1'b0, word_a[p]};
-    assign source_valid_b[p][0] = valid_a[p];
-    for (genvar n = 0; n < NORTH; n++) begin : gen_north
-      assign source_word_b[p][(n+1)*WIDTH +: WIDTH] = channel_word[n+4];
-      assign source_valid_b[p][n+1] = cw_valid[n+4];
-    end
+  // First stage of each grant at stage B
+  assign grant_stage[0] = |grant_channel[3:0];
+  if (NORTH > 0) begin : gen_grant_north
+    assign grant_stage[1] = |grant_channel[CHANNELS-1:4];
   end
 
-  // GRANT COPIES AT EACH STAGE
-  always_ff @(posedge clock) begin
-    if (!reset_middle_n) begin
-      grant_middle_valid <= 1'b0;
-    end else begin
-      grant_middle_valid <= grant_valid & (|grant_channel[3:0]);
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    grant_middle_port <= grant_port;
-    grant_middle_channel <= grant_channel[3:0];
-  end
-
-  always_ff @(posedge clock) begin
-    if (!reset_north_n) begin
-      grant_north_valid <= 1'b0;
-    end else begin
-      grant_north_valid <= grant_valid;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    grant_north_port <= grant_port;
-    grant_north_channel <= grant_channel;
-  end
-
-  assign open_select_b[0] = |grant_north_channel[3:0];
-  if (NORTH > 0) begin : gen_open_north
-    assign open_select_b[SOURCES_B-1:1] = grant_north_channel[CHANNELS-1:4];
-  end
-
-  // STAGE A AND STAGE B OF EACH PORT
+  // STAGES OF EACH PORT
   for (genvar p = 0; p < 4; p++) begin : gen_port
+    logic [STAGES-1:0]            valid_first;
+    logic [STAGES*WIDTH-1:0]      word_first;
+    logic [FIRST_WIDTH-1:0]       word_a0;
+    logic [WIDTH-1:0]             word_b;
+    logic                         ready_b;
+
     dint_slice #(
-      .SOURCES    (4),
-      .WIDTH      (WIDTH_A),
-      .LAST_BIT   (LAST_BIT),
-      .RESET_MASK ('0)
-    ) u_stage_a (
+      .SOURCES  (4),
+      .WIDTH    (FIRST_WIDTH),
+      .LAST_BIT (LAST_BIT)
+    ) u_stage_a0 (
       .clock        (clock),
-      .reset_n      (reset_middle_n),
+      .reset_n      (reset_a0_n),
       .scan_en      (scan_en),
-      .open_valid   (grant_middle_valid & grant_middle_port[p]),
-      .open_select  (grant_middle_channel),
+      .grant_valid  (grant_valid & grant_port[p]),
+      .grant_select (grant_channel[3:0]),
       .source_valid (cw_valid[3:0]),
-      .source_word  (source_word_a),
-      .ready_taken  (ready_taken_a[p]),
-      .ready_held   (ready_held_a[p]),
-      .closed       (closed_a[p]),
-      .delivered    (),
-      .out_valid    (valid_a[p]),
-      .out_word     (word_a[p]),
-      .out_ready    (ready_a[p])
+      .source_word  (source_word_a0),
+      .source_ready (ready_channel[p][3:0]),
+      .closed       (closed_a0[p]),
+      .out_valid    (valid_first[0]),
+      .out_word     (word_a0),
+      .out_ready    (ready_b)
     );
 
-    dint_slice #(
-      .SOURCES    (SOURCES_B),
+    assign word_first[0 +: WIDTH] = {1'b0, word_a0};
+
+    if (NORTH > 0) begin : gen_north
+      logic [NORTH*FIRST_WIDTH-1:0] source_word_a1;
+      logic [FIRST_WIDTH-1:0]       word_a1;
+
+      for (genvar n = 0; n < NORTH; n++) begin : gen_word_a1
+        assign source_word_a1[n*FIRST_WIDTH +: FIRST_WIDTH] = channel_word[n+4][FIRST_WIDTH-1:0];
+      end
+
+      dint_slice #(
+        .SOURCES  (NORTH),
+        .WIDTH    (FIRST_WIDTH),
+        .LAST_BIT (LAST_BIT)
+      ) u_stage_a1 (
+        .clock        (clock),
+        .reset_n      (reset_a1_n),
+        .scan_en      (scan_en),
+        .grant_valid  (grant_valid & grant_port[p]),
+        .grant_select (grant_channel[CHANNELS-1:4]),
+        .source_valid (cw_valid[CHANNELS-1:4]),
+        .source_word  (source_word_a1),
+        .source_ready (ready_channel[p][CHANNELS-1:4]),
+        .closed       (closed_a1[p]),
+        .out_valid    (valid_first[1]),
+        .out_word     (word_a1),
+        .out_ready    (ready_b)
+      );
+
+      assign word_first[WIDTH +: WIDTH] = {1'b1, word_a1};
+    end else begin : gen_no_north
+      assign closed_a1[p] = 1'b0;
+    end
+
+    dint_port_slice #(
+      .SOURCES    (STAGES),
       .WIDTH      (WIDTH),
       .LAST_BIT   (LAST_BIT),
       .RESET_MASK (SIDEBAND)
@@ -155,53 +140,35 @@ module dint_collector #(
       .clock        (clock),
       .reset_n      (reset_north_n),
       .scan_en      (scan_en),
-      .open_valid   (grant_north_valid & grant_north_port[p]),
-      .open_select  (open_select_b),
-      .source_valid (source_valid_b[p]),
-      .source_word  (source_word_b[p]),
-      .ready_taken  (ready_taken_b[p]),
-      .ready_held   (ready_held_b[p]),
-      .closed       (closed_b[p]),
+      .grant_valid  (grant_valid & grant_port[p]),
+      .grant_select (grant_stage),
+      .source_valid (valid_first),
+      .source_word  (word_first),
+      .source_ready (ready_b),
       .delivered    (delivered[p]),
       .out_valid    (dec_valid[p]),
-      .out_word     (word_b[p]),
+      .out_word     (word_b),
       .out_ready    (dec_ready[p])
     );
 
-    assign dec_first[p] = word_b[p][FIRST_BIT];
-    assign dec_last[p] = word_b[p][LAST_BIT];
-    assign dec_profile[4*p +: 4] = word_b[p][437:434];
-    assign dec_channel[3*p +: 3] = word_b[p][440:438];
-    assign dec_data[432*p +: 432] = word_b[p][431:0];
-  end
-
-  // READY FLOPS TOWARDS STAGE A
-  // Each ready is chosen last by the ready from downstream, so that dec_ready passes one gate to these flops.
-  always_ff @(posedge clock) begin
-    if (!reset_north_n) begin
-      ready_a <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        ready_a[p] <= dec_ready[p] ? ready_taken_b[p][0] : ready_held_b[p][0];
-      end
-    end
+    assign dec_first[p] = word_b[FIRST_BIT];
+    assign dec_last[p] = word_b[LAST_BIT];
+    assign dec_profile[4*p +: 4] = word_b[437:434];
+    assign dec_channel[3*p +: 3] = word_b[440:438];
+    assign dec_data[432*p +: 432] = word_b[431:0];
   end
 
   // READY FLOPS TOWARDS THE CHANNELS
-  // The held case is part of the taken case, so each port gives held | (taken & ready), and the ready from
-  // downstream enters at the last AND-OR.
+  // A channel is open at one port at most, so its ready is the OR over the ports of its first stage.
   always_comb begin
     ready_next_channel = '0;
     for (int p = 0; p < 4; p++) begin
-      ready_next_channel[3:0] = ready_next_channel[3:0] | ready_held_a[p] | (ready_taken_a[p] & {4{ready_a[p]}});
-      for (int n = 0; n < NORTH; n++) begin
-        ready_next_channel[n+4] = ready_next_channel[n+4] | ready_held_b[p][n+1] | (ready_taken_b[p][n+1] & dec_ready[p]);
-      end
+      ready_next_channel = ready_next_channel | ready_channel[p];
     end
   end
 
   always_ff @(posedge clock) begin
-    if (!reset_middle_n) begin
+    if (!reset_a0_n) begin
       cw_ready[3:0] <= '0;
     end else begin
       cw_ready[3:0] <= ready_next_channel[3:0];
@@ -210,7 +177,7 @@ module dint_collector #(
 
   if (NORTH > 0) begin : gen_ready_north
     always_ff @(posedge clock) begin
-      if (!reset_north_n) begin
+      if (!reset_a1_n) begin
         cw_ready[CHANNELS-1:4] <= '0;
       end else begin
         cw_ready[CHANNELS-1:4] <= ready_next_channel[CHANNELS-1:4];
@@ -218,16 +185,7 @@ module dint_collector #(
     end
   end
 
-  // FIRST STAGE CLOSE
-  // Stage B also closes on the last word that stage A passes on, and that second pulse must not reach the arbiter.
-  always_ff @(posedge clock) begin
-    for (int p = 0; p < 4; p++) begin
-      if (grant_north_valid & grant_north_port[p]) begin
-        from_middle[p] <= |grant_north_channel[3:0];
-      end
-    end
-  end
-
-  assign closed = closed_a | (closed_b & ~from_middle);
+  // CLOSE TOWARDS THE ARBITER
+  assign closed = closed_a0 | closed_a1;
 
 endmodule

@@ -1,29 +1,29 @@
-// Two-entry collector register slice owned by one source at a time.
+// Two-entry first stage of the collector, owned by one channel at a time.
 module dint_slice #(
   parameter int SOURCES = 4,
-  parameter int WIDTH = 441,
+  parameter int WIDTH = 440,
   parameter int LAST_BIT = 432,
-  parameter int GROUP_WIDTH = 64,
-  parameter logic [WIDTH-1:0] RESET_MASK = '0
+  parameter int GROUP_WIDTH = 64
 ) (
   input  logic                     clock,
   input  logic                     reset_n,
   input  logic                     scan_en,
-  input  logic                     open_valid,   // grant for this port
-  input  logic [SOURCES-1:0]       open_select,  // one-hot source of the grant
+  input  logic                     grant_valid,   // grant register of the arbiter, for this port
+  input  logic [SOURCES-1:0]       grant_select,  // one-hot channel of the grant
   input  logic [SOURCES-1:0]       source_valid,
   input  logic [SOURCES*WIDTH-1:0] source_word,
-  output logic [SOURCES-1:0]       ready_taken,  // sender's next ready if the output word is taken
-  output logic [SOURCES-1:0]       ready_held,   // sender's next ready if the output word is held
-  output logic                     closed,       // last word accepted
-  output logic                     delivered,    // last word taken downstream
+  output logic [SOURCES-1:0]       source_ready,  // next value of each channel's ready flop
+  output logic                     closed,        // last word accepted
   output logic                     out_valid,
   output logic [WIDTH-1:0]         out_word,
-  input  logic                     out_ready
+  input  logic                     out_ready      // ready flop of stage B, relayed here
 );
 
   localparam int GROUPS = (WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
 
+  logic               open_valid;
+  logic [SOURCES-1:0] open_select;
+  logic               ready_relay;
   logic [SOURCES-1:0] select;
   logic [SOURCES-1:0] select_next;
   logic               ready;
@@ -31,6 +31,8 @@ module dint_slice #(
   logic               skid_valid_next;
   logic               out_valid_next;
   logic [SOURCES-1:0] source_last;
+  logic [SOURCES-1:0] ready_taken;
+  logic [SOURCES-1:0] ready_held;
   logic               in_valid;
   logic               accept;
   logic               fill;
@@ -40,6 +42,26 @@ module dint_slice #(
   logic [SOURCES-1:0] group_select [GROUPS];
   logic [GROUPS-1:0]  group_skid_valid;
   logic [GROUPS-1:0]  group_out_valid;
+  logic [GROUPS-1:0]  group_ready_relay;
+
+  // GRANT COPY AND READY RELAY
+  // Stage B's ready is registered here once more, so that its long wire ends at a flop and not at the load
+  // selects of the output register. Stage B delays its own copy by the same edge, so both ends see one ready.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      open_valid <= 1'b0;
+      ready_relay <= 1'b0;
+      group_ready_relay <= '0;
+    end else begin
+      open_valid <= grant_valid;
+      ready_relay <= out_ready;
+      group_ready_relay <= {GROUPS{out_ready}};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    open_select <= grant_select;
+  end
 
   // SOURCE CONTROL
   always_comb begin
@@ -64,15 +86,14 @@ module dint_slice #(
   end
 
   // ENTRY CONTROL
-  // Every next state is formed for a taken and for a held output word, and out_ready picks one last, so that the
-  // ready from downstream passes only the final multiplexer.
-  // The ready flops assume that a ready slice takes a word, so that the far valid of the sender stays out of their
-  // paths. That costs a one-cycle bubble only when the slice is stalled and its sender has nothing.
+  // The ready flops assume that a ready slice takes a word, so that the far valid of the sender stays out of
+  // their paths. That costs a one-cycle bubble only when the slice is stalled and its sender has nothing.
   assign fill = skid_valid | accept;
-  assign skid_valid_next = out_ready ? 1'b0 : (out_valid & fill);
-  assign out_valid_next = out_ready ? fill : (out_valid | fill);
+  assign skid_valid_next = ready_relay ? 1'b0 : (out_valid & fill);
+  assign out_valid_next = ready_relay ? fill : (out_valid | fill);
   assign ready_taken = select_next;
   assign ready_held = select_next & {SOURCES{~(out_valid & (skid_valid | ready))}};
+  assign source_ready = ready_relay ? ready_taken : ready_held;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -81,14 +102,12 @@ module dint_slice #(
       skid_valid <= 1'b0;
       out_valid <= 1'b0;
       closed <= 1'b0;
-      delivered <= 1'b0;
     end else begin
       select <= select_next;
-      ready <= out_ready ? |ready_taken : |ready_held;
+      ready <= |source_ready;
       skid_valid <= skid_valid_next;
       out_valid <= out_valid_next;
       closed <= last_accepted;
-      delivered <= out_valid & out_ready & out_word[LAST_BIT];
     end
   end
 
@@ -109,13 +128,10 @@ module dint_slice #(
   end
 
   // ENTRY DATA
-  // The output gate of each group opens on registered state alone, and the ready from downstream picks load or
-  // hold at each bit. The gate sees the clock a buffer tree ahead of its registers, so an enable from the late
-  // ready missed setup there. A gate stays shut while the slice is closed and empty.
+  // A gate stays shut while the slice is closed and empty.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
     localparam int LOW = g * GROUP_WIDTH;
     localparam int SIZE = (WIDTH - LOW < GROUP_WIDTH) ? WIDTH - LOW : GROUP_WIDTH;
-    localparam logic [SIZE-1:0] GROUP_RESET = RESET_MASK[LOW +: SIZE];
 
     logic [SIZE-1:0] in_part;
     logic [SIZE-1:0] skid_part;
@@ -136,7 +152,7 @@ module dint_slice #(
 
     // Gates
     assign group_open = (|group_select[g]) | group_skid_valid[g];
-    assign out_load = out_ready | ~group_out_valid[g] | ~reset_n;
+    assign out_load = group_ready_relay[g] | ~group_out_valid[g] | ~reset_n;
     assign skid_enable = (|group_select[g]) & ~group_skid_valid[g];
 
     dint_clock_gate u_out_gate (
@@ -160,11 +176,9 @@ module dint_slice #(
       skid_part <= in_part;
     end
 
-    // Only the sideband bits named in RESET_MASK are cleared, so that the port shows no unknown flag after reset
-    // and the reset reaches no data bit.
     always_ff @(posedge out_clock) begin
       if (out_load) begin
-        out_part <= (group_skid_valid[g] ? skid_part : in_part) & ~(GROUP_RESET & {SIZE{~reset_n}});
+        out_part <= group_skid_valid[g] ? skid_part : in_part;
       end
     end
 

@@ -47,7 +47,8 @@ module dint_top #(
   localparam int LATE_RESET_DEPTH = 16;
 
   logic                   core_reset_sync_n;
-  logic                   reset_middle_n;
+  logic                   reset_a0_n;
+  logic                   reset_a1_n;
   logic                   reset_north_n;
   logic                   reset_south_n;
   logic                   reset_late_n;
@@ -62,7 +63,7 @@ module dint_top #(
   logic [N-1:0]           stat_dropped;
   logic [N-1:0]           stat_errored;
 
-  logic [N-1:0]           request_row;
+  logic [N-1:0]           request;
   logic [N-1:0]           stored_event;
   logic [N-1:0]           dropped_event;
   logic [N-1:0]           errored_event;
@@ -90,10 +91,16 @@ module dint_top #(
     .reset_out_n (core_reset_sync_n)
   );
 
-  dint_reset_pipe #(.DEPTH(RESET_DEPTH)) u_reset_middle (
+  dint_reset_pipe #(.DEPTH(RESET_DEPTH)) u_reset_a0 (
     .clock       (core_clk),
     .reset_in_n  (core_reset_sync_n),
-    .reset_out_n (reset_middle_n)
+    .reset_out_n (reset_a0_n)
+  );
+
+  dint_reset_pipe #(.DEPTH(RESET_DEPTH)) u_reset_a1 (
+    .clock       (core_clk),
+    .reset_in_n  (core_reset_sync_n),
+    .reset_out_n (reset_a1_n)
   );
 
   dint_reset_pipe #(.DEPTH(RESET_DEPTH)) u_reset_north (
@@ -116,14 +123,24 @@ module dint_top #(
   );
 
   // CHANNEL PARTITIONS
+  // The last register of the reset pipeline, the configuration relay and the first stat register of each
+  // channel stand at its partition's pins, and its request register at the first stage of its rows.
   for (genvar c = 0; c < N; c++) begin : gen_channel
+    logic        channel_reset_pipe_n;
     logic        channel_reset_n;
     logic        cfg_enable;
     logic [15:0] cfg_profiles;
+    logic [1:0]  stat_at_pins;
 
-    dint_reset_pipe #(.DEPTH(RESET_DEPTH)) u_reset_channel (
+    dint_reset_pipe #(.DEPTH(RESET_DEPTH-1)) u_reset_channel (
       .clock       (core_clk),
       .reset_in_n  (core_reset_sync_n),
+      .reset_out_n (channel_reset_pipe_n)
+    );
+
+    dint_reset_pipe #(.DEPTH(1)) u_reset_relay (
+      .clock       (core_clk),
+      .reset_in_n  (channel_reset_pipe_n),
       .reset_out_n (channel_reset_n)
     );
 
@@ -158,22 +175,28 @@ module dint_top #(
       .stat_errored (stat_errored[c])
     );
 
-    // Row registers
-    dint_delay #(.WIDTH(1), .DEPTH(1)) u_request_row (
+    // Request and event relays
+    dint_delay #(.WIDTH(1), .DEPTH(1)) u_request (
       .clock    (core_clk),
       .data_in  (cw_req[c]),
-      .data_out (request_row[c])
+      .data_out (request[c])
     );
 
     dint_delay #(.WIDTH(1), .DEPTH(1)) u_stored_relay (
       .clock    (core_clk),
-      .data_in  (request_row[c]),
+      .data_in  (request[c]),
       .data_out (stored_event[c])
     );
 
-    dint_delay #(.WIDTH(2), .DEPTH(2)) u_stat_relay (
+    dint_delay #(.WIDTH(2), .DEPTH(1)) u_stat_relay (
       .clock    (core_clk),
       .data_in  ({stat_dropped[c], stat_errored[c]}),
+      .data_out (stat_at_pins)
+    );
+
+    dint_delay #(.WIDTH(2), .DEPTH(1)) u_stat_counter_relay (
+      .clock    (core_clk),
+      .data_in  (stat_at_pins),
       .data_out ({dropped_event[c], errored_event[c]})
     );
   end
@@ -186,7 +209,7 @@ module dint_top #(
   dint_arbiter #(.CHANNELS(N)) u_arbiter (
     .clock         (core_clk),
     .reset_n       (reset_north_n),
-    .request       (request_row),
+    .request       (request),
     .closed        (closed),
     .delivered     (delivered),
     .grant_valid   (grant_valid),
@@ -196,7 +219,8 @@ module dint_top #(
 
   dint_collector #(.CHANNELS(N)) u_collector (
     .clock          (core_clk),
-    .reset_middle_n (reset_middle_n),
+    .reset_a0_n     (reset_a0_n),
+    .reset_a1_n     (reset_a1_n),
     .reset_north_n  (reset_north_n),
     .scan_en        (scan_en),
     .cw_valid       (cw_valid),
