@@ -414,8 +414,13 @@ from a first stage in the cycles in which its own copy of the ready, delayed by 
 That copy equals the register at the first stage, so both ends agree on every transfer.
 
 A slice is cut into seven groups of 64 data bits, the last of 56 or 57. Each group keeps its own
-copy of the source select, the second-entry valid and the output valid, loaded from the same
-next-state logic as the main registers, so no control flop drives more than about 64 loads. Each
+copy of the source select, the entry valids and the output valid, loaded from the same next-state
+logic as the main registers, so no control flop drives more than about 64 loads. At a first stage
+each group also keeps its own copy of the relayed ready, so stage B's ready flop drives 16 relay
+flops and its own delayed copy. Stage B's two further entries are used as a ring. The free entry at
+the write pointer takes every arriving word, whatever ``dec_ready`` does, and each group of stage B
+keeps a copy of the write pointer and a one-hot register that names the output register's next
+source (A0, A1 or one of the entries), so its data path holds no decode. Each
 group also has a clock gate for its output register and one for each further entry, which gives 14
 gates in a first stage, 21 in stage B and 196 in the collector. The output gate opens on registered
 state alone, while the group holds or receives a word, and ``dec_ready`` picks load or hold at each
@@ -544,7 +549,7 @@ Clocks, modes and scan
   are not scanned.
 - The scan ports are declared in the RTL and the chains are stitched in layout by location. A
   partition's chains hold about 2,830 flops each. The spine's core chains held about 2,240 flops
-  each in the final build and grow to about 3,570 with the collector of this plan (estimate). Its
+  each in the final build and grow to about 3,650 with the collector of this plan (from synthesis). Its
   ``hclk`` chain holds about 1,250. A synchronizer's first stage that would end a chain is
   moved to its start.
 
@@ -1212,9 +1217,17 @@ partitions as cells, gives 36,234 cells and 10,215 registers, against 35,000 pla
 (runs/first_synthesis.rst). ``NUM_CHANNELS`` stays at 8, which gives the 64 macros. These
 figures are from synthesis and placement without a clock tree or hold repair.
 
-The collector of this plan adds A1, four slices of 882 flops, and a third entry of 441 flops in each
-stage B, 5,292 flops in all, while stage B's select shrinks from five ways to two. We expect the
-spine to synthesize to about 43,000 cells and 15,500 registers (estimate).
+The collector of this plan adds A1, four slices of 880 data flops (a first stage leaves out the top
+channel bit, which stage B adds from its source), and a third entry of 441 flops in each stage B,
+5,284 data flops in all, while stage B's select shrinks from five ways to two. We had expected the
+spine to synthesize to about 43,000 cells and 15,500 registers. Synthesis of this collector
+(``make synth-top`` on commit ff37755, with the partition views of the final build) gives 52,446
+cells and 15,872 registers besides the eight partitions, with 224 clock gates. The final build's
+synthesis had 39,557 cells and 10,215 registers, so the collector added 12,889 cells and 5,657
+registers. The registers follow the plan within 2%. The cells came out 9,400 over the estimate,
+because the estimate left out the logic beside the flops, about 1.4 cells for each new data flop
+in selects, loads, holds and control copies. The level stays under the 70,000 cells of
+its locked size limit.
 
 Synthesis maps registers, clock gates and clock buffers to RVT and uses SLVT only where paths need
 it, within 35% of cells. The partition has about 5% SLVT after synthesis and 16% after placement,
