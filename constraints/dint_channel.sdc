@@ -27,17 +27,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Demapper port, outer edge
-# The top joins these pins to its ports by straight wires across a strip without rows, where it can add
-# no hold delay, and its hold check on them read 28 ps short at the fast corner. The partition pads them
-# for 40 ps of hold instead.
+# The top buffers these ports in the rows of its outer strips and pads them there for any hold that its
+# own clock leaves, so the partition pads them only for its own.
 set_input_delay {*}$outside -max 280 [get_ports {dm_valid dm_header dm_count* dm_data*}]
-set_input_delay {*}$outside -min -40 [get_ports {dm_valid dm_header dm_count* dm_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {dm_valid dm_header dm_count* dm_data*}]
 set_output_delay {*}$outside -max 280 [get_ports dm_ready]
 set_output_delay {*}$outside -min 0 [get_ports dm_ready]
 
 # Scan chains, outer edge
 set_input_delay {*}$outside -max 280 [get_ports scan_in*]
-set_input_delay {*}$outside -min -40 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 280 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

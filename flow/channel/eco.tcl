@@ -230,6 +230,73 @@ if {[llength $delay_taps]} {
 puts "ECO: [llength $delay_taps] delay buffers ahead of taps whose port registers are all early"
 balance_report "port registers after balance" $port_registers [register_means]
 
+# DEMAPPER INPUT PADDING
+# The tree stage pads the demapper inputs for hold on estimates of the clock, and on the routed
+# partition those paths keep more hold than the fast corner asks for, while each delay cell costs about
+# 30 ps of their setup at the slow corner, which the top's demapper budget needs. On each chain of
+# delay cells between an input and its register, the cells nearest the register are taken out while
+# the chain's hold at the fast corner keeps dm_hold_margin over one cell's delay there. The repair
+# rounds below pad again any input that then falls under their own margin.
+set dm_hold_margin 10.0
+set dm_cell_delay 13.0
+proc hold_chains {net} {
+    set chains {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+            lappend chains {*}[hold_chains [[$inst findITerm Y] getNet]]
+            continue
+        }
+        set chain [list $inst]
+        while 1 {
+            set loads [lmap load [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+                expr {[$load isInputSignal] ? $load : [continue]}
+            }]
+            set next [[lindex $loads 0] getInst]
+            if {[llength $loads] != 1 || ![regexp {^hold[0-9]+$} [$next getName]]} break
+            lappend chain $next
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+global_route -start_incremental
+set removed {}
+set upstream {}
+foreach port [get_ports {dm_valid dm_header dm_count* dm_data*}] {
+    foreach chain [hold_chains [[$block findBTerm [get_full_name $port]] getNet]] {
+        set hold [get_property [get_pins [[lindex $chain 0] getName]/A] slack_min]
+        set count [expr {min([llength $chain], int(($hold - $dm_hold_margin) / $dm_cell_delay))}]
+        if {$count <= 0} continue
+        lappend removed {*}[lmap inst [lrange $chain end-[expr {$count - 1}] end] { $inst getName }]
+        if {$count < [llength $chain]} {
+            lappend upstream [[lindex $chain end-$count] getName]
+        } else {
+            foreach iterm [[[[lindex $chain 0] findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend upstream [[$iterm getInst] getName]
+                }
+            }
+        }
+    }
+}
+if {[llength $removed]} {
+    remove_buffers {*}$removed
+    foreach name [lsort -unique $upstream] {
+        set wire [[[[$block findInst $name] findITerm Y] getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer M1 -top_routing_layer M5
+extract_parasitics -ext_model_file $rules -for_timing
+puts "ECO: [llength $removed] delay cells taken off the demapper inputs"
+report_corners "demapper padding trimmed"
+
 # REPAIR ON EXTRACTED WIRES
 # Slews are held to 290 ps, as in the route stage. The outputs are held to 130 ps: at the top, dm_ready
 # runs from its pin to the top's port by a short wire and meets the top's output slew limit of 150 ps
