@@ -311,23 +311,27 @@ proc half_gap {} {
   return $gap
 }
 set quarters [list [$block findInst clock_trunk_quarter0] [$block findInst clock_trunk_quarter1]]
-set best [list [lmap quarter $quarters { $quarter getMaster }] [half_gap]]
-puts [format "Clock tree: partitions of the two trunk halves %.1f ps apart over both corners" [lindex $best 1]]
-foreach south [lrange $root_masters 0 5] {
-  foreach north [lrange $root_masters 0 5] {
-    [lindex $quarters 0] swapMaster $south
-    [lindex $quarters 1] swapMaster $north
-    set gap [half_gap]
-    if {$gap < [lindex $best 1]} {
-      set best [list [list $south $north] $gap]
+proc balance_halves {} {
+  global quarters root_masters
+  set best [list [lmap quarter $quarters { $quarter getMaster }] [half_gap]]
+  puts [format "Clock tree: partitions of the two trunk halves %.1f ps apart over both corners" [lindex $best 1]]
+  foreach south [lrange $root_masters 0 5] {
+    foreach north [lrange $root_masters 0 5] {
+      [lindex $quarters 0] swapMaster $south
+      [lindex $quarters 1] swapMaster $north
+      set gap [half_gap]
+      if {$gap < [lindex $best 1]} {
+        set best [list [list $south $north] $gap]
+      }
     }
   }
+  foreach quarter $quarters master [lindex $best 0] {
+    $quarter swapMaster $master
+  }
+  puts [format "Clock tree: quarter buffers %s, partitions of the two halves %.1f ps apart over both corners" \
+    [join [lmap master [lindex $best 0] { $master getName }] " and "] [lindex $best 1]]
 }
-foreach quarter $quarters master [lindex $best 0] {
-  $quarter swapMaster $master
-}
-puts [format "Clock tree: quarter buffers %s, partitions of the two halves %.1f ps apart over both corners" \
-  [join [lmap master [lindex $best 0] { $master getName }] " and "] [lindex $best 1]]
+balance_halves
 detailed_placement
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -383,7 +387,12 @@ foreach row [lsort -integer [dict keys $branch_nets]] {
   puts [format "Clock tree: spine branch of row %d, root %s, %.1f ps early at the slow corner and %.1f ps at the fast one" \
     $row [[lindex $best 0] getName] $gap_slow $gap_fast]
 }
+# The stages and the new routes move the halves apart again, so they are balanced once more; a spine
+# branch hangs on its row's tap and moves with its partitions.
 detailed_placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
+balance_halves
 foreach cell $trunk_cells {
   $cell setPlacementStatus FIRM
   set_dont_touch [get_cells [$cell getName]]

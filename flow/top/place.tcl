@@ -130,16 +130,30 @@ foreach inst [$block getInsts] {
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_SL
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_SL
 set_case_analysis 0 [get_ports scan_en]
-set port_buffers {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
-    lappend port_buffers [$inst getName]
-  }
-}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
+  }
+}
+
+# An input that the command passes by, such as scan enable when scan stitching has joined flops to it,
+# gets its buffer here.
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$term getIoType] ne "INPUT" ||
+      [$term getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  set first [expr {[llength $iterms] ? [[[[lindex $iterms 0] getInst] getMaster] getName] : ""}]
+  if {[llength $iterms] > 1 || ([llength $iterms] == 1 && ![string match BUF* $first])} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [$net getName]] -buffer_name port_buffer \
+      -net_name [$net getName]_buffered
+  }
+}
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend port_buffers [$inst getName]
   }
 }
 # A port that synthesis already buffered keeps that buffer.
