@@ -119,17 +119,18 @@ Every ``dm_`` input lands in a register at the partition's pin, through at most 
 control comes from registered state, and ``dm_ready`` leaves a register. No clock-gate enable
 depends on a ``dm_`` input in the same cycle.
 
-- The head and second registers of the input queue load from the pins whenever they are free. The
-  head is free when it is empty or its beat is decoded in this cycle, and the second register when
-  it is empty or its beat moves to the head. Their clock gates open on these conditions alone.
-- A valid flop beside each register records whether it took a beat. It takes ``dm_valid`` while
-  ``dm_ready`` is high, and its select comes from the same registered conditions.
-- ``dm_ready`` is loaded from registered state alone. It counts a beat in every cycle in which it is
-  high, so it can fall for one cycle that no beat used. In a steady stream the head is decoded in
-  every cycle and ``dm_ready`` stays high.
-- The wake register takes the head's valid flop in place of the pin. The root gate's enable is the
-  OR of the wake register and the head's valid flop, so a beat that lands at the head is taken by
-  the gearbox at the next edge, as before, and the input adds no cycle.
+- The head register loads whenever it is free and ``dm_ready`` is high, from the second register
+  when that holds a beat and from the pins otherwise. The head is free when it is empty or its beat
+  is decoded in this cycle. The second register loads from the pins, with no logic in front, when
+  the head stays and ``dm_ready`` is high. Their clock gates open on these registered conditions
+  alone.
+- A valid flop beside each register records whether it took a beat. Each is a plain flop with
+  ``dm_valid`` behind one select, and the two replace the queue's count.
+- ``dm_ready`` stays a register with the same behaviour cycle by cycle as before. ``dm_valid`` reaches
+  it through one select, only when the head stays and the second register is empty.
+- The root gate's enable is the OR of the wake register and the head's valid flop. The head's valid
+  flop opens the gate in the cycle that the beat spends at the head, which is the edge at which the
+  gearbox takes it, and the wake register covers the staging edge after it. The input adds no cycle.
 
 The root gate's enable path then starts at the head's valid flop on the outer edge and runs about
 200 um to the gate at the clock pin on the inner edge. The gate sees the clock about 220 ps before
@@ -142,10 +143,12 @@ gate is closed waits one cycle, and the table gains one.
 In the final build ``dm_valid`` reached the enables of the input gates through ten levels of logic
 and kept -0.2 ps against the partition's own input budget (``make interface-slack`` on the build
 that the README names). The budget of 397.5 ps now holds only the wire from the pin, the hold delay
-cells and the load select. The ``dm_`` inputs keep their hold padding of 40 ps inside the
-partition, as delay cells between the pin and the register, because the outer strips at the top
-have no rows. The head register takes a clock edge in every idle cycle of an enabled channel, about
-90 flops a channel, and the idle power measurement includes them.
+cells and the load select. The partition pads the ``dm_`` inputs only for its own hold, with no
+minimum delay outside, since the top now buffers these ports in rows of its outer strips and pads
+them there. In the first build of this change the 40 ps that the partition used to carry took eight
+delay cells and about 250 ps of the budget at the slow corner. The head register takes a clock edge
+in every idle cycle of an enabled channel while ``dm_ready`` is high, about 90 flops a channel, and
+the idle power measurement includes them.
 
 Storage
 -------
@@ -566,15 +569,16 @@ end, staging in the middle and readout at the inner end.
 
 The eight macros stand in one row along the north edge as four facing pairs. Pair p is macro p of
 bank 0 in MY, a pin channel and macro p of bank 1 in R0, so one channel serves slice p of the write
-and read data of both banks. The macro pins are on one short side, so they face each other across
+and read data of both banks. The macro pins are on one 84 um side, so they face each other across
 the channel, and the pairs abut back to back. Logic fills the band under the macros and the pin
-channels. The outline is sized once from a planned logic area of 5,600 um2, the cell area of the
-first full synthesis, and later netlists are placed in the same outline.
+channels.
 
-We started at 62% utilization, as the specification's floorplan gives, and lowered it to 60%.
-Detailed routing at 62% could not close at the mouths of the pin channels, where the write and read
-data of two macros leave each channel. The 60% outline is therefore a departure from the
-specification's figure of 62%.
+The outline is sized for the specification's 62% starting utilization from the macros and a planned
+logic area of 5,380 um2 at 1.5:1, and later netlists are placed in the same outline. The macros are
+84 um tall, so at a fixed area the band height and the aspect are tied, and each micron of pin
+channel costs the band about 85 um2. The last pair uses 48 of its 128 data bits and its unused write
+pins are tied off, so its channel takes the narrowest width that keeps taps in its rows, and the
+three full channels share the rest.
 
 .. list-table::
    :header-rows: 1
@@ -586,26 +590,25 @@ specification's figure of 62%.
      - 16.72 by 84.00 um, 1,404.5 um2
    * - Macro area, 8 macros
      - 11,235.8 um2
-   * - Core area for 60%, (11,235.8 + 5,600) / 0.60
-     - 28,060 um2
-   * - Width at 1.5:1, sqrt(1.5 x 28,060)
-     - 205.2 um
-   * - Pin channel
-     - 17.87 um (331 sites), inside the range of 14 to 18 um
-   * - Height, 84 um of macros and a 52.08 um logic band
-     - 136.08 um, a multiple of 2.16 um so every macro pin is on an M4 track
+   * - Pin channels
+     - 17.388 um for the three full pairs, 14.040 um for the last
+   * - Height, 84 um of macros and the logic band
+     - 133.92 um, a multiple of 2.16 um so every macro pin is on an M4 track
    * - Outline
-     - 205.308 by 136.080 um, 27,938 um2, 1.51:1
-   * - Utilization of cells and macros
-     - 60.3% planned, 59.6% with the latest netlist at the floorplan stage (runs/channel_route.rst)
+     - 200.070 by 133.920 um, 26,793 um2, 1.49:1
+   * - Utilization of cells and macros at the floorplan
+     - 61.7% (runs/channel_outline.rst)
 
 Pin channels narrower than 14 um would leave rows without tap cells. Each macro has a halo of
 1.08 um, and tap cells stand every 25 um.
 
-Each pin channel is an exclusive placement fence. It holds only the registers, with their
-inverters, on the write data and read data pins of its two macros, and the repair buffers that the
-clock tree stage adds between those registers and the pins join the same fence. Without the fences
-the placer filled the channels with band logic, and global routing failed at a channel mouth.
+Each pin channel is an exclusive placement fence. It holds the registers on the write data and read
+data pins of its two macros with their inverters, the read data select, the tie cells on unused
+pins, the hand-placed clock tap and buffers of the SRAM clock pins, and the repair buffers that later
+stages add between those registers and the pins. Each register stands at the height of the pins that
+it serves, and the band is placed at a density of 0.62. Without the fences the placer filled the
+channels with band logic, and global routing failed at a channel mouth. Routing at 62% left 60
+violations before the registers were placed at their pins, and none after (runs/channel_outline.rst).
 
 The outer edge carries 99 pins (the ``dm_`` port and the scan chains) on M4 at a pitch of 0.432 um.
 The inner edge carries 463 pins (the ``cw_`` bus, ``cw_req``, ``cw_ready``, ``cfg_``, ``stat_``,
@@ -617,10 +620,6 @@ The partition routes signals on M1 to M5. M1 was opened to signals because routi
 left more violations at the channel mouths. Rails run on M1 and M2, and
 M5 straps of 0.12 um stand at a pitch of 10.8 um over the whole partition and are its supply pins.
 The macro grid joins the M5 straps to the macros' M4 supply bars.
-
-Detailed routing of the partition does not close yet. It ends with 1,000 violations, all at the
-mouths of the pin channels, and -73.7 ps of setup slack at the slow corner after extraction
-(runs/channel_route.rst).
 
 The four scan chains cut the flops by height into four bands of equal count. Chain c runs east
 through the lower half of its band and back west through the upper half.
@@ -655,9 +654,10 @@ Partition corners snap to 0.432 um in x (8 sites, 9 M5 tracks) and 2.16 um in y 
 tracks), so the partition pins stay on the top's M4 tracks in both orientations. The die follows
 from the partition outline. Two partition widths, the spine and the strips give the width, and four
 partition heights, three channels and the two bands give the height. With the partition outline
-above the die is 500.256 by 652.320 um, and the partition rows stand at y = 41.04, 185.76, 330.48
-and 475.20 um. Each partition column carries a hard placement blockage
-and has no rows, so no cell lands in a channel.
+above the die is 489.888 by 643.680 um, and the partition rows stand at y = 41.04, 183.60, 326.16
+and 468.72 um. Each partition column, with its channels, carries a hard
+placement blockage and has no rows, so no cell lands in a channel. The outer strips keep short rows
+beside each partition for the port buffers and the hold cells of the ``dm_`` and scan inputs.
 
 - Every ``dm_`` pin and partition scan pin sits on the west or east die edge on M4, at the height
   of the partition pin that it feeds, so its wire is one straight run across the strip.
@@ -1210,7 +1210,7 @@ Cells and threshold voltages
 ----------------------------
 
 Synthesis of the partition gives 29,371 cells, 11,762 of them registers, with 228 clock gates and
-8 macros (runs/first_synthesis.rst). Placement in the 60% outline adds port buffers, scan and repair
+8 macros (runs/first_synthesis.rst). Placement in the 62% outline adds port buffers, scan and repair
 for about 33,400 cells, besides the tap cells (runs/channel_route.rst). The first plan expected
 38,000, with hold multiplexers on the staging flops that the lane gates remove. The latest synthesis of the spine, with the
 partitions as cells, gives 36,234 cells and 10,215 registers, against 35,000 planned
