@@ -58,7 +58,7 @@ module dint_port_slice #(
   logic [1:0]         skid_valid_next;
   logic               read_pointer_next;
   logic               write_pointer_next;
-  logic [SOURCES+1:0] pick_next;                  // next source of the output register: first stages, then skid entries
+  logic [SOURCES+1:0] pick_next;                  // source of the next output word, one-hot
 
   // Copies of the control registers for each group of data bits
   logic [SOURCES-1:0] group_select [GROUPS];
@@ -124,7 +124,7 @@ module dint_port_slice #(
   assign skid_valid_held = skid_valid | (write_entry & {2{store_held}});
   assign write_pointer_held = write_pointer ^ store_held;
 
-  // Two words can be on their way when this stage stops: one sent on the delayed ready and one on the ready
+  // Two words can be on their way when this stage stops, one sent on the delayed ready and one on the ready
   // that the first stage has not yet seen. The ready therefore rises only while the entries can hold both, and
   // a word on its way is counted as if it came.
   assign ready_taken = (|select_next) & (3'(skid_count) + 3'(ready_delayed) + 3'(source_ready) <= 3'd2);
@@ -193,7 +193,7 @@ module dint_port_slice #(
   // ENTRY DATA
   // Every gate opens on registered state alone, and out_ready picks load or hold at each bit of the output
   // register. A gate sees the clock a buffer tree ahead of its registers, so an enable taken from the late ready
-  // would miss setup there. The skid entries never wait for out_ready: the free entry at the write pointer
+  // would miss setup there. The skid entries never wait for out_ready. The free entry at the write pointer
   // takes every word that arrives, and only the control flops decide whether that copy is kept.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
     localparam int LOW = g * GROUP_WIDTH;
