@@ -14,6 +14,7 @@ rtl/dint_bank.sv
 rtl/dint_readout.sv
 rtl/dint_channel.sv
 rtl/dint_slice.sv
+rtl/dint_port_slice.sv
 rtl/dint_collector.sv
 rtl/dint_arbiter.sv
 rtl/dint_regfile.sv
