@@ -362,9 +362,40 @@ module dint_tb;
     end
   endfunction
 
+  // A codeword leaves on exactly one port, and a channel's next word 0 waits for the previous codeword's
+  // last word, so word 0 of a channel is offered on one port at a time, and a second port opens for a
+  // channel only when another of its codewords is committed and not yet started.
+  function automatic void check_open_ports();
+    int starts[NUM_CHANNELS];
+    int busy_port[NUM_CHANNELS];
+    int c;
+    if (core_reset_active)
+      return;
+    for (c = 0; c < NUM_CHANNELS; c++) begin
+      starts[c] = 0;
+      busy_port[c] = -1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (port_busy[p])
+        busy_port[port_codeword[p].channel] = p;
+    for (int p = 0; p < PORTS; p++) begin
+      if (dec_valid[p] !== 1'b1 || dec_first[p] !== 1'b1 || port_busy[p] || $isunknown(dec_channel[3*p +: 3]))
+        continue;
+      c = int'(dec_channel[3*p +: 3]);
+      if (c >= NUM_CHANNELS)
+        continue;
+      starts[c]++;
+      if (starts[c] > 1)
+        fail($sformatf("channel %0d word 0 offered on %0d ports at once", c, starts[c]));
+      if (busy_port[c] >= 0 && model[c].waiting.size() == 0)
+        fail($sformatf("channel %0d opened port %0d while its only codeword is on port %0d", c, p, busy_port[c]));
+    end
+  endfunction
+
   function automatic void watch_ports();
     logic [440:0] content;
     int c;
+    check_open_ports();
     for (int p = 0; p < PORTS; p++) begin
       content = {dec_first[p], dec_last[p], dec_channel[3*p +: 3], dec_profile[4*p +: 4], dec_data[432*p +: 432]};
       // Words that move before the reset reaches the spine are lost with it
@@ -1207,8 +1238,41 @@ module dint_tb;
     push_codeword(c, (c + 9) % 16, 14000, 0, {14});
   endtask
 
-  // Short codewords back to back, so the channels trade ports
+  // Both slots are full when header H arrives, one codeword being read and the next committed, so H waits at
+  // the head of the input queue, its first data beat fills the second register and the second beat waits at
+  // the pin. H's two beats have different counts, so beats that are swapped, lost or taken twice show in its
+  // words or leave it uncommitted.
+  bit blocked_beat_watch[NUM_CHANNELS];
+  bit blocked_beat_seen[NUM_CHANNELS];
+
+  always @(posedge core_clk)
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      if (blocked_beat_watch[c] && dm_valid[c] && dm_ready[c] === 1'b0 && beat_queue[c].size() == 1)
+        blocked_beat_seen[c] = 1;
+
+  task automatic ports_blocked_header(int c);
+    int counts[$];
+    counts = {2};
+    push_counts(counts, transmitted_bits(14037, 1797) - 2);
+    push_codeword(c, c, 14037, 1797, counts);
+    push_codeword(c, (c + 3) % 16, INFORMATION, PARITY - 10, {10});
+    push_header(c, (c + 6) % 16, INFORMATION, PARITY - 20);
+    push_data(c, 6);
+    push_data(c, 14);
+    blocked_beat_watch[c] = 1;
+  endtask
+
+  // One channel alone requests while every port is free, one channel of each row in turn. The port checks
+  // fail if the arbiter opens a second port for the same codeword.
+  localparam int SINGLE_REQUEST_CHANNELS[4] = '{2, 7, 0, 5};
+
   task automatic run_ports();
+    foreach (SINGLE_REQUEST_CHANNELS[n]) begin
+      push_codeword(SINGLE_REQUEST_CHANNELS[n], n, INFORMATION, PARITY - 1, {1});
+      wait_quiet("ports, single request");
+    end
+
+    // Short codewords back to back, so the channels trade ports
     for (int c = 0; c < NUM_CHANNELS; c++)
       for (int n = 0; n < 6; n++)
         push_random_codeword(c, 2600, 3600, 0);
@@ -1217,6 +1281,13 @@ module dint_tb;
     for (int c = 0; c < NUM_CHANNELS; c++)
       ports_slot_reuse(c);
     wait_quiet("ports, slot reuse");
+
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      ports_blocked_header(c);
+    wait_quiet("ports, blocked header", 4000);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      if (!blocked_beat_seen[c])
+        fail($sformatf("ports: channel %0d never held back the beat behind a waiting header", c));
     for (int p = 0; p < PORTS; p++)
       if (delivered_model[p] == 0)
         fail($sformatf("ports: port %0d carried nothing", p));
@@ -2191,7 +2262,7 @@ module dint_tb;
       "workload": watchdog_ns = 6000;
       "latency": watchdog_ns = 30000;
       "vectors": watchdog_ns = 60000;
-      "ports": watchdog_ns = 5000;
+      "ports": watchdog_ns = 9000;
       "commit": watchdog_ns = 12000;
       "ready": watchdog_ns = 8000;
       "resets": watchdog_ns = 25000;
