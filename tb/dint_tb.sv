@@ -1908,7 +1908,34 @@ module dint_tb;
     for (int c = 0; c < NUM_CHANNELS; c++)
       idle_group_pauses(c);
     wait_quiet("idle, pauses at group ends");
+
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      idle_single_beats(c);
+    wait_quiet("idle, single beats");
     check_counters("after idle");
+  endtask
+
+  // Every beat, headers included, arrives alone after 1 to 3 idle cycles, so it meets an empty input queue.
+  // The counts differ from beat to beat, so a beat taken twice or lost moves every later position.
+  localparam int SINGLE_COUNTS[6] = '{3, 14, 1, 9, 6, 12};
+
+  task automatic idle_single_beats(int c);
+    int bits;
+    int count;
+    int index;
+    for (int n = 0; n < 2; n++) begin
+      push_header(c, (c + n) % 16, 14200, 1750, 1 + n);
+      bits = transmitted_bits(14200, 1750);
+      index = c + n;
+      while (bits > 0) begin
+        count = SINGLE_COUNTS[index % 6];
+        if (count > bits)
+          count = bits;
+        push_data(c, count, 1 + (index + n) % 3);
+        bits -= count;
+        index++;
+      end
+    end
   endtask
 
   // Beats stop after each beat that completes a group or ends the information part, for long enough that
