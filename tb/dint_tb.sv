@@ -1125,6 +1125,35 @@ module dint_tb;
 
     for (int gap = 0; gap < 2; gap++)
       discard_case(c, gap);
+
+    for (int trial = 0; trial < REFILL_TRIALS; trial++)
+      refill_case(c, trial, (c + trial) % 4);
+  endtask
+
+  // Codeword X closes three groups on its last beat or its last two beats, and Y follows 0 to 3 cycles
+  // later with beats of 14 from position 0. Y's first group goes to the buffer that X's first closed group
+  // left, while the bank may still be writing it. X ends with groups 0, 1 and 40 on one beat (information
+  // 352 to 362 and parity 14400 to 14402, two bits held), or with groups 0 and 1 on the beat before
+  // and group 40 on the last. Y has two groups in the first two trials and three in the last, so X starts
+  // in another buffer each time.
+  localparam int REFILL_TRIALS = 3;
+
+  task automatic refill_case(int c, int trial, int header_gap);
+    int counts[$];
+    counts = {};
+    if (trial == 1) begin
+      push_counts(counts, 350);
+      counts.push_back(13);
+      counts.push_back(14);
+      push_codeword(c, (c + 2) % 16, 14037, 1786, counts);
+    end else begin
+      counts.push_back(2);
+      push_counts(counts, 364);
+      push_codeword(c, (c + 2) % 16, 14037, 1797, counts);
+    end
+    push_codeword(c, (c + 7) % 16, 14000, trial == 2 ? 1700 : 1800, {14}, 0, header_gap);
+    wait_channel_delivered(c);
+    wait_cycles(3);
   endtask
 
   // Codeword X completes group 0 on its last beat and is ended by the header of Y, a protocol error. Y's
