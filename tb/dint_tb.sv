@@ -1708,6 +1708,31 @@ module dint_tb;
     push_codeword(c, (c + 3) % 16, 13600, 1440, {14}, 0, header_gap);
   endtask
 
+  // A header inside an open codeword and a beat of too many soft bits are each followed at once by a
+  // codeword whose only beat holds group 40 alone, so the channel hangs if the error's clean-up clears that
+  // beat's chunks.
+  task automatic discard_next_codeword(int c, int gap);
+    push_header(c, 3, 0, 0);
+    void'(push_soft_bits(c, 100, {14}));
+    push_codeword(c, 4, INFORMATION, PARITY - 14, {14}, 0, gap);
+
+    push_header(c, 5, 14390, 1795);
+    push_data(c, 10);
+    push_data(c, 14);
+    push_codeword(c, 6, INFORMATION, PARITY - 14, {14}, 0, gap % 2);
+  endtask
+
+  // Codeword W closes group 44 on its last beat and finds the other slot empty, so the header behind it
+  // opens a codeword at once. That codeword's beat of count 0 discards it while bank 0 writes W's group 44,
+  // which must be written whole. Profiles 2 and 9 are filtered on some channels here, and none of these
+  // codewords uses them.
+  task automatic discard_after_commit(int c, int gap);
+    push_codeword(c, 7, INFORMATION, 0, {14});
+    push_header(c, 8, 14000, 1700, gap);
+    push_data(c, 0);
+    push_codeword(c, 10 + c % 4, 14000, 1700, {14});
+  endtask
+
   task automatic run_errors();
     ready_always_high = 0;
     set_mask(5, 16'hFDFB);
@@ -1746,6 +1771,15 @@ module dint_tb;
         error_during_write(c, (n + c) % ERROR_WRITE_GAPS);
     wait_quiet("errors during bank writes");
     check_counters("after the errors during bank writes");
+
+    // Clean-up of errors against the beats and writes around them, 0 to 4 cycles apart
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      discard_next_codeword(c, c % 5);
+    wait_quiet("errors before a codeword of one beat", 4000);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      discard_after_commit(c, c % 5);
+    wait_quiet("errors after a commit", 4000);
+    check_counters("after the errors around commits");
   endtask
 
   // Enable and mask changes in mid-codeword
