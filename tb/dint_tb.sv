@@ -362,9 +362,40 @@ module dint_tb;
     end
   endfunction
 
+  // A codeword leaves on exactly one port, and a channel's next word 0 waits for the previous codeword's
+  // last word, so word 0 of a channel is offered on one port at a time, and a second port opens for a
+  // channel only when another of its codewords is committed and not yet started.
+  function automatic void check_open_ports();
+    int starts[NUM_CHANNELS];
+    int busy_port[NUM_CHANNELS];
+    int c;
+    if (core_reset_active)
+      return;
+    for (c = 0; c < NUM_CHANNELS; c++) begin
+      starts[c] = 0;
+      busy_port[c] = -1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (port_busy[p])
+        busy_port[port_codeword[p].channel] = p;
+    for (int p = 0; p < PORTS; p++) begin
+      if (dec_valid[p] !== 1'b1 || dec_first[p] !== 1'b1 || port_busy[p] || $isunknown(dec_channel[3*p +: 3]))
+        continue;
+      c = int'(dec_channel[3*p +: 3]);
+      if (c >= NUM_CHANNELS)
+        continue;
+      starts[c]++;
+      if (starts[c] > 1)
+        fail($sformatf("channel %0d word 0 offered on %0d ports at once", c, starts[c]));
+      if (busy_port[c] >= 0 && model[c].waiting.size() == 0)
+        fail($sformatf("channel %0d opened port %0d while its only codeword is on port %0d", c, p, busy_port[c]));
+    end
+  endfunction
+
   function automatic void watch_ports();
     logic [440:0] content;
     int c;
+    check_open_ports();
     for (int p = 0; p < PORTS; p++) begin
       content = {dec_first[p], dec_last[p], dec_channel[3*p +: 3], dec_profile[4*p +: 4], dec_data[432*p +: 432]};
       // Words that move before the reset reaches the spine are lost with it
@@ -1094,6 +1125,35 @@ module dint_tb;
 
     for (int gap = 0; gap < 2; gap++)
       discard_case(c, gap);
+
+    for (int trial = 0; trial < REFILL_TRIALS; trial++)
+      refill_case(c, trial, (c + trial) % 4);
+  endtask
+
+  // Codeword X closes three groups on its last beat or its last two beats, and Y follows 0 to 3 cycles
+  // later with beats of 14 from position 0. Y's first group goes to the buffer that X's first closed group
+  // left, while the bank may still be writing it. X ends with groups 0, 1 and 40 on one beat (information
+  // 352 to 362 and parity 14400 to 14402, two bits held), or with groups 0 and 1 on the beat before
+  // and group 40 on the last. Y has two groups in the first two trials and three in the last, so X starts
+  // in another buffer each time.
+  localparam int REFILL_TRIALS = 3;
+
+  task automatic refill_case(int c, int trial, int header_gap);
+    int counts[$];
+    counts = {};
+    if (trial == 1) begin
+      push_counts(counts, 350);
+      counts.push_back(13);
+      counts.push_back(14);
+      push_codeword(c, (c + 2) % 16, 14037, 1786, counts);
+    end else begin
+      counts.push_back(2);
+      push_counts(counts, 364);
+      push_codeword(c, (c + 2) % 16, 14037, 1797, counts);
+    end
+    push_codeword(c, (c + 7) % 16, 14000, trial == 2 ? 1700 : 1800, {14}, 0, header_gap);
+    wait_channel_delivered(c);
+    wait_cycles(3);
   endtask
 
   // Codeword X completes group 0 on its last beat and is ended by the header of Y, a protocol error. Y's
@@ -1207,8 +1267,41 @@ module dint_tb;
     push_codeword(c, (c + 9) % 16, 14000, 0, {14});
   endtask
 
-  // Short codewords back to back, so the channels trade ports
+  // Both slots are full when header H arrives, one codeword being read and the next committed, so H waits at
+  // the head of the input queue, its first data beat fills the second register and the second beat waits at
+  // the pin. H's two beats have different counts, so beats that are swapped, lost or taken twice show in its
+  // words or leave it uncommitted.
+  bit blocked_beat_watch[NUM_CHANNELS];
+  bit blocked_beat_seen[NUM_CHANNELS];
+
+  always @(posedge core_clk)
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      if (blocked_beat_watch[c] && dm_valid[c] && dm_ready[c] === 1'b0 && beat_queue[c].size() == 1)
+        blocked_beat_seen[c] = 1;
+
+  task automatic ports_blocked_header(int c);
+    int counts[$];
+    counts = {2};
+    push_counts(counts, transmitted_bits(14037, 1797) - 2);
+    push_codeword(c, c, 14037, 1797, counts);
+    push_codeword(c, (c + 3) % 16, INFORMATION, PARITY - 10, {10});
+    push_header(c, (c + 6) % 16, INFORMATION, PARITY - 20);
+    push_data(c, 6);
+    push_data(c, 14);
+    blocked_beat_watch[c] = 1;
+  endtask
+
+  // One channel alone requests while every port is free, one channel of each row in turn. The port checks
+  // fail if the arbiter opens a second port for the same codeword.
+  localparam int SINGLE_REQUEST_CHANNELS[4] = '{2, 7, 0, 5};
+
   task automatic run_ports();
+    foreach (SINGLE_REQUEST_CHANNELS[n]) begin
+      push_codeword(SINGLE_REQUEST_CHANNELS[n], n, INFORMATION, PARITY - 1, {1});
+      wait_quiet("ports, single request");
+    end
+
+    // Short codewords back to back, so the channels trade ports
     for (int c = 0; c < NUM_CHANNELS; c++)
       for (int n = 0; n < 6; n++)
         push_random_codeword(c, 2600, 3600, 0);
@@ -1217,6 +1310,13 @@ module dint_tb;
     for (int c = 0; c < NUM_CHANNELS; c++)
       ports_slot_reuse(c);
     wait_quiet("ports, slot reuse");
+
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      ports_blocked_header(c);
+    wait_quiet("ports, blocked header", 4000);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      if (!blocked_beat_seen[c])
+        fail($sformatf("ports: channel %0d never held back the beat behind a waiting header", c));
     for (int p = 0; p < PORTS; p++)
       if (delivered_model[p] == 0)
         fail($sformatf("ports: port %0d carried nothing", p));
@@ -1608,6 +1708,31 @@ module dint_tb;
     push_codeword(c, (c + 3) % 16, 13600, 1440, {14}, 0, header_gap);
   endtask
 
+  // A header inside an open codeword and a beat of too many soft bits are each followed at once by a
+  // codeword whose only beat holds group 40 alone, so the channel hangs if the error's clean-up clears that
+  // beat's chunks.
+  task automatic discard_next_codeword(int c, int gap);
+    push_header(c, 3, 0, 0);
+    void'(push_soft_bits(c, 100, {14}));
+    push_codeword(c, 4, INFORMATION, PARITY - 14, {14}, 0, gap);
+
+    push_header(c, 5, 14390, 1795);
+    push_data(c, 10);
+    push_data(c, 14);
+    push_codeword(c, 6, INFORMATION, PARITY - 14, {14}, 0, gap % 2);
+  endtask
+
+  // Codeword W closes group 44 on its last beat and finds the other slot empty, so the header behind it
+  // opens a codeword at once. That codeword's beat of count 0 discards it while bank 0 writes W's group 44,
+  // which must be written whole. Profiles 2 and 9 are filtered on some channels here, and none of these
+  // codewords uses them.
+  task automatic discard_after_commit(int c, int gap);
+    push_codeword(c, 7, INFORMATION, 0, {14});
+    push_header(c, 8, 14000, 1700, gap);
+    push_data(c, 0);
+    push_codeword(c, 10 + c % 4, 14000, 1700, {14});
+  endtask
+
   task automatic run_errors();
     ready_always_high = 0;
     set_mask(5, 16'hFDFB);
@@ -1646,6 +1771,15 @@ module dint_tb;
         error_during_write(c, (n + c) % ERROR_WRITE_GAPS);
     wait_quiet("errors during bank writes");
     check_counters("after the errors during bank writes");
+
+    // Clean-up of errors against the beats and writes around them, 0 to 4 cycles apart
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      discard_next_codeword(c, c % 5);
+    wait_quiet("errors before a codeword of one beat", 4000);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      discard_after_commit(c, c % 5);
+    wait_quiet("errors after a commit", 4000);
+    check_counters("after the errors around commits");
   endtask
 
   // Enable and mask changes in mid-codeword
@@ -1837,7 +1971,34 @@ module dint_tb;
     for (int c = 0; c < NUM_CHANNELS; c++)
       idle_group_pauses(c);
     wait_quiet("idle, pauses at group ends");
+
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      idle_single_beats(c);
+    wait_quiet("idle, single beats");
     check_counters("after idle");
+  endtask
+
+  // Every beat, headers included, arrives alone after 1 to 3 idle cycles, so it meets an empty input queue.
+  // The counts differ from beat to beat, so a beat taken twice or lost moves every later position.
+  localparam int SINGLE_COUNTS[6] = '{3, 14, 1, 9, 6, 12};
+
+  task automatic idle_single_beats(int c);
+    int bits;
+    int count;
+    int index;
+    for (int n = 0; n < 2; n++) begin
+      push_header(c, (c + n) % 16, 14200, 1750, 1 + n);
+      bits = transmitted_bits(14200, 1750);
+      index = c + n;
+      while (bits > 0) begin
+        count = SINGLE_COUNTS[index % 6];
+        if (count > bits)
+          count = bits;
+        push_data(c, count, 1 + (index + n) % 3);
+        bits -= count;
+        index++;
+      end
+    end
   endtask
 
   // Beats stop after each beat that completes a group or ends the information part, for long enough that
@@ -2191,7 +2352,7 @@ module dint_tb;
       "workload": watchdog_ns = 6000;
       "latency": watchdog_ns = 30000;
       "vectors": watchdog_ns = 60000;
-      "ports": watchdog_ns = 5000;
+      "ports": watchdog_ns = 9000;
       "commit": watchdog_ns = 12000;
       "ready": watchdog_ns = 8000;
       "resets": watchdog_ns = 25000;
