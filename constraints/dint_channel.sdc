@@ -47,7 +47,10 @@ set_input_delay {*}$outside -max 365 [get_ports cw_ready]
 set_input_delay {*}$outside -min 0 [get_ports cw_ready]
 
 # Configuration and counters, inner edge
-set_input_delay {*}$outside -max 425 [get_ports {cfg_enable cfg_profiles*}]
+# The configuration relay stands by the partition's pins, and its hop kept 54 ps at the top on the build
+# of commit 0ba1c40, so 40 ps of it go to the partition, where cfg_enable crosses to dm_ready's register
+# at the outer edge.
+set_input_delay {*}$outside -max 385 [get_ports {cfg_enable cfg_profiles*}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_enable cfg_profiles*}]
 set_output_delay {*}$outside -max 395 [get_ports {stat_dropped stat_errored}]
 set_output_delay {*}$outside -min 0 [get_ports {stat_dropped stat_errored}]

@@ -51,7 +51,7 @@ load_ff = 5
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.425]
+input_ns = [0.0, 0.385]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
