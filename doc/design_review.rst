@@ -6,6 +6,8 @@ The first plan was reviewed before any design work by readers who had only the s
 the plan. They worked concrete cases through it and reported the faults that they could show. The
 plan was fixed, and the fixed plan was reviewed again in the same way, which gave the cases of the
 second group. The plan changed by that second group was reviewed once more, which gave the third.
+The plan changed for the crossbar, the demapper input and the spine's clock was reviewed again by a
+reader with only the specification and that plan, which gave the fourth.
 The tables keep the failing case, its severity, the fix and the test or run that covers it. Bench
 runs are named as in the testbench, and a cover that does not exist yet is marked as open.
 
@@ -255,3 +257,109 @@ Review of the changed plan
      - One ``stat_errored`` pulse per beat, a bad header is never filtered, and a filtered codeword
        is not open for the disable rule.
      - errors
+
+
+Review of the crossbar change
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - X1
+     - Codeword X (S = 14037, P = 1797, received positions 0 to 362 and 14400 to 14402) ends with a
+       beat that closes groups 0, 1 and 40, and codeword Y follows at once. If Y's first beat could
+       reach the staging buffer of group 0 while words 3 and 4 of that group are still being read
+       for the bank write, X's positions 3, 4, 8 and 9 would be overwritten.
+     - high
+     - No change: the RTL holds such a beat until its buffer is free. The case passes, and fails at
+       X's word 3, lane 0, on a copy of the RTL without that wait.
+     - latency, ``refill_case``
+   * - X2
+     - A discard's clean-up, taken from the delayed pulse, can land on the first edges of the next
+       codeword: a header inside an open codeword followed by a one-beat codeword, a beat whose
+       count exceeds the bits left followed by a header, and a discard that stops another slot's
+       write.
+     - high
+     - No change: the RTL keeps a discard's clean-up off the next codeword. The cases pass, and the
+       first hangs the channel on a copy of the RTL that clears late.
+     - errors, ``discard_next_codeword`` (A and B) and ``discard_after_commit`` (C)
+   * - X3
+     - Read literally, the new input rules let the head and the second register both take one beat
+       after an idle cycle, or let a beat at the pins overtake the second register.
+     - high
+     - The head loads from the second register when that holds a beat and from the pins only
+       otherwise, and the second register loads only when the head stays (RTL and plan).
+     - idle, ``idle_single_beats``; ports, ``ports_blocked_header``; ``check-port-registers``
+   * - X4
+     - An eligible flag taken from the state before the cycle's grant can grant one channel two
+       ports in consecutive cycles.
+     - high
+     - The plan's wording follows the arbiter, whose next eligibility counts this cycle's grant.
+     - ports, single requests on four channels, and a check in every run that a channel's word 0
+       shows on one port at a time
+   * - X5
+     - The row 0 to A0 hop is 304 um from the far corner of the region, not 273 um along the centre
+       line, which leaves -12.5 ps.
+     - medium
+     - The collector is placed without regions (runs/top_closure.rst). Not closed: partition to
+       spine reads -17.8 ps on ``cw_data`` of row 0 into A0.
+     - ``make interface-slack``; listed in signoff/pending
+   * - X6
+     - The hop budgets leave out each register's offset from its branch mean, the gap between spine
+       branches and the flops' measured timing, which takes A0 to B and ``dec_ready`` negative.
+     - medium
+     - The spine branches are balanced to the partitions of their row and the trunk's halves to each
+       other at both corners. Not closed: ``dec_data`` reads -26.0 ps.
+     - flat timing (``make measure-top``) and ``make interface-slack``; listed in signoff/pending
+   * - X7
+     - The spine's tracks would be over 100% where A0's outputs and row 2's buses pass.
+     - medium
+     - Free placement of the collector leaves 3 tracks of global-route overflow at placement and
+       none after routing, at 69.9 um.
+     - placement stage's congestion report
+   * - X8
+     - The flat skew budget leaves no margin, and the partition's own spread is over its share.
+     - medium
+     - Not closed: flat skew reads 134.3 ps at the slow corner.
+     - ``make measure-top``; listed in signoff/pending
+   * - X9
+     - The partition's starting utilization is below the specification's 62%.
+     - high
+     - The outline is 26,793 um2 at 61.7% of the core and 1.49:1, and routes clean
+       (runs/channel_outline.rst).
+     - ``check-floorplan-channel``, the goal in the locked limits
+   * - X10
+     - Both input registers would take a clock edge in every idle cycle.
+     - low
+     - The second register is gated unless the head stays; the head register loads in idle cycles
+       while ``dm_ready`` is high.
+     - idle power in ``make measure-top``
+   * - X11
+     - ``dec_channel`` and ``dec_profile`` are unknown after a reset until the first word.
+     - low
+     - The interface specification makes them meaningful only with ``dec_valid``.
+     - four-state reset run (``check-reset``)
+   * - X12
+     - The partition's hold padding of the ``dm_`` inputs is not derived from a minimum input delay.
+     - low
+     - The partition pads only for its own hold (minimum input delay 0), the top pads in its strips,
+       and the eco stage trims surplus delay cells (runs/top_closure.rst).
+     - hold at the fast corner in sign-off
+   * - X13
+     - "Without contention" is defined only in the plan.
+     - low
+     - The interface specification defines it beside the decoder ports.
+     - latency runs of the bench
+   * - X14
+     - The plan placed the macro pins on a short side and listed too few cell kinds in the pin
+       channel fences.
+     - low
+     - Corrected in the plan.
+     - ``check-floorplan-channel``
+

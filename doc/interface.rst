@@ -375,8 +375,9 @@ Decoder ports
 Port p carries whole codewords, one at a time, in the word order w = 0 to 224. ``dec_first`` marks
 word 0 and ``dec_last`` word 224. ``dec_channel`` and ``dec_profile`` are valid with every word and
 stay constant over the codeword. Between a word with ``dec_first`` and the next word with
-``dec_last`` a port carries words of one codeword only. ``dec_data`` is meaningful only with
-``dec_valid``.
+``dec_last`` a port carries words of one codeword only. ``dec_data``, ``dec_channel`` and
+``dec_profile`` are meaningful only with ``dec_valid``, and may be unknown after a reset until the
+first word.
 
 ``dec_ready`` may change on every cycle. It acts in the cycle in which it is seen, so a word moves
 exactly when ``dec_valid`` and ``dec_ready`` are both high at an edge, and no word is lost or
@@ -386,6 +387,11 @@ Every codeword committed by a channel leaves on exactly one decoder port, and it
 after the last word of the channel's previous codeword has entered the collector. A channel's next
 codeword can start on another port while the previous one still drains. A port that has delivered
 its last word can carry word 0 of its next codeword 7 cycles later at the earliest.
+
+A codeword's first word reaches a decoder port at most 14 cycles after the edge that accepts the beat
+holding its last soft bit, when it meets no contention: a decoder port is free at that edge and the
+other slot of its channel holds no codeword. A codeword that waits for its channel's previous
+codeword to drain, as short codewords in a steady stream do, is not counted against that limit.
 
 
 Register map
