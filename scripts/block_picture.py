@@ -31,7 +31,7 @@ units = [
     ("partitions", r"gen_channel\\?\[\d+\\?\]\.u_channel$", "#5a5a5a"),
     ("clock tree", r"^(clock_|clkbuf|CTS_|clkload)", "#ffd700"),
     ("stage A0", r"u_collector\.gen_port\\?\[\d\\?\]\.u_stage_a0?\.", "#e6194b"),
-    ("stage A1", r"u_collector\.gen_port\\?\[\d\\?\]\.u_stage_a1\.", "#f58231"),
+    ("stage A1", r"u_collector\.gen_port\\?\[\d\\?\]\.(gen_north\.)?u_stage_a1\.", "#f58231"),
     ("stage B", r"u_collector\.gen_port\\?\[\d\\?\]\.u_stage_b\.", "#3cb44b"),
     ("arbiter and collector control", r"u_(arbiter|collector)\.", "#42d4f4"),
     ("register file and crossings", r"u_(regfile|cfg_cdc|count_cdc|reset_sync)\.", "#4363d8"),
