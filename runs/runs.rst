@@ -169,9 +169,83 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      -
      - 29,755
+   * - channel_outline, 62% outline, registers at their pins (attempt 3)
+     - dint_channel
+     - eco
+     - +24.7 ps
+     - 0
+     - +8.0 ps fast
+     - 14,369
+     - 0
+     -
+   * - channel, 62% outline, registered dm_ inputs, dm_ minimum delay 0
+     - dint_channel
+     - eco
+     - +12.5 ps
+     - 0
+     - +9.1 ps fast
+     -
+     - 0
+     -
+   * - channel, dm_ padding trimmed, cfg_ budget 385 ps, pins in pieces (the README's build)
+     - dint_channel
+     - eco
+     - +16.0 ps
+     - 0
+     - +8.1 ps fast
+     -
+     - 0
+     -
+   * - top_closure, spine on the row taps, port buffers
+     - dint_top
+     - eco
+     - -52.9 ps
+     - -7.6 ns
+     - +12.3 ps fast
+     -
+     - 0
+     -
+   * - top_closure, trunk halves balanced
+     - dint_top
+     - eco
+     - -40.9 ps
+     - -5.6 ns
+     - +8.0 ps fast
+     -
+     - 0
+     -
+   * - top_closure, crossbar A0, A1, B with regions
+     - dint_top
+     - placement
+     - -516.5 ps (global routes)
+     - -238.6 ns
+     -
+     - 2,053
+     -
+     -
+   * - top_closure, crossbar placed freely, partition dm_ padding trimmed
+     - dint_top
+     - eco
+     - -39.8 ps
+     - -2.4 ns
+     - +7.6 ps fast
+     -
+     - 0
+     -
+   * - top_closure, with the partition's cfg_ budget and pins in pieces (the README's build)
+     - dint_top
+     - eco
+     - -44.7 ps
+     - -19.2 ns
+     - +1.6 ps fast
+     -
+     - 0
+     -
 
 Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``, ``channel_route.rst``,
+``channel_outline.rst``, ``top_closure.rst``, ``top_ir.rst``, ``insertion.rst``, ``flat_timing.rst``,
 ``top_placement.rst``, ``top_route.rst``, ``mutants.rst``, ``measurements.rst``, and excerpts of the
 sign-off reports in ``signoff_excerpts.rst``; ``signoff.csv`` holds the sign-off command's recorded
 figures. Pictures: ``dint_channel_place.png`` and ``dint_top_place.png`` of the placed levels, and
-``dint_channel_route.png`` and ``dint_top_route.png`` of the routed ones.
+``dint_channel_route.png`` and ``dint_top_route.png`` of the routed ones, and ``dint_top_units.png`` of
+the top's units and clock trunk.

@@ -1,0 +1,105 @@
+Closure of the top: clocks, port buffers, demapper inputs and crossbar
+=====================================================================
+
+These runs follow the first full pass (runs/top_route.rst). Each changed one cause of the top's
+misses. Figures are from the eco stage at the slow corner after extraction unless named, and the
+interface groups from ``make interface-slack`` on the final databases. Every run had 0 router
+violations after the eco stage. All were run at 8 threads except the first two (4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit)
+     - Eco setup (TNS)
+     - Eco hold slow, fast
+     - ``dm_``
+     - partition to spine
+     - spine to partition
+     - ``dec_data``
+     - Flat skew, slow
+   * - first full pass (0d7abf3)
+     - -97.5 ps (-50.8 ns)
+     - +17.6, +10.6 ps
+     - -97.5 ps
+     - +13.2 ps
+     - -21.9 ps
+     - -24.5 ps
+     - 189.0 ps (bound)
+   * - spine on the row taps, port buffers (af1524e)
+     - -52.9 ps (-7.6 ns)
+     - +26.0, +12.3 ps
+     - -52.9 ps
+     - -5.5 ps
+     - +30.8 ps
+     - -12.7 ps
+     - 121.6 ps
+   * - trunk halves balanced (5beb8c9)
+     - -40.9 ps (-5.6 ns)
+     - +28.6, +8.0 ps
+     - -40.9 ps
+     - -4.9 ps
+     - +26.1 ps
+     - -5.6 ps
+     - 111.7 ps
+   * - crossbar A0, A1, B and the 62% partition, regions dropped (0ba1c40 before the trim)
+     - -75.2 ps (-36.9 ns)
+     - +29.4, +5.1 ps
+     - -75.2 ps
+     - -27.0 ps
+     - +40.7 ps
+     - -5.7 ps
+     - not run
+   * - partition's ``dm_`` padding trimmed (0ba1c40)
+     - -39.8 ps (-2.4 ns)
+     - +21.5, +7.6 ps
+     - -39.8 ps
+     - +1.6 ps
+     - +54.2 ps
+     - -24.0 ps
+     - see below
+
+Spine registers on the row taps
+-------------------------------
+
+The spine's registers used to hang on one branch from the centre tap, and the eco stage added delay
+buffers after that branch for the ``dm_`` inputs' hold. That branch was RVT and ran about 70 ps
+after the partitions at the slow corner after extraction. Each row tap now feeds, besides its two
+partition pins, a spine branch of SLVT buffers, and each spine sink joins the branch of the nearest
+tap. A branch gets SLVT stages until its registers meet the row's partition registers and then the
+root size that leaves the least gap over both corners. On global routes the branches end within
+6 ps of the partitions at the slow corner and 8 to 18 ps early at the fast one. The two halves of the
+trunk then stood 36.6 ps apart summed over both corners, since the north half carries more of the
+spine, and the quarter buffers now take the sizes that bring the halves together. The stages move
+the halves apart again, so they are sized once more after the branches stand.
+
+The outer strips now have rows beside the partitions, with a held buffer at every switching port
+(2,646 cells), and repair pads the demapper inputs there. The sign-off check of port buffers passed
+on that build (``signoff run --only slack,electrical,clocks``), where it had found 801 ports without
+one.
+
+The crossbar in placement
+-------------------------
+
+The new collector was first placed with exclusive regions: A0 just above the codeword pins of row 1,
+A1 between those of rows 2 and 3, and stage B of each port under its own data pins, each cut into
+bands with free rows between them for the selects. That left -516.5 ps on global routes after
+placement, with words crossing 70 to 170 um of congested spine at detours of up to 4.7. Regions for
+stage B alone left -135.7 ps, and for stage B's output registers alone -97.9 ps. Placed freely, the
+same netlist read -2.3 ps. The placer keeps each stage's selects next to its registers, which a
+region cannot do without letting other cells in, so the collector is placed without regions and the
+plan's places are not held.
+
+The demapper inputs
+-------------------
+
+With the registers at the partition pin, the partition's ``dm_`` paths still carried eight to ten
+delay cells, about 250 ps at the slow corner, for the 40 ps of extra hold that the partition had been
+asked to cover for the top. The top now pads these inputs in its strips, so the partition's minimum
+input delay is 0, and the eco stage takes the surplus cells off each chain while its hold at the fast
+corner keeps 10 ps over one cell (435 cells). The partition's worst ``dm_data`` setup against its own
+budget went from +14.1 to +57.2 ps, and the top's from -75.2 to -39.8 ps.
+
+What is left on these inputs is mostly the budgets' own derates. The port budget counts from the late
+arrival of the reference register (552.3 ps at the slow corner with the 5% derate) and the partition
+registers are captured on the early arrival at the partition pin, which costs about 40 ps across the
+two levels; the top's port buffer and strip wire take about 22 ps more.
