@@ -6,6 +6,75 @@ build that the README names. Each prints its figure against the specification's 
 it is over; each was seen to fail once on a bad input (``make measure-faults``, ``check-slvt-fault``,
 ``check-floorplan-fault``, ``check-reset-fault``, ``check-scan-fault``).
 
+Build of commit 5acdb6a
+-----------------------
+
+The README's build: both levels rebuilt at 8 threads after the partition's 62% outline, its registered
+``dm_`` inputs and supply pins in pieces, and the top's new clock tree, port buffers and crossbar
+(``make measure-channel measure-top``, ``make check-slvt``, ``make check-floorplan-channel
+check-floorplan-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Whole block, slow
+     - Whole block, fast
+     - Target
+     - Result
+   * - Flat setup, functional mode
+     - +10.8 ps slow, +93.2 ps fast
+     - -48.8 ps (TNS -25.6 ns, 1,598 endpoints)
+     - +79.8 ps
+     - at least 0
+     - missed at the slow corner
+   * - Flat hold, both modes
+     - +17.5 ps slow, +8.8 ps fast
+     - +19.4 ps
+     - +5.5 ps
+     - at least 0
+     - met
+   * - Insertion of ``core_clk``, late derated arrival
+     - 304.3 ps slow, 211.5 ps fast
+     - 583.9 ps (105,346 sinks)
+     - 422.8 ps
+     - 650 ps
+     - met
+   * - Core skew, derated
+     - 97.6 ps slow, 79.0 ps fast, candidate pairs
+     - 115.9 ps, exact pair (bound 128.1 ps)
+     - 94.7 ps, exact pair (bound 106.1 ps)
+     - 120 ps
+     - met
+   * - Hold buffers
+     - 3.72% (3,196 cells)
+     - spine 4.06% (6,060 cells), block 3.78% (31,628 cells)
+     -
+     - under 7%
+     - met
+   * - Idle standard-cell power, typical corner
+     - 6.55% (1.032 of 15.765 mW)
+     - 9.57% (15.705 of 164.160 mW)
+     -
+     - at most 15%
+     - met
+   * - SLVT share
+     - 15.9% of 37,783 cells
+     - 18.8% of 379,946 cells
+     -
+     - at most 35%
+     - met
+
+The slow corner's skew pair is a stage B register under the row 3 spine branch (586.2 ps) against a
+partition 1 SRAM row register (435.7 ps), with no timing path between them. The flat setup misses are
+the ``dm_`` inputs, ``cw_data`` of row 0 into A0 and the ``dec_data`` outputs, as in the eco stage
+(runs/top_closure.rst). Flat hold reads +5.5 ps at the fast corner, while the sign-off run reads
+-9.0 ps on six scan paths between counters; the two extractions differ there.
+
+Earlier build (commit 0d7abf3)
+------------------------------
+
 Partition, flat from its own clock pin (``make measure-channel``):
 
 .. list-table::
