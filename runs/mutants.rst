@@ -185,3 +185,11 @@ both levels (802 and 321 at the partition, 1,057 and 397 at the top).
 
 The control bar at the top is met at exactly 14 of 20, and six of its survivors can't be caught by
 any stimulus, so a change that moves the draw can leave it one short.
+
+With the crossbar of first stages A0 and A1 and the three-entry stage B, and the bench cases of the
+crossbar review, the sign-off runs of the README's build read 26 of 30 and 18 of 20 at the partition,
+and 27 of 30 (one more proved equivalent) and 14 of 20 at the top. The top's new general survivor is
+``grant_valid`` stuck at 1 in ``grant_valid & grant_port[p]`` at stage A0: the arbiter raises a port's
+grant only with ``grant_valid``, so the term changes nothing that the ports can show. On the crossbar's
+own branch, before those cases, the top's draw held 13 of 20 control mutants; the survivors there were
+partition mutants and the long counter bit, not the crossbar's.
