@@ -121,13 +121,16 @@ equiv-final: $(BUILD)/dint_channel/final/dint_channel.v $(BUILD)/dint_top/final/
 # SIGN-OFF
 # Every level is rebuilt to GDS, the sign-off command judges the partition and then the top, and the
 # project's own checks follow. Each part runs even when one before it fails; the target fails if any did.
+# The sign-off command runs on SIGNOFF_JOBS cores; SIGNOFF_FLAGS adds options such as --record.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-port-registers check-floorplan-channel check-floorplan-top check-slvt check-slack check-reset \
   check-scan measure-channel measure-top equiv-final handoff
 .PHONY: signoff
 signoff: gds-channel views-channel gds-top
 	status=0; \
-	signoff run signoff/dint_channel.toml || status=1; \
-	signoff run signoff/dint_top.toml || status=1; \
+	signoff run signoff/dint_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dint_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
