@@ -47,10 +47,10 @@ check-floorplan-fault: $(BUILD)/dint_channel/place.odb
 	grep "FAIL  dint_channel macro_orientation" $(BUILD)/checks/turned_macro.log
 
 ci-flow: gds-channel check-port-registers check-port-registers-fault check-floorplan-channel check-floorplan-fault \
-  early-channel gds-top check-floorplan-top early-top check-slvt check-slvt-fault check-slack equiv-final
+  early-channel gds-top check-floorplan-top early-top check-slvt check-slvt-fault check-slack check-slack-fault equiv-final
 
 # TOP TARGETS
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top gds-top picture-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top hold-top gds-top picture-top
 synth-top: $(BUILD)/dint_top/synth/dint_top.v
 floorplan-top: $(BUILD)/dint_top/floorplan.odb
 pdn-top: $(BUILD)/dint_top/pdn.odb
@@ -58,6 +58,7 @@ place-top: $(BUILD)/dint_top/place.odb
 cts-top: $(BUILD)/dint_top/cts.odb
 route-top: $(BUILD)/dint_top/route.odb
 eco-top: $(BUILD)/dint_top/eco.odb
+hold-top: $(BUILD)/dint_top/hold.odb
 gds-top: $(BUILD)/dint_top/final/dint_top.gds
 picture-top: $(BUILD)/dint_top/place.png $(BUILD)/dint_top/route.png
 
@@ -105,11 +106,22 @@ check-port-registers-fault: $(BUILD)/dint_channel/synth/dint_channel.v
 	grep "dm_valid reaches clock gate pin u_input.u_head_gate" $(BUILD)/checks/gate_on_pin.log
 
 # SLACK AND ROUTER VIOLATIONS
-# Each level is judged on its final database, after its ECO stage.
+# Each level is judged after its ECO stage, and the top after its hold stage as well.
 .PHONY: check-slack
-check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/eco.odb
+check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/hold.odb
 	$(PYTHON) scripts/check_slack.py dint_channel eco $(BUILD)/dint_channel/logs/eco.log
 	$(PYTHON) scripts/check_slack.py dint_top eco $(BUILD)/dint_top/logs/eco.log
+	$(PYTHON) scripts/check_slack.py dint_top hold $(BUILD)/dint_top/logs/hold.log
+
+# The check must fail on a copy of the top's hold log whose padded hold at the fast corner is negative.
+.PHONY: check-slack-fault
+check-slack-fault: $(BUILD)/dint_top/hold.odb
+	mkdir -p $(BUILD)/checks
+	sed 's/^\(Hold: padded, fast corner, .*, hold \)[0-9.]* ps/\1-3.0 ps/' $(BUILD)/dint_top/logs/hold.log \
+	  > $(BUILD)/checks/hold_negative.log
+	! cmp -s $(BUILD)/dint_top/logs/hold.log $(BUILD)/checks/hold_negative.log
+	! $(PYTHON) scripts/check_slack.py dint_top hold $(BUILD)/checks/hold_negative.log > $(BUILD)/checks/hold_negative.txt
+	grep "FAIL  dint_top/flow/hold_hold: -3" $(BUILD)/checks/hold_negative.txt
 
 # EQUIVALENCE OF THE LAST NETLISTS
 # The netlists written from the final databases, with their scan chains stitched, against the RTL in

@@ -19,6 +19,11 @@ PATTERNS = {
         ("hold", r"^ECO: final, (?:slow|fast) corner, setup -?[\d.]+ ps \(TNS -?[\d.]+\), hold (-?[\d.]+) ps", 0.0),
         ("drc", r"^ECO: (\d+) router violations after fill", None),
     ],
+    # The top's hold stage judges hold on the sign-off extraction of the ECO stage's layout, once padded.
+    "hold": [
+        ("hold", r"^Hold: padded, (?:slow|fast) corner, setup -?[\d.]+ ps \(TNS -?[\d.]+\), hold (-?[\d.]+) ps", 0.0),
+        ("drc", r"^Hold: (\d+) router violations after fill", None),
+    ],
 }
 
 

@@ -1,9 +1,13 @@
 include = "signoff/dint_top.limits.toml"
 design = "designs/dint_top.json"
 
+# The flow's hold stage reads the sign-off extraction of the ECO stage's layout, which it names by -D layout.
+[vars]
+layout = "build/dint_top/final/dint_top"
+
 [files]
 synth = "build/dint_top/synth/dint_top.v"
-def = "build/dint_top/final/dint_top.def"
+def = "$layout.def"
 gds = "build/dint_top/final/dint_top.gds"
 
 [[mode]]

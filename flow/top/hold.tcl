@@ -1,0 +1,147 @@
+# DESIGN
+# The ECO stage repairs hold on its own extraction of the routed top. The sign-off extraction of the same
+# layout, which lumps the capacitance of a long net at fewer nodes, gives the clock trunk's long nets more
+# delay: 79.5 ps against 57.0 ps on the quarter buffer of the north half at the fast corner, so that a scan
+# path between counters of rows 0 and 2 met hold by 14.8 ps here and missed it by 9.0 ps at sign-off. This
+# stage reads the sign-off extraction of the ECO stage's layout and pads the hold misses that it shows.
+read_db $::env(RESULTS)/eco.odb
+set ::env(CORNERS) {slow fast}
+source [file dirname [info script]]/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set reports $::env(RESULTS)/reports
+set start [clock seconds]
+
+# Scan enable stays free, so that the shift paths into SI are timed beside the functional ones.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+proc report_corners {label} {
+  foreach scene {slow fast} {
+    puts [format "Hold: %s, %s corner, setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+}
+
+proc count_violations {file} {
+  detailed_route -check_only -output_drc $file
+  set report [open $file]
+  set count [regexp -all -line {^violation type} [read $report]]
+  close $report
+  return $count
+}
+
+# SIGN-OFF PARASITICS
+# The sign-off command extracts one set of parasitics for every corner.
+set spef $::env(RESULTS)/eco_parasitics/parasitics/FF.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
+report_corners "sign-off parasitics"
+
+# The fill gives way to the new cells, and the global routes follow the changes.
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+# HOLD MISSES
+# An end whose hold slack lies under zero at either corner takes a delay cell ahead of its pin, the
+# smallest of the candidates that brings it to the margin, or else the one that gains most; its setup
+# gives way. An end that meets hold under the margin is padded only where its setup stays met: on this
+# layout's first pass, fifteen demapper inputs of 0.7 to 3.6 ps of hold would have lost 16 ps of setup
+# each, and four of them their positive setup. The new cell's wires have no parasitics until the sign-off
+# command extracts the layout again, which the margin covers. The cell goes between the end and its net,
+# so held port buffers and other loads keep their timing.
+set hold_margin 4.0
+set masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+proc end_hold {pin} {
+  return [get_property $pin slack_min]
+}
+
+proc end_setup {pin} {
+  return [get_property $pin slack_max]
+}
+
+set ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin -unique_paths_to_endpoint] {
+  lappend ends [get_full_name [get_property $path endpoint]]
+}
+set ends [lsort -unique $ends]
+puts "Hold: [llength $ends] ends under the margin of $hold_margin ps"
+
+set padded 0
+set left 0
+set unmet 0
+set log [open $reports/hold_padding.txt w]
+foreach name $ends {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    # An output port: its hold is the last register's, left to the ECO stage.
+    puts $log "$name port, left"
+    continue
+  }
+  set before [end_hold $pin]
+  set setup_before [end_setup $pin]
+  set chosen ""
+  foreach master $masters {
+    begin_trial
+    insert_buffer -buffer_cell $master -load_pins $pin -buffer_name hold -net_name hold_net
+    set after [end_hold $pin]
+    set setup_after [end_setup $pin]
+    end_trial -undo
+    if {$before >= 0 && $setup_after < 0} {
+      continue
+    }
+    if {$chosen eq "" || $after > [lindex $chosen 1]} {
+      set chosen [list $master $after $setup_after]
+    }
+    if {$after >= $hold_margin} {
+      set chosen [list $master $after $setup_after]
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    incr left
+    puts $log [format "%s left: hold %.1f ps, setup %.1f ps, no candidate keeps setup met" $name $before $setup_before]
+    continue
+  }
+  lassign $chosen master after setup_after
+  insert_buffer -buffer_cell $master -load_pins $pin -buffer_name hold -net_name hold_net
+  incr padded
+  if {$after < 0} {
+    incr unmet
+  }
+  puts $log [format "%s %s hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" $name $master $before $after $setup_before $setup_after]
+}
+close $log
+puts "Hold: $padded delay cells added, $left ends that meet hold left under the margin, $unmet ends still under zero"
+report_corners "padded"
+
+# ROUTE THE CHANGES
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/hold_drc.rpt
+puts "Hold: [finish_route] router violations left after mending"
+
+# FILL
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# CHECKS
+puts "Hold: [count_violations $reports/hold_final_drc.rpt] router violations after fill"
+puts "Hold: [check_antennas -report_file $reports/hold_antenna.rpt] antenna violations"
+puts "Hold: [check_wiring] wiring faults"
+
+# RESULT
+write_db $::env(RESULTS)/hold.odb
+write_def $::env(RESULTS)/hold.def
+file mkdir $::env(RESULTS)/final
+write_db $::env(RESULTS)/final/$::env(DESIGN).odb
+write_def $::env(RESULTS)/final/$::env(DESIGN).def
+puts [format "Hold: %d s" [expr {[clock seconds] - $start}]]
