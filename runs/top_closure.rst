@@ -135,3 +135,17 @@ read with the sign-off command's SPEFs of both levels in place of its own, gives
 one, flat insertion 629.2 ps, flat hold +0.2 ps (slow) and +4.3 ps (fast), and flat setup -54.7 ps.
 The flat skew on the sign-off extraction exceeds the specification's 120 ps; the measurement that
 the own check makes does not show it. It is listed in the README's open items.
+
+Trunk repeaters every 75 um, a trial not taken
+----------------------------------------------
+
+The trunk gets a repeater wherever a run would be longer than its step. With the step at 75 um in
+place of 150 um (17 trunk buffers in place of 13), no straight run is longer than 71 um, and the two
+extractions come closer: flat skew at the slow corner 123.0 ps on the project's own extraction and
+119.7 ps on the sign-off command's SPEFs (105.2 ps at the fast corner), flat insertion 622.5 ps. But
+setup got worse: the eco stage read -52.8 ps (against -44.7 ps), the hold stage -61.2 ps on the
+sign-off extraction (against -54.0 ps), and flat setup on the sign-off SPEFs read -64.4 ps (TNS
+-45.1 ns, against -54.7 ps and -27.6 ns). The worst flat skew pair lies inside the partitions' own
+spread (97.6 ps in a partition alone) more than on the trunk, so neither step meets 120 ps on both
+extractions. The step stays at 150 um. The trial ran from the clock tree stage of build c8d8c7a at 4
+threads.
