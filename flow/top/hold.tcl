@@ -47,6 +47,70 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
+# LATE OUTPUTS
+# The decoder outputs leave stage B's registers through a few small buffers on long wires, placed by
+# repair before the sign-off extraction was known. On the late outputs, each buffer or inverter along
+# the worst path takes the size of its own family and threshold voltage that most improves the output's
+# setup without worsening the total negative slack; a path stops once its output meets. Hold is padded
+# after this, so a faster path that now misses hold is padded too.
+proc size_candidates {cell} {
+  set name [get_name $cell]
+  if {![regexp {^(BUF|INV)x.*_ASAP7_75t_(SL|R)$} $name -> kind vt]} {
+    return {}
+  }
+  set found {}
+  foreach other [sta::find_equiv_cells $cell] {
+    set other_name [get_name $other]
+    if {[regexp "^${kind}x\[0-9\]+f?_ASAP7_75t_${vt}\$" $other_name]} {
+      lappend found $other_name
+    }
+  }
+  return $found
+}
+
+set resized 0
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+  set end [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    if {[get_property $end slack_max] >= 0} {
+      break
+    }
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_property $pin instance]]
+    if {[[$block findInst $name] isDoNotTouch]} {
+      continue
+    }
+    set cell [get_lib_cells -of_objects [get_cells $name]]
+    set original [get_name $cell]
+    set best $original
+    set best_slack [get_property $end slack_max]
+    set best_total [sta::total_negative_slack -max -scene slow]
+    foreach candidate [size_candidates $cell] {
+      if {$candidate eq $original} {
+        continue
+      }
+      replace_cell [get_cells $name] $candidate
+      set slack [get_property $end slack_max]
+      set total [sta::total_negative_slack -max -scene slow]
+      if {$slack > $best_slack + 0.5 && $total >= $best_total - 0.5} {
+        set best $candidate
+        set best_slack $slack
+        set best_total $total
+      }
+    }
+    replace_cell [get_cells $name] $best
+    if {$best ne $original} {
+      incr resized
+    }
+  }
+}
+set late [llength [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
+puts "Hold: $resized cells resized on late outputs, $late outputs late after"
+report_corners "outputs resized"
+
 # HOLD MISSES
 # An end whose hold slack lies under zero at either corner takes a delay cell ahead of its pin, the
 # smallest of the candidates that brings it to the margin, or else the one that gains most; its setup
