@@ -129,6 +129,16 @@ where a cell would have cost 16 ps of setup each, and routed the change with 0 r
 of the sign-off command on that layout (``--only timing``) read hold +3.6 ps at the fast corner in
 both modes, and setup unchanged at -55.5 ps.
 
+The decoder outputs leave stage B's registers through small buffers on long wires that repair put
+in before the sign-off extraction was known. Since commit 36687eb the hold stage first resizes, on the
+worst path of each late output, the buffers and inverters within their family and threshold voltage
+where the output gains and the total negative slack does not lose. On the same layout it resized 156
+cells and left no output late in the flow's view (104 before); a timing run of the sign-off command
+then read output setup met (it had read -2.8 ps on ``dec_data[560]``), hold met, and setup -57.5 ps
+on 1,659 endpoints (TNS -31.7 ns). That setup figure moved from -55.5 ps only because the budgets'
+reference register is now another one, 1.9 ps later: the worst path, from ``dm_data[227]``, is the
+same cell for cell.
+
 The same difference reaches flat timing. The project's flat measurement reads its own extraction;
 on build 5acdb6a it gave flat skew 115.9 ps at the slow corner. The same measurement on build c8d8c7a,
 read with the sign-off command's SPEFs of both levels in place of its own, gives 135.9 ps at the slow corner and 119.1 ps at the fast
