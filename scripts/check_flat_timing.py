@@ -217,6 +217,7 @@ def main():
     parser.add_argument("--summary", help="file for the table of path groups")
     parser.add_argument("--commit", default="unknown", help="commit named at the head of the tables")
     parser.add_argument("--tables-only", action="store_true", help="write the tables without judging the figures")
+    parser.add_argument("--label", default="flat", help="middle part of each figure's key, naming the parasitics")
     options = parser.parse_args()
 
     failures = []
@@ -233,7 +234,7 @@ def main():
 
     if not options.tables_only:
         for session in sessions:
-            prefix = f"{session['level']}/flat/{session['mode']}_{session['corner']}"
+            prefix = f"{session['level']}/{options.label}/{session['mode']}_{session['corner']}"
             setup, hold = float(session["setup_ps"]), float(session["hold_ps"])
             judge(f"{prefix}/setup_ps", setup, setup >= 0, f"at least 0, TNS {float(session['setup_tns_ps']):.1f}", failures)
             judge(f"{prefix}/hold_ps", hold, hold >= 0, f"at least 0, TNS {float(session['hold_tns_ps']):.1f}", failures)
