@@ -122,12 +122,12 @@ $(foreach level,$(LEVELS),$(foreach state,$(MEASURE_STATES),$(eval $(call measur
 
 # CHECKS
 # The partition alone is timed from its own clock pin, the top flat with every copy of the partition.
-.PHONY: measure-channel measure-top measure-faults check-flat-timing-channel check-flat-timing-top \
+.PHONY: measure-channel measure-top measure-faults check-flat-timing-channel check-flat-timing-top check-flat-timing-signoff-rc \
   check-hold-buffers-channel check-hold-buffers-top check-idle-power-channel check-idle-power-top \
   check-flat-timing-fault check-hold-buffers-fault check-idle-power-fault measure-tables
 
 measure-channel: check-flat-timing-channel check-hold-buffers-channel check-idle-power-channel
-measure-top: check-flat-timing-top check-hold-buffers-top check-idle-power-top
+measure-top: check-flat-timing-top check-flat-timing-signoff-rc check-hold-buffers-top check-idle-power-top
 measure-faults: check-flat-timing-fault check-hold-buffers-fault check-idle-power-fault
 
 MEASURE_COMMIT = $(shell git describe --always --dirty --abbrev=7)
@@ -142,6 +142,28 @@ check-flat-timing-channel: $(call flat_figures,dint_channel)
 check-flat-timing-top: $(call flat_figures,dint_top)
 	$(PYTHON) scripts/check_flat_timing.py $^ --table $(MEASURE)/dint_top/insertion.rst \
 	  --summary $(MEASURE)/dint_top/flat_timing.rst --commit $(MEASURE_COMMIT)
+
+# FLAT TIMING ON THE SIGN-OFF EXTRACTION
+# The same flat sessions, read with the parasitics that the sign-off command extracted for each level in
+# its last whole run (build/signoff/LEVEL/parasitics) in place of laypnr's own. The sign-off extraction
+# gives the top's long trunk runs more delay, so both sets of figures are judged; their keys read
+# flat_signoff_rc. A level without a sign-off extraction fails the check.
+SIGNOFF_RC_MEASURE := $(BUILD)/measure_signoff_rc
+SIGNOFF_RC_FIGURES = $(subst $(MEASURE)/,$(SIGNOFF_RC_MEASURE)/,$(call flat_figures,dint_top))
+SIGNOFF_RC_KEEP := $(foreach level,dint_top dint_channel,-o $(SIGNOFF_RC_MEASURE)/$(level)/$(level).spef -o $(SIGNOFF_RC_MEASURE)/$(level)/$(level).v)
+
+check-flat-timing-signoff-rc: $(BUILD)/dint_channel/final/dint_channel.odb $(BUILD)/dint_top/final/dint_top.odb
+	$(MAKE) MEASURE=$(SIGNOFF_RC_MEASURE) $(SIGNOFF_RC_MEASURE)/dint_top/dint_top.v $(SIGNOFF_RC_MEASURE)/dint_channel/dint_channel.v
+	for level in dint_top dint_channel; do \
+	  test -s $(BUILD)/signoff/$$level/parasitics/SS.spef || { echo "FAIL  no sign-off extraction of $$level"; exit 1; }; \
+	  test $(BUILD)/signoff/$$level/parasitics/SS.spef -nt $(BUILD)/$$level/final/$$level.def \
+	    || { echo "FAIL  the sign-off extraction of $$level is older than its final layout"; exit 1; }; \
+	  cp $(BUILD)/signoff/$$level/parasitics/SS.spef $(SIGNOFF_RC_MEASURE)/$$level/$$level.spef; \
+	done
+	$(MAKE) $(SIGNOFF_RC_KEEP) MEASURE=$(SIGNOFF_RC_MEASURE) $(SIGNOFF_RC_FIGURES)
+	$(PYTHON) scripts/check_flat_timing.py $(SIGNOFF_RC_FIGURES) \
+	  --label flat_signoff_rc --table $(SIGNOFF_RC_MEASURE)/dint_top/insertion.rst \
+	  --summary $(SIGNOFF_RC_MEASURE)/dint_top/flat_timing.rst --commit $(MEASURE_COMMIT)
 
 # COMMITTED TABLES
 # The insertion table and the flat timing summary of the top, written whether or not its figures meet
