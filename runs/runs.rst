@@ -232,7 +232,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      -
-   * - top_closure, with the partition's cfg_ budget and pins in pieces (the README's build)
+   * - top_closure, with the partition's cfg_ budget and pins in pieces
      - dint_top
      - eco
      - -44.7 ps
@@ -241,11 +241,38 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      -
+   * - top_closure, hold stage on the sign-off extraction (release 1.0, c8d8c7a), sign-off timing
+     - dint_top
+     - hold
+     - -55.5 ps
+     - -28.5 ns
+     - +3.6 ps fast
+     -
+     - 0
+     -
+   * - top_closure, trunk repeaters every 75 um (a trial), on the sign-off extraction
+     - dint_top
+     - hold
+     - -61.2 ps
+     - -35.0 ns
+     - +0.6 ps fast
+     -
+     - 0
+     -
+   * - top_closure, late decoder outputs resized in the hold stage (36687eb), sign-off timing
+     - dint_top
+     - hold
+     - -57.5 ps
+     - -31.7 ns
+     - +2.8 ps fast
+     -
+     - 0
+     -
 
-Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``, ``channel_route.rst``,
-``channel_outline.rst``, ``top_closure.rst``, ``top_ir.rst``, ``insertion.rst``, ``flat_timing.rst``,
-``top_placement.rst``, ``top_route.rst``, ``mutants.rst``, ``measurements.rst``, and excerpts of the
-sign-off reports in ``signoff_excerpts.rst``; ``signoff.csv`` holds the sign-off command's recorded
-figures. Pictures: ``dint_channel_place.png`` and ``dint_top_place.png`` of the placed levels, and
+Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``,
+``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``top_ir.rst``,
+``insertion.rst``, ``flat_timing.rst``, ``top_placement.rst``, ``top_route.rst``, ``mutants.rst``,
+``measurements.rst``, and excerpts of the sign-off reports in ``signoff_excerpts.rst``;
+``signoff.csv`` holds the sign-off command's recorded figures. Pictures: ``dint_channel_place.png`` and ``dint_top_place.png`` of the placed levels, and
 ``dint_channel_route.png`` and ``dint_top_route.png`` of the routed ones, and ``dint_top_units.png`` of
 the top's units and clock trunk.

@@ -107,44 +107,46 @@ two levels; the top's port buffer and strip wire take about 22 ps more.
 Hold on the sign-off extraction
 -------------------------------
 
-The sign-off run of build 5acdb6a read hold -9.0 ps at the fast corner in both modes on six scan paths
-from ``gen_counter[16]`` (row 0's spine branch) to ``gen_counter[15]`` (row 2's), where the eco stage
-had read +1.6 ps. The eco stage's own extraction of the same final database gave that path +14.8 ps,
-and the sign-off command's SPEF, read into the same timing session, -9.0 ps: the whole gap lies in
-the parasitics, not in constraints or libraries. The two extractions give the trunk's long nets the
-same resistance along each path (2,407 and 2,420 ohm from the centre buffer to ``quarter0``, 1,956 and
-1,962 ohm to ``quarter1``), but the sign-off extraction models the straight 142 um M7 run to
-``quarter1`` as one resistor with its capacitance at the ends, where the eco stage's extraction splits
-it into 46 pieces. Its Elmore delay from the centre buffer is 69.4 ps to ``quarter1`` against 38.9 ps
-in the eco stage's extraction, and 44.2 against 35.9 ps to ``quarter0``, whose run has jogs. At the
-fast corner, the north half's taps therefore come 20 to 25 ps later than the flow plans.
+The sign-off run of build 5acdb6a read hold -9.0 ps at the fast corner in both modes on six scan
+paths from ``gen_counter[16]`` (row 0's spine branch) to ``gen_counter[15]`` (row 2's), where the
+eco stage had read +1.6 ps. The eco stage's own extraction of the same final database gave that path
++14.8 ps, and the sign-off command's SPEF, read into the same timing session, -9.0 ps: the whole gap
+lies in the parasitics, not in constraints or libraries. The two extractions give the trunk's long
+nets the same resistance along each path (2,407 and 2,420 ohm from the centre buffer to
+``quarter0``, 1,956 and 1,962 ohm to ``quarter1``), but the sign-off extraction models the straight
+142 um M7 run to ``quarter1`` as one resistor with its capacitance at the ends, where the eco
+stage's extraction splits it into 46 pieces. Its Elmore delay from the centre buffer is 69.4 ps to
+``quarter1`` against 38.9 ps in the eco stage's extraction, and 44.2 against 35.9 ps to
+``quarter0``, whose run has jogs. At the fast corner, the north half's taps therefore come 20 to 25
+ps later than the flow plans.
 
 The top now has a hold stage after the eco stage (``flow/top/hold.tcl``): the sign-off command
 extracts the eco stage's layout (``signoff run --only parasitics``, about 8 minutes at 4 cores), the
-stage reads that SPEF at both corners and puts a delay cell ahead of each end under a 4 ps margin, the
-smallest that reaches it. An end that already meets hold is padded only where its setup stays met.
-On build c8d8c7a it found 20 ends under the margin, padded 8 (five scan inputs of counters and three
-demapper inputs whose hold was negative), left 12 demapper inputs that meet hold at 0.7 to 3.6 ps,
-where a cell would have cost 16 ps of setup each, and routed the change with 0 router violations. A timing run
-of the sign-off command on that layout (``--only timing``) read hold +3.6 ps at the fast corner in
-both modes, and setup unchanged at -55.5 ps.
+stage reads that SPEF at both corners and puts a delay cell ahead of each end under a 4 ps margin,
+the smallest that reaches it. An end that already meets hold is padded only where its setup stays
+met. On build c8d8c7a it found 20 ends under the margin, padded 8 (five scan inputs of counters and
+three demapper inputs whose hold was negative), left 12 demapper inputs that meet hold at 0.7 to 3.6
+ps, where a cell would have cost 16 ps of setup each, and routed the change with 0 router
+violations. A timing run of the sign-off command on that layout (``--only timing``) read hold +3.6
+ps at the fast corner in both modes, and setup unchanged at -55.5 ps.
 
-The decoder outputs leave stage B's registers through small buffers on long wires that repair put
-in before the sign-off extraction was known. Since commit 36687eb the hold stage first resizes, on the
+The decoder outputs leave stage B's registers through small buffers on long wires that repair put in
+before the sign-off extraction was known. Since commit 36687eb the hold stage first resizes, on the
 worst path of each late output, the buffers and inverters within their family and threshold voltage
 where the output gains and the total negative slack does not lose. On the same layout it resized 156
 cells and left no output late in the flow's view (104 before); a timing run of the sign-off command
-then read output setup met (it had read -2.8 ps on ``dec_data[560]``), hold met, and setup -57.5 ps
-on 1,659 endpoints (TNS -31.7 ns). That setup figure moved from -55.5 ps only because the budgets'
-reference register is now another one, 1.9 ps later: the worst path, from ``dm_data[227]``, is the
-same cell for cell.
+then read output setup met (it had read -2.8 ps on ``dec_data[560]``), hold +2.8 ps at the fast
+corner, and setup -57.5 ps on 1,659 endpoints (TNS -31.7 ns). That setup figure moved from -55.5 ps
+only because the budgets' reference register is now another one, 1.9 ps later: the worst path, from
+``dm_data[227]``, is the same cell for cell.
 
-The same difference reaches flat timing. The project's flat measurement reads its own extraction;
-on build 5acdb6a it gave flat skew 115.9 ps at the slow corner. The same measurement on build c8d8c7a,
-read with the sign-off command's SPEFs of both levels in place of its own, gives 135.9 ps at the slow corner and 119.1 ps at the fast
-one, flat insertion 629.2 ps, flat hold +0.2 ps (slow) and +4.3 ps (fast), and flat setup -54.7 ps.
-The flat skew on the sign-off extraction exceeds the specification's 120 ps; the measurement that
-the own check makes does not show it. It is listed in the README's open items.
+The same difference reaches flat timing. The project's flat measurement reads its own extraction; on
+build 5acdb6a it gave flat skew 115.9 ps at the slow corner. The same measurement on build c8d8c7a,
+read with the sign-off command's SPEFs of both levels in place of its own, gives 135.9 ps at the
+slow corner and 119.1 ps at the fast one, flat insertion 629.2 ps, flat hold +0.2 ps (slow) and +4.3
+ps (fast), and flat setup -54.7 ps. The flat skew on the sign-off extraction exceeds the
+specification's 120 ps; the measurement that the own check makes does not show it. It is listed in
+the README's open items.
 
 Trunk repeaters every 75 um, a trial not taken
 ----------------------------------------------
