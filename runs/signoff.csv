@@ -18,19 +18,19 @@ dint_channel,timed_endpoints,49698
 dint_channel,wire_length_um,498517
 dint_top,bench_codeword_cycles,225
 dint_top,bench_first_word_latency,12
-dint_top,bench_idle_end_ns,3121.31
-dint_top,bench_idle_start_ns,1028.81
+dint_top,bench_idle_end_ns,3122.01
+dint_top,bench_idle_start_ns,1029.51
 dint_top,bench_subcarriers_per_cycle,7.9933
-dint_top,cell_area_um2,8375.12
-dint_top,core_area_um2,322766
-dint_top,die_area_um2,326327
+dint_top,cell_area_um2,12294.6
+dint_top,core_area_um2,311834
+dint_top,die_area_um2,315331
 dint_top,excepted_endpoints,4264
 dint_top,exceptions,14
-dint_top,hold_slack_ns,0.002563
+dint_top,hold_slack_ns,0.003574
 dint_top,max_delays_ns,10.6975
 dint_top,period_ns,0.6975
-dint_top,power_mw,527.709
-dint_top,setup_slack_ns,-0.068616
-dint_top,synth_cells,39557
-dint_top,timed_endpoints,46640
-dint_top,wire_length_um,1.50203e+06
+dint_top,power_mw,527.93
+dint_top,setup_slack_ns,-0.055521
+dint_top,synth_cells,52340
+dint_top,timed_endpoints,69436
+dint_top,wire_length_um,1.61531e+06

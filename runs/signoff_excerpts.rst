@@ -1,111 +1,124 @@
 Sign-off excerpts
 =================
 
-Lines from the sign-off command on the routed levels of the build that the README names (commit
-5acdb6a for the layout, with the pending rows and sign-off configuration of the commits after it). Each
-is a whole run with ``--record``, whose figures stand in ``runs/signoff.csv``. Notes and the figure
-lines are left out.
+Lines from the sign-off command in the run of release 1.0: one ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` in a clean clone of commit c8d8c7a with an empty build folder
+(runs/release_1_0.rst). Each level's run is whole and recorded; its figures stand in
+``runs/signoff.csv``. Notes are left out. ``lock`` is not applicable in a clean clone, which has no
+locked limits beside it to compare.
 
 Partition
 ---------
 
-The first whole run of this build (``-j 6``, 39 minutes) passed every check but one: its DRC found no
-marker under the pending row ``dint_channel:drc:rule/V0.M1.AUX.3``, which fails a run as a stale row.
-The row was removed and the run repeated (``-j 4``, into a folder of its own so that the top's run,
-which reads the partition's default folder, was not disturbed):
-
 ::
 
-    signoff 1.6d: dint_channel (block, asap7); logs in build/signoff_channel_pass
-    PASS  lock         2 of 2 items passed, 0 s
+    signoff 1.6d: dint_channel (block, asap7); logs in build/signoff/dint_channel
     N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 34 s
-    PASS  size         2 of 2 items passed, 38 s
-    PASS  structure    6 of 6 items passed, 43 s
-    PASS  grid         7 of 7 items passed, 56 s
-    PASS  design       14 of 14 items passed, 62 s
-    PASS  lvs          7 of 7 items passed, 212 s
-    PASS  equiv        6 of 6 items passed, 253 s
-    PASS  rtl          6 of 6 items passed, 286 s
-    PASS  crossings    2 of 2 items passed, 307 s
-    PASS  parasitics   3 of 3 items passed, 731 s
-    PASS  electrical   13 of 13 items passed, 731 s
-    PASS  slack        36 of 36 items passed, 733 s
-    PASS  corners      11 of 11 items passed, 733 s
-    PASS  macros       7 of 7 items passed, 737 s
-    PASS  routing      6 of 6 items passed, 1170 s
-    PASS  coverage     3 of 3 items passed, 1216 s
-    PASS  power        3 of 3 items passed, 1474 s
-    PASS  exceptions   3 of 3 items passed, 1572 s
-    PASS  constrained  19 of 19 items passed, 1572 s
-    PASS  clocks       10 of 10 items passed, 1572 s
-    PASS  sdc          20 of 20 items passed, 1573 s
-    PASS  ir           2 of 2 items passed, 1824 s
-    PASS  bench        15 of 15 items passed, 1837 s
-    PASS  drc          3 of 3 items passed, 2385 s
-    PASS  gatesim      24 of 24 items passed, 2413 s
-    PASS  mutants      2 of 2 items passed, 2602 s
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    6 of 6 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 46 s
+    PASS  design       14 of 14 items passed, 75 s
+    PASS  crossings    2 of 2 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  lvs          7 of 7 items passed, 218 s
+    PASS  bench        15 of 15 items passed, 339 s
+    PASS  parasitics   3 of 3 items passed, 354 s
+    PASS  electrical   13 of 13 items passed, 354 s
+    PASS  slack        36 of 36 items passed, 356 s
+    PASS  corners      11 of 11 items passed, 356 s
+    PASS  macros       7 of 7 items passed, 441 s
+    PASS  rtl          6 of 6 items passed, 497 s
+    PASS  routing      6 of 6 items passed, 576 s
+    PASS  exceptions   3 of 3 items passed, 831 s
+    PASS  constrained  19 of 19 items passed, 832 s
+    PASS  clocks       10 of 10 items passed, 832 s
+    PASS  sdc          20 of 20 items passed, 833 s
+    PASS  coverage     3 of 3 items passed, 1357 s
+    PASS  power        3 of 3 items passed, 1384 s
+    PASS  drc          3 of 3 items passed, 1405 s
+    PASS  ir           2 of 2 items passed, 1525 s
+    PASS  mutants      2 of 2 items passed, 1768 s
+    PASS  gatesim      24 of 24 items passed, 1770 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS dint_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dint_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Figures of that run: setup slack +12.4 ps at SS and hold slack +7.6 ps, port registers within 27.5 ps
-of the mean at SS, 20.1 ps at TT and 29.3 ps at FF (limit 34.9 ps), IR 0.91% on VDD and 0.76% on VSS
-(limit 1.5% a level), 62.2 mW, die area 26,793 um2 (goal at most 26,800), coverage 100% of 802 lines
-and 325 branches, mutants 26 of 30 and 18 of 20. The deck found no marker outside the rules that stock
+Figures of that run: setup slack +12.4 ps at SS and hold slack +7.6 ps at FF, port registers within
+27.5 ps of the mean at SS, 20.1 ps at TT and 29.3 ps at FF (limit 34.9 ps), IR 0.91% on VDD and 0.76%
+on VSS (limit 1.5% a level), 62.2 mW, die area 26,793 um2 (goal at most 26,800), coverage 100% of lines
+and branches, mutants 26 of 30 and 18 of 20. The deck found no marker outside the rules that stock
 blocks also break.
 
 Top
 ---
 
-The whole run (``-j 8``, with ``--record``) was still in its DRC check, at about 400 of its 637 windows,
-when this record was landed, so it gave no verdict and wrote no figures; the ``dint_top`` rows of
-``runs/signoff.csv`` are still those of the earlier build (commit 0d7abf3). The lines it had printed
-by then:
-
 ::
 
     signoff 1.6d: dint_top (block, asap7); logs in build/signoff/dint_top
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
+    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 53 s
+    PASS  size         2 of 2 items passed, 48 s
     N/A   antenna      the kit has no antenna rules
-    PASS  structure    7 of 7 items passed, 72 s
-    PASS  design       14 of 14 items passed, 128 s
-    PASS  placement    4 of 4 items passed, 129 s
-    PASS  coverage     3 of 3 items passed, 138 s
-    PASS  crossings    5 of 5 items passed, 172 s
-    PASS  rtl          6 of 6 items passed, 247 s
-    PASS  equiv        6 of 6 items passed, 479 s
-    PASS  parasitics   3 of 3 items passed, 559 s
-    PASS  electrical   13 of 13 items passed, 563 s
-    PASS  corners      11 of 11 items passed, 567 s
-    FAIL  slack        38 of 42 items passed, 567 s
-            fail hold/func/FF: -0.00904 ns (at least 0), gen_counter[16].u_counter.count[16]$_DFF_P_/QN to gen_counter[15].u_counter.count[17]$_DFF_P_/SI; 6 of 32865 endpoints miss, by 0.02311 ns in all
-            fail hold/shift/FF: -0.00904 ns (at least 0), gen_counter[16].u_counter.count[16]$_DFF_P_/QN to gen_counter[15].u_counter.count[17]$_DFF_P_/SI; 6 of 32865 endpoints miss, by 0.02311 ns in all
-            fail setup/func/SS: -0.055521 ns (at least 0), dm_data[227] to gen_channel[2].u_channel/dm_data[59]; 1587 of 32869 endpoints miss, by 28.48 ns in all [open: the dm_ inputs, cw_data of row 0 into A0 and stage B paths; see dint_top/flow/eco_setup]
-            fail output_setup/func/SS: -0.002807 ns (at least 0), u_collector.gen_port[1].u_stage_b.gen_group[2].out_part[0]$_DFFE_PP_/QN to dec_data[560]; 1 of 1847 endpoints miss, by 0.002807 ns in all [open: dec_data outputs from stage B's output registers, placed without regions; see dint_top/flow/eco_setup]
-    PASS  bench        16 of 16 items passed, 570 s
-    PASS  grid         7 of 7 items passed, 645 s
-    PASS  macros       7 of 7 items passed, 734 s
-    PASS  power        4 of 4 items passed, 922 s
-    PASS  lvs          7 of 7 items passed, 1099 s
-    PASS  gatesim      24 of 24 items passed, 1157 s
-    PASS  exceptions   3 of 3 items passed, 1686 s
-    PASS  clocks       16 of 16 items passed, 1687 s
-    PASS  constrained  19 of 19 items passed, 1687 s
-    PASS  sdc          21 of 21 items passed, 1690 s
-    PASS  routing      6 of 6 items passed, 2156 s
-    PASS  ir           2 of 2 items passed, 2168 s
-    PASS  mutants      2 of 2 items passed, 3680 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  placement    4 of 4 items passed, 84 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  coverage     3 of 3 items passed, 116 s
+    PASS  equiv        6 of 6 items passed, 144 s
+    PASS  crossings    5 of 5 items passed, 147 s
+    PASS  rtl          6 of 6 items passed, 312 s
+    PASS  bench        16 of 16 items passed, 342 s
+    PASS  grid         7 of 7 items passed, 438 s
+    PASS  parasitics   3 of 3 items passed, 471 s
+    PASS  electrical   13 of 13 items passed, 473 s
+    PASS  corners      11 of 11 items passed, 477 s
+    OPEN  slack        40 of 42 items passed, 479 s
+            fail setup/func/SS: -0.055521 ns (at least 0), dm_data[227] to gen_channel[2].u_channel/dm_data[59];
+         1589 of 32869 endpoints miss, by 28.53 ns in all [open: -55.5 ps, 1,587 endpoints (TNS -28.5 ns), from dm_data[227] into partition 2 and on cw_data of row 0 into A0 and stage B paths;
+         see dint_top/flow/eco_setup]
+            fail output_setup/func/SS: -0.002807 ns (at least 0), u_collector.gen_port[1].u_stage_b.gen_group[2].out_part[0]$_DFFE_PP_/QN to dec_data[560];
+         1 of 1847 endpoints miss, by 0.002807 ns in all [open: -2.8 ps on one dec_data output from stage B's output register of port 1, placed without regions;
+         see dint_top/flow/eco_setup]
+    PASS  macros       7 of 7 items passed, 480 s
+    PASS  power        4 of 4 items passed, 819 s
+    PASS  lvs          7 of 7 items passed, 1100 s
+    PASS  gatesim      24 of 24 items passed, 1613 s
+    PASS  exceptions   3 of 3 items passed, 1630 s
+    PASS  clocks       16 of 16 items passed, 1631 s
+    PASS  constrained  19 of 19 items passed, 1632 s
+    PASS  sdc          21 of 21 items passed, 1634 s
+    PASS  ir           2 of 2 items passed, 2141 s
+    PASS  routing      6 of 6 items passed, 2286 s
+    PASS  mutants      2 of 2 items passed, 3863 s
+    PASS  drc          3 of 3 items passed, 5067 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN dint_top (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Figures read from that run: setup -55.5 ps at SS on 1,587 endpoints (TNS -28.5 ns), output setup
--2.8 ps on one ``dec_data`` output, hold -9.0 ps at FF on six counter scan paths, and every other timing
-item met. The port buffer check, which had found 801 unbuffered ports, passes. IR reads 1.04% on VDD
-and 1.13% on VSS in the run's ``ir/VDD.log`` and ``ir/VSS.log`` (limit 1.5%, 5.12% and 5.14% before).
-Mutants pass at both bars. DRC and the checks after it were not read.
+Figures of that run: setup slack -55.5 ps at SS on 1,589 of 32,869 endpoints (TNS -28.5 ns) and -2.8
+ps on one ``dec_data`` output, both listed; hold slack +3.6 ps at FF and +15.8 ps at SS in both modes;
+port registers within 13.3 ps of the mean at SS, 10.9 ps at TT and 9.6 ps at FF; clock slew 42.6 ps;
+0 ports without a buffer; IR 1.04% on VDD and 1.13% on VSS, with each partition at the 62.18 mW of its
+own run; 527.9 mW at full load; DRC without violations on 637 windows; mutants 27 of 30 (one more
+proved equivalent) and 14 of 20; coverage 100% of lines and branches.
+
+After the release, a timing run of the sign-off command (``--only timing``) on the layout of commit
+36687eb, whose hold stage resizes the buffers on late decoder outputs, read:
+
+::
+
+    FAIL  slack        41 of 43 items passed, 496 s
+          fail pending/output_setup/func/SS: nothing fails under the pending row
+               dint_top:slack:output_setup/func/SS: remove the row
+          fail setup/func/SS: -0.057509 ns (at least 0), dm_data[227] to gen_channel[2].u_channel/dm_data[59];
+               1659 of 32869 endpoints miss, by 31.74 ns in all
+
+The output row was removed in that commit.

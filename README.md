@@ -14,45 +14,52 @@ mesh: the eight partitions in grey, the collector's first stages A0 (red) and A1
 (green), the arbiter and collector control (cyan), the register file and crossings (blue), the counters
 (purple), the relays (magenta), other cells in grey and the hand-placed clock trunk in white.
 
-**Not signed off.** The partition `dint_channel` is signed off: its sign-off run reads SIGNOFF PASS on
-all 28 checks. The top `dint_top` routes with no router violations, and its sign-off run reads open
-items on setup at the slow corner (the partitions' `dm_` inputs, `cw_data` of row 0 into stage A0 and
-one `dec_data` output) and a hold miss of 9.0 ps at the fast corner on six scan paths between counters,
-which the flow read as met. That run was still in its DRC check when this was landed, so it has no verdict yet; every other check that it had finished passes (runs/signoff_excerpts.rst). The figures below come from the build of the commit that carries
-this README, at 8 threads (runs/top_closure.rst, runs/signoff_excerpts.rst). Open items stand in
-`signoff/pending` with their figures and reasons.
+**Release 1.0 (commit c8d8c7a) is not signed off.** In its clean-checkout run of `make signoff`
+(runs/release_1_0.rst) the partition `dint_channel` reads SIGNOFF PASS on all 27 checks that apply, and
+the top `dint_top` reads SIGNOFF OPEN: 27 checks pass, including DRC, LVS, IR drop, clocks, port
+buffers, gate-level simulation, mutants and coverage, and setup at the slow corner stays open on the
+partitions' `dm_` inputs (-55.5 ps) and on one `dec_data` output (-2.8 ps). The figures below are those
+of that run unless a row names another. Open items stand in `signoff/pending` with their figures and
+reasons.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +12.4 ps at SS, hold +7.6 ps; eco stage setup +16.0 ps, hold +12.9 ps slow and +8.1 ps fast | runs/signoff_excerpts.rst | met |
-| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup -55.5 ps at SS (1,587 endpoints, TNS -28.5 ns) on the `dm_` inputs, `cw_data` of row 0 into A0 and stage B paths, -2.8 ps on one `dec_data` output; hold -9.0 ps at FF on six counter scan paths; eco stage setup -44.7 ps (TNS -19.2 ns), hold +19.0 ps slow and +1.6 ps fast | runs/top_closure.rst, runs/signoff_excerpts.rst | not met |
-| Partition port registers within 5% of the period of the mean | 34.9 ps | 27.5 ps at SS, 20.1 ps at TT, 29.3 ps at FF | runs/signoff_excerpts.rst | met |
-| Insertion delay, block pin to every flop and SRAM | 650 ps | 583.9 ps flat through both levels at the slow corner (105,346 sinks), 422.8 ps at the fast one; partition alone 304.3 ps | runs/measurements.rst, runs/insertion.rst | met |
-| Core skew, flat | 120 ps | 115.9 ps at the slow corner and 94.7 ps at the fast one, each the exact worst pair; partition alone 97.6 ps | runs/measurements.rst | met |
-| Hold buffers | under 7% of cell area | partition 3.72%, spine 4.06%, whole block 3.78% | runs/measurements.rst | met |
-| Idle standard-cell power | 15% of full load | block 9.57% (15.7 of 164.2 mW), partition 6.55% (1.03 of 15.8 mW) | runs/measurements.rst | met |
-| SLVT share | 35% of cells | 18.8% of 379,946 cells in the final databases (partition 15.9% of 37,783) | `make check-slvt` | met |
-| Static IR drop | 3% per rail (1.5% a level) | partition 0.91% on VDD and 0.76% on VSS; top 1.04% on VDD and 1.13% on VSS (5.12% and 5.14% before the partition's pins were pieced); at most 1.95% and 1.89% summed at a partition cell | runs/signoff_excerpts.rst, runs/top_ir.rst | met |
-| DRC, no class beyond a stock block's | | partition none; top not read for this build (its run was still in DRC, about 400 of 637 windows), none on 674 windows of the earlier build | runs/signoff_excerpts.rst | met at the partition, open at the top |
+| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +12.4 ps at SS, hold +7.6 ps at FF | release 1.0 | met |
+| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup -55.5 ps at SS (1,589 endpoints, TNS -28.5 ns), mostly the `dm_` inputs, and -2.8 ps on one `dec_data` output; hold +3.6 ps at FF | release 1.0; runs/top_closure.rst | not met |
+| Partition port registers within 5% of the period of the mean | 34.9 ps | partition 27.5, 20.1, 29.3 ps at SS, TT, FF; top 13.3, 10.9, 9.6 ps | release 1.0 | met |
+| Insertion delay, block pin to every flop and SRAM | 650 ps | 583.9 ps flat through both levels at the slow corner (105,346 sinks), 422.8 ps at the fast one; 629.2 ps on the sign-off SPEFs (c8d8c7a) | release 1.0, runs/insertion.rst | met |
+| Core skew, flat | 120 ps | 115.9 ps at the slow corner and 94.7 ps at the fast one on the router's extraction, each the exact worst pair; 135.9 and 119.1 ps on the sign-off command's SPEFs (c8d8c7a) | release 1.0; runs/top_closure.rst | met on the router's extraction, not on the sign-off SPEFs |
+| Flat timing across both levels, both modes | setup and hold at least 0 | setup -48.8 ps at the slow corner (TNS -25.6 ns) on the same paths as the top's, hold +19.4 ps slow and +5.5 ps fast, on the router's extraction; on the sign-off command's SPEFs setup -54.7 ps and hold +0.2 and +4.3 ps (c8d8c7a) | release 1.0, runs/flat_timing.rst; runs/top_closure.rst | setup not met |
+| Hold buffers | under 7% of cell area | partition 3.72%, spine 4.06%, whole block 3.78% | release 1.0 | met |
+| Idle standard-cell power | 15% of full load | block 9.57% (15.7 of 164.2 mW), partition 6.55% (1.03 of 15.8 mW) | release 1.0 | met |
+| SLVT share | 35% of cells | 18.8% of 379,954 cells in the final databases (partition 15.9% of 37,783) | release 1.0 (`make check-slvt`) | met |
+| Static IR drop | 3% per rail (1.5% a level) | partition 0.91% on VDD and 0.76% on VSS; top 1.04% on VDD and 1.13% on VSS; at most 1.95% and 1.89% summed at a partition cell (build 5acdb6a, whose IR figures are the same) | release 1.0, runs/top_ir.rst | met |
+| DRC, no class beyond a stock block's | | 0 violations of 258 rules at both levels | release 1.0 | met |
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
 | Throughput, eight channels | 7.9 subcarriers a cycle | 7.993 | bench run `workload` | met |
 | Codeword transfer | 225 cycles | 225 | bench runs with `dec_ready` high | met |
-| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | partition 26 of 30 and 18 of 20; top 27 of 30 (one more proved equivalent) and 14 of 20 | runs/mutants.rst, runs/signoff_excerpts.rst | met |
-| Equivalence of the final netlists with the RTL | | both levels EQUIVALENT, as a chain of two proved steps (synthesized netlist against the RTL, final netlist against the synthesized one) | `make equiv-final` | met |
-| Coverage (sign-off bar 90% of lines and branches) | | 100% of lines and branches at both levels (partition 802 lines and 325 branches; top, with nothing left uncovered in its run) | runs/signoff_excerpts.rst | met |
-| Partition outline | about 1.5:1 at 62% | 200.070 by 133.920 um, 26,793 um2, 1.49:1, 61.7% at the floorplan | runs/channel_outline.rst | met |
-| Channels between partitions | at most 10 um | 8.64 um | `make check-floorplan-top` | met |
+| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | partition 26 of 30 and 18 of 20; top 27 of 30 (one more proved equivalent) and 14 of 20 | release 1.0, runs/mutants.rst | met |
+| Equivalence of the final netlists with the RTL | | both levels EQUIVALENT, as a chain of two proved steps (synthesized netlist against the RTL, final netlist against the synthesized one) | release 1.0 (`make equiv-final`) | met |
+| Coverage (sign-off bar 90% of lines and branches) | | 100% of lines and branches at both levels | release 1.0 | met |
+| Partition outline | about 1.5:1 at 62% | 200.070 by 133.920 um, 26,793 um2, 1.49:1, 61.7% at the floorplan | release 1.0 (`make check-floorplan-channel`) | met |
+| Channels between partitions | at most 10 um | 8.64 um | release 1.0 (`make check-floorplan-top`) | met |
 
 ## Releases
 
-No release has been made. Release 1.0 follows the closure of the open items above, or their listing
-as misses after three attempts each, from a clean checkout and one `make signoff`.
+- **1.0**, commit c8d8c7a, 2026-12-25: one `make signoff` at 8 threads from a clean clone
+  (runs/release_1_0.rst). Not signed off: the top's setup at the slow corner is open, as above.
+  `signoff run --release` was not run, since the top does not read SIGNOFF PASS.
+
+Since release 1.0, the top's hold stage also resizes the buffers on late decoder outputs (commit
+36687eb; a timing run of the sign-off command then reads output setup met and setup -57.5 ps), and
+the flat figures are judged on the sign-off command's SPEFs as well. These are not part of release 1.0.
 
 ## Building and testing
 
 The test command is `make test`: the reference model's tests and the sign-off command's design, bench,
 mutant and coverage checks at both levels. `make ci-flow` runs both levels at full size through
-synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage and GDS, then the
+synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage, the top's hold
+stage (which reads the sign-off command's extraction of the ECO layout) and GDS, then the
 equivalence of each level's final netlist with its RTL (`equiv-final`), the early sign-off of each placed
 level, the floorplan and scan check, the SLVT share and the slack check, which fails on router
 violations or negative slack that `signoff/pending` does not list. `check-port-registers` holds the
@@ -62,7 +69,8 @@ their cone. `.ci/run` runs the test beside the flow from a clean checkout.
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the partition and then on the
 top, and then the project's own checks: the partition's `dm_` port registers, floorplan and scan
 structure, SLVT share, slack, the four-state reset run and the scan shift of the routed netlists (the
-simulator), flat timing with the insertion table and flat skew, hold-buffer share and idle power
+simulator), flat timing with the insertion table and flat skew (on the router's own extraction and
+again on the sign-off command's SPEFs), hold-buffer share and idle power
 (`measure-channel`, `measure-top`), the equivalence of the last netlists with the RTL as a chain of two
 proved steps (`equiv-final`) and the hand-off views (`handoff`). Each own check has a fault target that
 shows it failing on a bad input (`check-port-registers-fault`, `check-floorplan-fault`,
