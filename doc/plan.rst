@@ -141,8 +141,8 @@ here, for example with the enable taken from the wake register alone, a beat tha
 gate is closed waits one cycle, and the table gains one.
 
 In the final build ``dm_valid`` reached the enables of the input gates through ten levels of logic
-and kept -0.2 ps against the partition's own input budget (``make interface-slack`` on the build
-that the README names). The budget of 397.5 ps now holds only the wire from the pin, the hold delay
+and kept -0.2 ps against the partition's own input budget (``make interface-slack`` on build
+0d7abf3). The budget of 397.5 ps now holds only the wire from the pin, the hold delay
 cells and the load select. The partition pads the ``dm_`` inputs only for its own hold, with no
 minimum delay outside, since the top now buffers these ports in rows of its outer strips and pads
 them there. In the first build of this change the 40 ps that the partition used to carry took eight
@@ -864,8 +864,8 @@ about 70 ps off the insertion; registers, gates and leaf buffers stay RVT.
      - 84 ps
      - 50 ps
 
-The figures are midway between early and late, from the tree stage of the build that the README
-names (runs/channel_route.rst). After routing and the eco stage the mean lies at 289 ps, which the
+The figures are midway between early and late, from the tree stage of the partition build
+that runs/channel_route.rst records. After routing and the eco stage the mean lies at 289 ps, which the
 budget above takes as the partition's share. The skew comes
 from a few late leaf groups of one to four registers, which sizing the taps cannot reach, and is
 over its share by 34 ps.
@@ -1033,7 +1033,7 @@ final build's interface paths, which read 90 to 121 ps and 25 to 46 ps. A wire w
 that the router and the repair gave it there took 0.6 to 0.77 ps/um (the ``cw_ready`` path of
 channel 0, 356 um in 227 ps, and the bus of channel 0 to stage A, about 290 um in 224 ps), and we
 plan with 0.75 ps/um. The figures come from the full reports of the worst paths of
-``make interface-slack`` on the build that the README names.
+``make interface-slack`` on build 0d7abf3.
 
 .. list-table::
    :header-rows: 1
@@ -1307,7 +1307,7 @@ a reason from a report, a review or a failing test, written in its commit. Two h
 Changes after the final build
 =============================
 
-The final build of both levels, the one that the README names, left the top's setup open. Its
+The final build of both levels of commit 0d7abf3 left the top's setup open. Its
 interface analysis (``make interface-slack``, runs/top_route.rst, "The demapper input window") and
 the sign-off run (runs/signoff_excerpts.rst) showed that the crossbar fitted its cycle only through
 an unbalanced clock. This plan changes three things, each described in its own section above.

@@ -155,7 +155,8 @@ foot of each channel. The foot of each channel, 8 um high, is now kept free of c
 
 With the foot of each channel kept free, the fenced cells stand 8 um and more up the channel, and the
 route closed: 0 violations after 69 s of detailed routing, where every run since the shared capture
-register had stopped with 1,135 to 10,446. This is the build that the README names (8 threads).
+register had stopped with 1,135 to 10,446. This was the build that the README named when this record
+was written (commit 9542c0f), at 8 threads.
 
 .. list-table::
    :header-rows: 1

@@ -2,14 +2,14 @@ Own measurements
 ================
 
 The project's own checks of what the sign-off command does not measure, on the final databases of the
-build that the README names. Each prints its figure against the specification's target and fails where
+builds named below; those of release 1.0 stand in runs/release_1_0.rst. Each prints its figure against the specification's target and fails where
 it is over; each was seen to fail once on a bad input (``make measure-faults``, ``check-slvt-fault``,
 ``check-floorplan-fault``, ``check-reset-fault``, ``check-scan-fault``).
 
 Build of commit 5acdb6a
 -----------------------
 
-The README's build: both levels rebuilt at 8 threads after the partition's 62% outline, its registered
+The build before release 1.0, whose own figures release 1.0 repeated: both levels rebuilt at 8 threads after the partition's 62% outline, its registered
 ``dm_`` inputs and supply pins in pieces, and the top's new clock tree, port buffers and crossbar
 (``make measure-channel measure-top``, ``make check-slvt``, ``make check-floorplan-channel
 check-floorplan-top``).

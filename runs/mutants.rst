@@ -75,7 +75,7 @@ control survivors are again a lane gate's reset term, the gearbox's ``staged_val
 bit 30 of a counter, the input queue's ``load_head``, the readout credit compare, bank 1's age pick
 (104) and bit 0 of the bank writer's ``word`` register (107), for the reasons above.
 
-The whole sign-off runs of the README's build give the same counts: the partition 26 of 30 and 18 of
+The whole sign-off runs of build 0d7abf3 gave the same counts: the partition 26 of 30 and 18 of
 20, the top 28 of 30 (one more proved equivalent) and 14 of 20.
 
 Survivors of the frozen RTL
@@ -83,7 +83,7 @@ Survivors of the frozen RTL
 
 We ran the check again on commit 0d7abf3, with ``signoff run signoff/dint_channel.toml --only
 lock,design,bench,mutants -j 2`` and the same for ``signoff/dint_top.toml``, each with its own
-``--out``. The draw was the one of the README's build. The run after the new case is commit bc8ac4b
+``--out``. The draw was the one of build 0d7abf3. The run after the new case is commit bc8ac4b
 with ``--only lock,design,bench,mutants,coverage -j 2``. Both runs fail ``lock`` only, because the
 locked partition limits have gained a die-area goal that signoff/dint_channel.limits.toml does not
 have yet.
@@ -187,7 +187,7 @@ The control bar at the top is met at exactly 14 of 20, and six of its survivors 
 any stimulus, so a change that moves the draw can leave it one short.
 
 With the crossbar of first stages A0 and A1 and the three-entry stage B, and the bench cases of the
-crossbar review, the sign-off runs of the README's build read 26 of 30 and 18 of 20 at the partition,
+crossbar review, the sign-off runs of build 5acdb6a and of release 1.0 read 26 of 30 and 18 of 20 at the partition,
 and 27 of 30 (one more proved equivalent) and 14 of 20 at the top. The top's new general survivor is
 ``grant_valid`` stuck at 1 in ``grant_valid & grant_port[p]`` at stage A0: the arbiter raises a port's
 grant only with ``grant_valid``, so the term changes nothing that the ports can show. On the crossbar's

@@ -151,7 +151,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - none
      - 0
      - 373,505 final in the block, 2.47% hold cells
-   * - top_route, hold margin 25 ps, six-row grid vias in every stack (the README's build)
+   * - top_route, hold margin 25 ps, six-row grid vias in every stack (build 0d7abf3)
      - dint_top
      - eco stage, GDS, sign-off
      - -97.5 ps
@@ -187,7 +187,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      -
-   * - channel, dm_ padding trimmed, cfg_ budget 385 ps, pins in pieces (the README's build)
+   * - channel, dm_ padding trimmed, cfg_ budget 385 ps, pins in pieces (build 5acdb6a; release 1.0's partition is the same)
      - dint_channel
      - eco
      - +16.0 ps

@@ -66,7 +66,7 @@ after extraction unless named; every run below had 0 router violations and no gl
      - +10.6 ps (0)
      - 2.94%
 
-The last row is the build that the README names; the rows before it are described below. Its tree
+The last row is the build of commit 0d7abf3; the rows before it are described below. Its tree
 stage put the partition clock pins at 222 to 228 ps and the spine registers at 480 to 535 ps (mean
 510 ps) at the slow corner, against the partitions' registers at about 489 to 498 ps. After routing
 the partition pins arrive at 248 to 259 ps and the spine registers at 485 to 528 ps (mean 508 ps).
@@ -177,7 +177,7 @@ partitions. It is taken out, and setup is left to the repair rounds.
      - +19.4 ps
      - -107.3 ps, 1,770 endpoints
      - +0.6 ps
-   * - margin 25 ps, six rows of cuts in every stack (the README's build)
+   * - margin 25 ps, six rows of cuts in every stack (build 0d7abf3)
      - 3
      - -97.5 ps (-50.8 ns)
      - +25.5 ps
@@ -188,7 +188,7 @@ The demapper input window
 -------------------------
 
 ``make interface-slack`` reads the worst path of each interface group on the final databases. On
-the README's build:
+build 0d7abf3:
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +248,7 @@ Under the 1.6 um M8 straps the M5 to M8 stacks took 20 rows of cuts. The sign-of
 with full stacks at the partitions read 523 markers of M6.W.2 (widest M6 of 640 nm, the stack's M6
 landing being 1.536 um) and 102 of V7.M7.EN.1 (21 rows of V7 over 20 of V6). Six rows of cuts keep
 the landings at 422 nm, with V6 and V7 alike, and every stack, in the spine and over the partitions,
-now takes six. The sign-off run of the README's build read neither rule on its 674 windows, nor the
+now takes six. The sign-off run of build 0d7abf3 read neither rule on its 674 windows, nor the
 62 markers of M4.S.2 that the build before it had inside the partitions at one SRAM's pin edge,
 which the partition's eco stage now removes (see "Partition clock tree and routing", section
 "Supply vias at an SRAM pin edge").
