@@ -160,7 +160,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - none
      - 0
      - 373,875 final in the block, 2.94% hold cells
-   * - input_port_registers, dm_ inputs at pin registers
+   * - input_port_registers, ``dm_`` inputs at pin registers
      - dint_channel
      - synthesis
      - +4 ps (estimate)
@@ -178,7 +178,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - 14,369
      - 0
      -
-   * - channel, 62% outline, registered dm_ inputs, dm_ minimum delay 0
+   * - channel, 62% outline, registered ``dm_`` inputs, ``dm_`` minimum delay 0
      - dint_channel
      - eco
      - +12.5 ps
@@ -187,7 +187,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      -
-   * - channel, dm_ padding trimmed, cfg_ budget 385 ps, pins in pieces (build 5acdb6a; release 1.0's partition is the same)
+   * - channel, ``dm_`` padding trimmed, ``cfg_`` budget 385 ps, pins in pieces (build 5acdb6a; release 1.0's partition is the same)
      - dint_channel
      - eco
      - +16.0 ps
@@ -223,7 +223,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      - 2,053
      -
      -
-   * - top_closure, crossbar placed freely, partition dm_ padding trimmed
+   * - top_closure, crossbar placed freely, partition ``dm_`` padding trimmed
      - dint_top
      - eco
      - -39.8 ps
@@ -232,7 +232,7 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      -
-   * - top_closure, with the partition's cfg_ budget and pins in pieces
+   * - top_closure, with the partition's ``cfg_`` budget and pins in pieces
      - dint_top
      - eco
      - -44.7 ps

@@ -1,5 +1,5 @@
 Closure of the top: clocks, port buffers, demapper inputs and crossbar
-=====================================================================
+======================================================================
 
 These runs follow the first full pass (runs/top_route.rst). Each changed one cause of the top's
 misses. Figures are from the eco stage at the slow corner after extraction unless named, and the
