@@ -828,14 +828,17 @@ the clock before their flops as well, which shortens their enable paths.
      - 120 ps
      - 120 ps
 
-The figures of the first two rows come from the final build (``make interface-slack``). The
-latest register lies about 40 ps after the mean, and the 5% derate adds about 30 ps to it at the
-slow corner. The final build measured 636.1 ps and 411.0 ps flat, and its slow figure came from the
-late spine. A register of rows 0 and 1, or of A0, and a register of stage B share the tree only up
+The figures of the first two rows come from the final build of commit 0d7abf3 (``make
+interface-slack``). The latest register lies about 40 ps after the mean, and the 5% derate adds about
+30 ps to it at the slow corner. That build measured 636.1 ps and 411.0 ps flat, and its slow figure
+came from the late spine. A register of rows 0 and 1, or of A0, and a register of stage B share the tree only up
 to the centre tap, with about 400 ps of separate path each, and the derate costs about 40 ps there.
-The flat skew of the final build, 189.0 ps at the slow corner and 104.8 ps at the fast one
-(runs/measurements.rst), holds the spine's 70 ps at the slow corner. The partition's own 88.9 ps
+The flat skew of that build, 189.0 ps at the slow corner and 104.8 ps at the fast one
+(runs/measurements.rst), held the spine's 70 ps at the slow corner. The partition's own 88.9 ps
 with derates is over its share, so the flat skew stays near the limit even with the spine balanced.
+Release 1.0, with the spine on the row taps, measured insertion 583.9 ps and 422.8 ps and flat skew
+115.9 ps and 94.7 ps on the router's extraction; on the sign-off command's SPEFs, which give the
+trunk's straight runs more delay, the skew is 135.9 ps at the slow corner (runs/top_closure.rst).
 
 Inside a partition the tree is built by hand above its leaves. A root buffer beside the root gate
 drives two centre buffers, ten branch buffers along the middle of the band and 70 taps of at most
