@@ -46,7 +46,7 @@ reasons.
 
 ## Releases
 
-- **1.0**, commit c8d8c7a, 2026-12-25: one `make signoff` at 8 threads from a clean clone
+- **1.0**, commit c8d8c7a (tag v1.0), 2026-12-25: one `make signoff` at 8 threads from a clean clone
   (runs/release_1_0.rst). Not signed off: the top's setup at the slow corner is open, as above.
   `signoff run --release` was not run, since the top does not read SIGNOFF PASS.
 
