@@ -161,3 +161,21 @@ sign-off extraction (against -54.0 ps), and flat setup on the sign-off SPEFs rea
 spread (97.6 ps in a partition alone) more than on the trunk, so neither step meets 120 ps on both
 extractions. The step stays at 150 um. The trial ran from the clock tree stage of build c8d8c7a at 4
 threads.
+
+The demapper inputs' window, a next step
+----------------------------------------
+
+The top's worst ``dm_`` path in release 1.0 carries the port buffer and two RVT delay cells, 78 ps at
+the slow corner, of which the two cells (57 ps) are there for hold at the fast corner, where they give
+about 24 ps. Hold at the partition pin is set by the partition's view: its hold arc at the ``dm_``
+pins is 134.7 ps after the partition's clock pin at the fast corner, since the registers at these
+pins are clocked late inside the partition. The partition's sign-off names one of them as its
+latest port register: ``u_input.head_count[3]`` at 284.2 ps against a mean of 256.7 ps at the slow
+corner, 27.5 ps late, within the specification's 34.9 ps for port registers. Moving the ``dm_``
+input registers to the early side of that bound (say 30 ps before the mean) would take about 55 ps
+off the capture clock at the slow corner and 35 ps at the fast one: the top's two delay cells would
+no longer be needed for hold, which returns 57 ps at the slow corner against the 55 ps that the
+earlier capture costs, and the remaining gain comes from the delay cells' larger spread between the
+corners (2.4 times from fast to slow, against about 1.6 for the SLVT clock path). This is estimated
+from the reports, not run; it changes the partition's clock tree and needs both levels rebuilt and
+signed off again.
