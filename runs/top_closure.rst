@@ -171,11 +171,11 @@ about 24 ps. Hold at the partition pin is set by the partition's view: its hold 
 pins is 134.7 ps after the partition's clock pin at the fast corner, since the registers at these
 pins are clocked late inside the partition. The partition's sign-off names one of them as its
 latest port register: ``u_input.head_count[3]`` at 284.2 ps against a mean of 256.7 ps at the slow
-corner, 27.5 ps late, within the specification's 34.9 ps for port registers. Moving the ``dm_``
-input registers to the early side of that bound (say 30 ps before the mean) would take about 55 ps
-off the capture clock at the slow corner and 35 ps at the fast one: the top's two delay cells would
-no longer be needed for hold, which returns 57 ps at the slow corner against the 55 ps that the
-earlier capture costs, and the remaining gain comes from the delay cells' larger spread between the
-corners (2.4 times from fast to slow, against about 1.6 for the SLVT clock path). This is estimated
-from the reports, not run; it changes the partition's clock tree and needs both levels rebuilt and
-signed off again.
+corner, 27.5 ps late, within the specification's 34.9 ps for port registers. Clocking the ``dm_``
+input registers earlier by the two cells' 24 ps at the fast corner, about 38 ps at the slow one with
+the SLVT clock path's spread of about 1.6 between the corners, would bring them to about 10 ps before
+the mean, still inside that bound. The top would then need neither cell for hold, which returns 57 ps
+at the slow corner against the 38 ps that the earlier capture costs: about 19 ps of setup, from the
+delay cells' larger spread between the corners (2.4 times). That would leave the worst ``dm_`` path
+near -36 ps, so it is a step, not the closure. This is estimated from the reports, not run; it
+changes the partition's clock tree and needs both levels rebuilt and signed off again.
