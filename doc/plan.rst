@@ -430,7 +430,10 @@ state alone, while the group holds or receives a word, and ``dec_ready`` picks l
 bit of the output register. A gate sees the clock a buffer tree ahead of its registers, so an enable
 taken from ``dec_ready`` had about 80 ps less than a register input and missed setup. The control
 flops that stage B feeds form both next values from registered state, one for a taken and one for a
-held output word, and ``dec_ready`` picks between them at the last gate. Stage B clears its flag
+held output word, and ``dec_ready`` picks between them at the last gate. These next values, each
+group's next word, its load terms that come from flops and its load are kept nets in the RTL. Without
+them synthesis chained ``dec_ready`` through the other terms, and the sign-off timing of the layout of
+commit 36687eb read -48.9 ps on 1,475 paths from ``dec_ready`` into stage B. Stage B clears its flag
 bits in reset, so no ``dec_`` flag is unknown after reset.
 
 Ownership

@@ -42,17 +42,17 @@ module dint_port_slice #(
   logic               store_taken;
   logic               store_held;
 
-  logic               out_valid_taken;
-  logic               out_valid_held;
-  logic [1:0]         skid_valid_taken;
-  logic [1:0]         skid_valid_held;
-  logic               read_pointer_taken;
-  logic               write_pointer_taken;
-  logic               write_pointer_held;
-  logic               ready_taken;
-  logic               ready_held;
-  logic [SOURCES+1:0] pick_taken;
-  logic [SOURCES+1:0] pick_held;
+  (* keep *) logic               out_valid_taken;
+  (* keep *) logic               out_valid_held;
+  (* keep *) logic [1:0]         skid_valid_taken;
+  (* keep *) logic [1:0]         skid_valid_held;
+  (* keep *) logic               read_pointer_taken;
+  (* keep *) logic               write_pointer_taken;
+  (* keep *) logic               write_pointer_held;
+  (* keep *) logic               ready_taken;
+  (* keep *) logic               ready_held;
+  (* keep *) logic [SOURCES+1:0] pick_taken;
+  (* keep *) logic [SOURCES+1:0] pick_held;
 
   logic               out_valid_next;
   logic [1:0]         skid_valid_next;
@@ -107,7 +107,8 @@ module dint_port_slice #(
   // ENTRY CONTROL
   // The output register is the head. A word that finds it busy goes to the skid entry at the write pointer,
   // and the output reloads from the read pointer. Every next state is formed for a taken and for a held output
-  // word, and out_ready picks one last, so that the decoder's ready passes only the final multiplexer.
+  // word, and out_ready picks one last, so that the decoder's ready passes only the final multiplexer. The taken
+  // and held states are kept nets, or synthesis would fold the ready in ahead of their logic.
   assign skid_any = |skid_valid;
   assign skid_count = {1'b0, skid_valid[0]} + {1'b0, skid_valid[1]};
   assign read_entry = read_pointer ? 2'b10 : 2'b01;
@@ -205,11 +206,12 @@ module dint_port_slice #(
     logic [SIZE-1:0] skid1_part;
     logic [1:0]      skid_enable;
     logic [1:0]      skid_clock;
-    logic [SIZE-1:0] out_next;
     logic [SIZE-1:0] out_part;
     logic            group_open;
-    logic            out_load;
     logic            out_clock;
+    (* keep *) logic [SIZE-1:0] out_next;
+    (* keep *) logic            load_free;
+    (* keep *) logic            out_load;
 
     // Source select
     always_comb begin
@@ -255,8 +257,12 @@ module dint_port_slice #(
       end
     end
 
+    // The load terms other than out_ready come from flops. They, the load and the next word are kept nets, so
+    // that synthesis leaves the decoder's late ready one gate ahead of each bit's select and merges neither
+    // the other terms nor the source select in behind it.
     assign group_open = (|group_select[g]) | (|group_skid_valid[g]);
-    assign out_load = out_ready | ~group_out_valid[g] | ~reset_n;
+    assign load_free = ~group_out_valid[g] | ~reset_n;
+    assign out_load = out_ready | load_free;
 
     dint_clock_gate u_out_gate (
       .clock       (clock),
