@@ -230,15 +230,19 @@ if {[llength $delay_taps]} {
 puts "ECO: [llength $delay_taps] delay buffers ahead of taps whose port registers are all early"
 balance_report "port registers after balance" $port_registers [register_means]
 
-# DEMAPPER INPUT PADDING
-# The tree stage pads the demapper inputs for hold on estimates of the clock, and on the routed
-# partition those paths keep more hold than the fast corner asks for, while each delay cell costs about
-# 30 ps of their setup at the slow corner, which the top's demapper budget needs. On each chain of
-# delay cells between an input and its register, the cells nearest the register are taken out while
-# the chain's hold at the fast corner keeps dm_hold_margin over one cell's delay there. The repair
-# rounds below pad again any input that then falls under their own margin.
-set dm_hold_margin 10.0
-set dm_cell_delay 13.0
+# INPUT PADDING
+# The tree stage pads the inputs for hold on estimates of the clock, and on the routed partition those
+# paths keep more hold than the fast corner asks for, while each delay cell costs about 30 ps of their
+# setup at the slow corner. The demapper budget at the top needs that time, and the views' session,
+# which times the ports from a reference register of its own, read the configuration and reset inputs
+# 16 ps worse than this stage. On each chain of delay cells between an input and its register, the
+# cells nearest the register are taken out while the chain's hold at the fast corner keeps
+# input_hold_margin over one cell's delay there. A chain starts either on the input's own net or after
+# a load select ahead of a register, such as a head register's, where it serves the input and the skid
+# entry alike; its hold is then the worst of both paths. The repair rounds below pad again any input
+# that then falls under their own margin. Scan inputs are timed in the shift mode alone and keep theirs.
+set input_hold_margin 10.0
+set input_cell_delay 13.0
 proc hold_chains {net} {
     set chains {}
     foreach iterm [$net getITerms] {
@@ -262,22 +266,56 @@ proc hold_chains {net} {
     }
     return $chains
 }
+# The chain of delay cells that ends at a register's data pin, the cell nearest the register last.
+proc register_chain {iterm} {
+    set chain {}
+    while 1 {
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {$driver eq "" || [llength $loads] != 1 || ![regexp {^hold[0-9]+$} [$driver getName]]} {
+            return $chain
+        }
+        set chain [linsert $chain 0 $driver]
+        set iterm [$driver findITerm A]
+    }
+}
+set padded_ports [get_ports {dm_valid dm_header dm_count* dm_data* cfg_* core_rst_n cw_ready}]
+set chains {}
+foreach port $padded_ports {
+    foreach chain [hold_chains [[$block findBTerm [get_full_name $port]] getNet]] {
+        dict set chains [[lindex $chain 0] getName] $chain
+    }
+}
+set port_chains [dict size $chains]
+foreach pin [get_fanout -from $padded_ports -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [regsub {/[^/]+$} $name {}]]
+    if {$inst eq "NULL"} continue
+    set chain [register_chain [$inst findITerm [regsub {^.*/} $name {}]]]
+    if {[llength $chain] && ![dict exists $chains [[lindex $chain 0] getName]]} {
+        dict set chains [[lindex $chain 0] getName] $chain
+    }
+}
+puts "ECO: [dict size $chains] delay chains on the inputs, [expr {[dict size $chains] - $port_chains}] of them ahead of a register"
 global_route -start_incremental
 set removed {}
 set upstream {}
-foreach port [get_ports {dm_valid dm_header dm_count* dm_data*}] {
-    foreach chain [hold_chains [[$block findBTerm [get_full_name $port]] getNet]] {
-        set hold [get_property [get_pins [[lindex $chain 0] getName]/A] slack_min]
-        set count [expr {min([llength $chain], int(($hold - $dm_hold_margin) / $dm_cell_delay))}]
-        if {$count <= 0} continue
-        lappend removed {*}[lmap inst [lrange $chain end-[expr {$count - 1}] end] { $inst getName }]
-        if {$count < [llength $chain]} {
-            lappend upstream [[lindex $chain end-$count] getName]
-        } else {
-            foreach iterm [[[[lindex $chain 0] findITerm A] getNet] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lappend upstream [[$iterm getInst] getName]
-                }
+dict for {first chain} $chains {
+    set hold [get_property [get_pins [[lindex $chain 0] getName]/A] slack_min]
+    set count [expr {min([llength $chain], int(($hold - $input_hold_margin) / $input_cell_delay))}]
+    if {$count <= 0} continue
+    lappend removed {*}[lmap inst [lrange $chain end-[expr {$count - 1}] end] { $inst getName }]
+    if {$count < [llength $chain]} {
+        lappend upstream [[lindex $chain end-$count] getName]
+    } else {
+        foreach iterm [[[[lindex $chain 0] findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend upstream [[$iterm getInst] getName]
             }
         }
     }
@@ -294,8 +332,8 @@ if {[llength $removed]} {
 global_route -end_incremental
 detailed_route -bottom_routing_layer M1 -top_routing_layer M5
 extract_parasitics -ext_model_file $rules -for_timing
-puts "ECO: [llength $removed] delay cells taken off the demapper inputs"
-report_corners "demapper padding trimmed"
+puts "ECO: [llength $removed] delay cells taken off the inputs"
+report_corners "input padding trimmed"
 
 # REPAIR ON EXTRACTED WIRES
 # Slews are held to 290 ps, as in the route stage. The outputs are held to 130 ps: at the top, dm_ready
@@ -309,8 +347,21 @@ set_max_transition 130 [all_outputs]
 # views' session, which times the ports from a reference register of its own without the driving
 # cells: after the port-register balance it read core_rst_n to ready_q 7.9 ps worse than this stage,
 # and a view's minimum period over the clock period fails at the top.
+# The demapper inputs are repaired against a window dm_top_share shorter than the SDC's budget gives
+# them. At the top these inputs also cross the top's port buffer, the strip wire and the delay cells
+# that the top's clock asks for there, and the budget counts from a reference register in the top,
+# with no common clock path credited against the partition's registers: about 130 ps of the window at
+# the slow corner in release 1.0. The budget is set back afterwards, so the views and the checks below
+# read the SDC's.
+set dm_top_share 100
+set dm_inputs [get_ports {dm_valid dm_header dm_count* dm_data*}]
+set dm_budget 280
+set dm_outside [at_mean_arrival core_clk]
+set_input_delay {*}$dm_outside -max [expr {$dm_budget + $dm_top_share}] $dm_inputs
 repair_routed_timing -rounds 4 -setup_margin 12 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer M1 -top_routing_layer M5]
+report_corners "repaired with the top's share off the demapper inputs"
+set_input_delay {*}$dm_outside -max $dm_budget $dm_inputs
 report_corners "repaired"
 
 # LAST ROUTER VIOLATIONS
