@@ -162,9 +162,11 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # REPAIR ON EXTRACTED WIRES
 # Rounds of hold and electrical repair, each routed and extracted again; a round that makes things worse
 # is undone. The hold of dec_ready stays with its branches. The demapper and partition scan inputs are
-# padded in the rows of the outer strips, behind their port buffers.
+# padded in the rows of the outer strips, behind their port buffers. The setup margin covers the
+# sign-off command's extraction, which read the dec_ready paths into stage B 13.5 ps worse than this
+# stage's own, where they had met setup with nothing to spare.
 set_false_path -hold -from [get_ports dec_ready*]
-repair_routed_timing -rounds 4 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -rounds 4 -setup_margin 15 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 unset_path_exceptions -hold -from [get_ports dec_ready*]
 extract_parasitics -ext_model_file $rules -for_timing
