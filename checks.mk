@@ -117,7 +117,7 @@ check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/hold.odb
 .PHONY: check-slack-fault
 check-slack-fault: $(BUILD)/dint_top/hold.odb
 	mkdir -p $(BUILD)/checks
-	sed 's/^\(Hold: padded, fast corner, .*, hold \)[0-9.]* ps/\1-3.0 ps/' $(BUILD)/dint_top/logs/hold.log \
+	sed 's/^\(Hold: padded and resized, fast corner, .*, hold \)[0-9.]* ps/\1-3.0 ps/' $(BUILD)/dint_top/logs/hold.log \
 	  > $(BUILD)/checks/hold_negative.log
 	! cmp -s $(BUILD)/dint_top/logs/hold.log $(BUILD)/checks/hold_negative.log
 	! $(PYTHON) scripts/check_slack.py dint_top hold $(BUILD)/checks/hold_negative.log > $(BUILD)/checks/hold_negative.txt

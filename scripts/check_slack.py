@@ -19,9 +19,10 @@ PATTERNS = {
         ("hold", r"^ECO: final, (?:slow|fast) corner, setup -?[\d.]+ ps \(TNS -?[\d.]+\), hold (-?[\d.]+) ps", 0.0),
         ("drc", r"^ECO: (\d+) router violations after fill", None),
     ],
-    # The top's hold stage judges hold on the sign-off extraction of the ECO stage's layout, once padded.
+    # The top's hold stage judges the sign-off extraction of the ECO stage's layout, once padded and sized.
     "hold": [
-        ("hold", r"^Hold: padded, (?:slow|fast) corner, setup -?[\d.]+ ps \(TNS -?[\d.]+\), hold (-?[\d.]+) ps", 0.0),
+        ("setup", r"^Hold: padded and resized, slow corner, setup (-?[\d.]+) ps", 0.0),
+        ("hold", r"^Hold: padded and resized, (?:slow|fast) corner, setup -?[\d.]+ ps \(TNS -?[\d.]+\), hold (-?[\d.]+) ps", 0.0),
         ("drc", r"^Hold: (\d+) router violations after fill", None),
     ],
 }

@@ -47,15 +47,16 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-# LATE OUTPUTS
-# The decoder outputs leave stage B's registers through a few small buffers on long wires, placed by
-# repair before the sign-off extraction was known. On the late outputs, each buffer or inverter along
-# the worst path takes the size of its own family and threshold voltage that most improves the output's
-# setup without worsening the total negative slack; a path stops once its output meets. Hold is padded
-# after this, so a faster path that now misses hold is padded too.
+# LATE ENDS
+# Repair sized the cells before the sign-off extraction was known: the decoder outputs leave stage B's
+# registers through small buffers on long wires, and dec_ready reaches stage B's control copies through
+# a few more. On each late end, every cell along the worst path takes the size of its own function and
+# threshold voltage that most improves the end's setup without worsening the total negative slack; a
+# path stops once its end meets. Hold is padded after this, so a faster path that now misses hold is
+# padded too.
 proc size_candidates {cell} {
   set name [get_name $cell]
-  if {![regexp {^(BUF|INV)x.*_ASAP7_75t_(SL|R)$} $name -> kind vt]} {
+  if {![regexp {^([A-Z0-9]+?)x[0-9]+f?_ASAP7_75t_(SL|R)$} $name -> kind vt] || [string match *DFF* $kind]} {
     return {}
   }
   set found {}
@@ -68,48 +69,115 @@ proc size_candidates {cell} {
   return $found
 }
 
-set resized 0
-foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-  set end [get_property $path endpoint]
-  foreach point [get_property $path points] {
-    if {[get_property $end slack_max] >= 0} {
-      break
-    }
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-      continue
-    }
-    set name [get_full_name [get_property $pin instance]]
-    if {[[$block findInst $name] isDoNotTouch]} {
-      continue
-    }
-    set cell [get_lib_cells -of_objects [get_cells $name]]
-    set original [get_name $cell]
-    set best $original
-    set best_slack [get_property $end slack_max]
-    set best_total [sta::total_negative_slack -max -scene slow]
-    foreach candidate [size_candidates $cell] {
-      if {$candidate eq $original} {
+# Ends under the margin are taken, and a size stands only where the hold of the fast corner does not lose.
+proc resize_late_ends {margin} {
+  global block
+  set resized 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      if {[get_property $end slack_max] >= $margin} {
+        break
+      }
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
         continue
       }
-      replace_cell [get_cells $name] $candidate
-      set slack [get_property $end slack_max]
-      set total [sta::total_negative_slack -max -scene slow]
-      if {$slack > $best_slack + 0.5 && $total >= $best_total - 0.5} {
-        set best $candidate
-        set best_slack $slack
-        set best_total $total
+      set name [get_full_name [get_property $pin instance]]
+      if {[[$block findInst $name] isDoNotTouch]} {
+        continue
+      }
+      set cell [get_lib_cells -of_objects [get_cells $name]]
+      set original [get_name $cell]
+      set best $original
+      set best_slack [get_property $end slack_max]
+      set best_total [sta::total_negative_slack -max -scene slow]
+      set hold_total [sta::total_negative_slack -min -scene fast]
+      foreach candidate [size_candidates $cell] {
+        if {$candidate eq $original} {
+          continue
+        }
+        replace_cell [get_cells $name] $candidate
+        set slack [get_property $end slack_max]
+        set total [sta::total_negative_slack -max -scene slow]
+        if {$slack > $best_slack + 0.5 && $total >= $best_total - 0.5
+            && [sta::total_negative_slack -min -scene fast] >= $hold_total - 0.5} {
+          set best $candidate
+          set best_slack $slack
+          set best_total $total
+        }
+      }
+      replace_cell [get_cells $name] $best
+      if {$best ne $original} {
+        incr resized
       }
     }
-    replace_cell [get_cells $name] $best
-    if {$best ne $original} {
-      incr resized
+  }
+  return $resized
+}
+
+set resized [resize_late_ends 0.0]
+set late [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
+puts "Hold: $resized cells resized on late ends, $late ends late after"
+report_corners "late ends resized"
+
+proc end_hold {pin} {
+  return [get_property $pin slack_min]
+}
+
+proc end_setup {pin} {
+  return [get_property $pin slack_max]
+}
+
+# LATE REGISTERS
+# A register whose setup lies under skew_setup_margin takes a small clock buffer ahead of its clock
+# pin, where the paths that it launches keep that margin and its own hold keeps skew_hold_margin. On
+# the first layout with stage B's kept nets, the late ends were stage B's control copies taken from
+# dec_ready, clocked about 20 ps ahead of the mean at the slow corner, with 50 ps or more of setup on
+# the paths they launch. The setup margin covers the new clock wires, which have no parasitics until
+# the sign-off command extracts the layout again: at no margin, ends that read +0.4 ps here read
+# -5.5 ps there.
+set skew_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set skew_setup_margin 10.0
+set skew_hold_margin 20.0
+set skewed 0
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_setup_margin] {
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port]} {
+    continue
+  }
+  set register [get_property $end instance]
+  set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock"]
+  if {![llength $clock_pin] || [[[$block findInst [get_full_name $register]] getMaster] isBlock]} {
+    continue
+  }
+  set outputs [get_pins -of_objects $register -filter "direction == output"]
+  set before [end_setup $end]
+  set chosen ""
+  foreach master $skew_masters {
+    begin_trial
+    insert_buffer -buffer_cell $master -load_pins $clock_pin -buffer_name skew -net_name skew_net
+    set after [end_setup $end]
+    set launched [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+    set hold [end_hold $end]
+    end_trial -undo
+    if {$launched < $skew_setup_margin || $hold < $skew_hold_margin || $after <= $before} {
+      continue
+    }
+    if {$chosen eq "" || $after > [lindex $chosen 1]} {
+      set chosen [list $master $after]
+    }
+    if {$after >= $skew_setup_margin} {
+      break
     }
   }
+  if {$chosen ne ""} {
+    insert_buffer -buffer_cell [lindex $chosen 0] -load_pins $clock_pin -buffer_name skew -net_name skew_net
+    incr skewed
+  }
 }
-set late [llength [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
-puts "Hold: $resized cells resized on late outputs, $late outputs late after"
-report_corners "outputs resized"
+puts "Hold: $skewed late registers clocked later by a buffer"
+report_corners "late registers skewed"
 
 # HOLD MISSES
 # An end whose hold slack lies under zero at either corner takes a delay cell ahead of its pin, the
@@ -121,14 +189,6 @@ report_corners "outputs resized"
 # so held port buffers and other loads keep their timing.
 set hold_margin 4.0
 set masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
-
-proc end_hold {pin} {
-  return [get_property $pin slack_min]
-}
-
-proc end_setup {pin} {
-  return [get_property $pin slack_max]
-}
 
 set ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin -unique_paths_to_endpoint] {
@@ -184,6 +244,13 @@ foreach name $ends {
 close $log
 puts "Hold: $padded delay cells added, $left ends that meet hold left under the margin, $unmet ends still under zero"
 report_corners "padded"
+
+# A delay cell at an end slows its setup path too, so ends that the padding left under the skew margin
+# are sized once more.
+set resized [resize_late_ends $skew_setup_margin]
+set late [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $skew_setup_margin]]
+puts "Hold: $resized cells resized on ends under $skew_setup_margin ps after padding, $late ends under it after"
+report_corners "padded and resized"
 
 # ROUTE THE CHANGES
 detailed_placement
