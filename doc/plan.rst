@@ -769,7 +769,10 @@ wire, so their arrivals follow each other from corner to corner. The mean arriva
 registers must stay within about 20 ps of the partitions' at both the slow and the fast corner.
 
 No delay cell is placed on a clock branch to meet a data path's hold. Hold is met with delay cells
-on the data paths.
+on the data paths. The other way round, the top's hold stage may clock a register that misses setup
+on the sign-off extraction later by a small buffer at its own clock pin, where the paths that it
+launches keep 10 ps of setup and its own hold keeps 20 ps. In the build of commit 1a29375, 33 of
+stage B's registers taken from ``dec_ready`` have one.
 
 In the final build the spine hung below one RVT buffer at the centre tap, through three delay
 buffers that the eco stage added for the hold of the ``dm_`` inputs, and about ten levels of RVT

@@ -268,6 +268,33 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      -
+   * - top_closure, partition inputs trimmed to the chains ahead of registers (18b0e70)
+     - dint_channel
+     - eco
+     - +20.7 ps
+     - 0
+     - +5.6 ps fast
+     -
+     - 0
+     -
+   * - top_closure, stage B's load terms kept alone (a trial not taken)
+     - dint_top
+     - eco
+     - -96.9 ps
+     - -134 ns
+     - +8.2 ps fast
+     -
+     - 0
+     -
+   * - top_closure, stage B's kept nets and the trimmed partition, late ends sized and skewed (1a29375), on the sign-off extraction
+     - dint_top
+     - hold
+     - +10.0 ps
+     - 0
+     - +4.8 ps fast
+     -
+     - 0
+     -
 
 Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``,
 ``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``top_ir.rst``,

@@ -179,3 +179,131 @@ at the slow corner against the 38 ps that the earlier capture costs: about 19 ps
 delay cells' larger spread between the corners (2.4 times). That would leave the worst ``dm_`` path
 near -36 ps, so it is a step, not the closure. This is estimated from the reports, not run; it
 changes the partition's clock tree and needs both levels rebuilt and signed off again.
+
+That step was not taken. The section below found the larger cause inside the partition's view.
+
+Input padding, stage B's load and the late ends
+-----------------------------------------------
+
+The sign-off timing of the layout of commit 36687eb missed setup on two groups, not one: the
+demapper inputs (184 endpoints, worst -57.5 ps from ``dm_data[227]``) and ``dec_ready`` into stage B
+(1,475 endpoints, worst -48.9 ps on ``group_pick`` and ``out_part`` of port 2). We fixed each at its
+cause and then closed the rest on the sign-off extraction.
+
+**Partition input padding.** The partition's slow view put a setup arc of 122.5 ps at
+``dm_data[59]``. The head register's path there runs through the input buffer, the load select and
+five delay cells (183 ps at the slow corner), with 78.9 ps of hold left at the fast corner. The
+cells stand after the load select, where they serve the pin and the skid entry, and the eco stage's
+trim had followed only the input's own net, so it never saw them. The trim now also takes the chain
+that ends at each input register's data pin, and it covers the configuration, reset and
+``cw_ready`` inputs too, since the views' session read ``cfg_profiles[10]`` 16 ps worse than the eco
+stage and the view's minimum period then exceeded the clock period (700.7 ps). Repair in the eco
+stage sees the demapper inputs with 100 ps less of their window, the part that the top spends on the
+port buffer, its delay cells and the budget's derates; the views keep the SDC's budget. The trim took
+442 cells (173 before). The partition ends at +20.7 ps setup and +5.6 ps hold in the eco stage, and
+its sign-off timing passed (36 of 36 items).
+
+.. list-table:: Partition view arcs at the pins (ps)
+   :header-rows: 1
+
+   * - Pin
+     - Setup, slow, before
+     - Setup, slow, after
+     - Hold, fast, before
+     - Hold, fast, after
+   * - ``dm_data[59]``
+     - 122.5
+     - -30.3
+     - 89.0
+     - 89.1
+   * - ``dm_count[0]``
+     - 107.6
+     - -25.5
+     - 87.8
+     - 88.0
+   * - ``dm_valid``
+     - 125.0
+     - 18.9
+     - 7.6
+     - 46.5
+   * - ``dm_header``
+     - 110.9
+     - 20.0
+     - 45.2
+     - 59.0
+   * - ``cfg_profiles[10]``
+     - 23.7
+     - -49.5
+     - 46.3
+     - 81.4
+   * - ``core_rst_n``
+     - 13.2
+     - -13.2
+     - 56.5
+     - 66.0
+
+Setup arcs are the largest entry of the view's table and hold arcs the smallest. The hold arcs grew
+where a trimmed chain had served the short path as well, and the top now pads those inputs in its
+strips and in the spine. The top's hold cells went from 4.06% to 5.70% of its cell area.
+
+**Stage B's load.** Synthesis had built each group's load from ``dec_ready`` through two OR gates
+(the first with the reset term, shared by all groups) and a buffer tree, so the decoder's ready
+crossed two gates and the long wire from the north pins before reaching each bit's select. In the
+RTL the next states for a taken and a held word, each group's next word, its load terms from flops and
+its load are now kept nets (commit a7e1c93). A first try kept only the load terms: synthesis then
+merged the select into a per-bit OA332, and the top read -45.2 ps on global routes after placement
+(-6.3 ps before) and -96.9 ps after routing, so that form was dropped. With all four kept, placement
+read -4.0 ps on global routes and the eco stage met setup on its own extraction.
+
+**Late ends on the sign-off extraction.** With both changes and a setup margin of 15 ps in the top's
+eco repair, the eco stage ended at +4.7 ps, and the hold stage read -5.8 ps on the sign-off
+extraction, on ``dec_ready`` into stage B's ``group_pick`` copies. These registers are clocked about
+20 ps ahead of the mean at the slow corner and launch paths with 50 ps or more to spare. The hold
+stage now sizes every function on the late paths, gives each register under a 10 ps margin a small
+clock buffer where its launched paths keep the margin and its own hold keeps 20 ps (33 registers),
+and sizes once more after its hold padding. Without the margin, the ends that read +0.4 ps in the
+stage read -5.5 ps at sign-off (12 endpoints), as the new clock wires had no parasitics yet, and flat
+timing read -2.9 ps on one ``out_part`` end behind a hold cell.
+
+.. list-table:: Top, slow corner
+   :header-rows: 1
+
+   * - Run
+     - Eco stage, own extraction
+     - Hold stage, sign-off extraction
+     - Sign-off timing
+     - Flat setup, own extraction
+   * - layout of 36687eb
+     - -44.7 ps (TNS -19.2 ns)
+     - -54.0 ps
+     - -57.5 ps, 1,659 endpoints
+     - -48.8 ps
+   * - load terms kept alone (not taken)
+     - -96.9 ps (TNS -134 ns)
+     - not run
+     - not run
+     - not run
+   * - all four kept, demapper chains trimmed
+     - 0.0 ps
+     - -12.6 ps
+     - -13.5 ps, 43 endpoints; view minimum period -3.2 ps
+     - not run
+   * - every input trimmed, eco margin 15 ps
+     - +4.7 ps
+     - -5.8 ps
+     - not run
+     - not run
+   * - late ends sized and skewed, no margin
+     - +4.7 ps
+     - +0.4 ps
+     - -5.5 ps, 12 endpoints
+     - -2.9 ps
+   * - margin 10 ps, sized again after padding (1a29375)
+     - +4.7 ps
+     - +10.0 ps
+     - met, slack 42 of 42 items
+     - +6.5 ps
+
+The last row's flat timing also met hold (+8.4 ps at the fast corner), skew (113.6 ps) and insertion
+(527.9 ps), all on the project's own extraction. The runs were at 8 threads in the working build; the
+clean-checkout sign-off of commit 1a29375 is in ``release_1_1.rst``.
