@@ -147,7 +147,8 @@ check-flat-timing-top: $(call flat_figures,dint_top)
 # The same flat sessions, read with the parasitics that the sign-off command extracted for each level in
 # its last whole run (build/signoff/LEVEL/parasitics) in place of laypnr's own. The sign-off extraction
 # gives the top's long trunk runs more delay, so both sets of figures are judged; their keys read
-# flat_signoff_rc. A level without a sign-off extraction fails the check.
+# flat_signoff_rc. A level without a sign-off extraction fails the check. The copied SPEF is held old so
+# that make does not extract it again, so the figures are removed and always timed anew.
 SIGNOFF_RC_MEASURE := $(BUILD)/measure_signoff_rc
 SIGNOFF_RC_FIGURES = $(subst $(MEASURE)/,$(SIGNOFF_RC_MEASURE)/,$(call flat_figures,dint_top))
 SIGNOFF_RC_KEEP := $(foreach level,dint_top dint_channel,-o $(SIGNOFF_RC_MEASURE)/$(level)/$(level).spef -o $(SIGNOFF_RC_MEASURE)/$(level)/$(level).v)
@@ -160,6 +161,7 @@ check-flat-timing-signoff-rc: $(BUILD)/dint_channel/final/dint_channel.odb $(BUI
 	    || { echo "FAIL  the sign-off extraction of $$level is older than its final layout"; exit 1; }; \
 	  cp $(BUILD)/signoff/$$level/parasitics/SS.spef $(SIGNOFF_RC_MEASURE)/$$level/$$level.spef; \
 	done
+	rm -f $(SIGNOFF_RC_FIGURES)
 	$(MAKE) $(SIGNOFF_RC_KEEP) MEASURE=$(SIGNOFF_RC_MEASURE) $(SIGNOFF_RC_FIGURES)
 	$(PYTHON) scripts/check_flat_timing.py $(SIGNOFF_RC_FIGURES) \
 	  --label flat_signoff_rc --table $(SIGNOFF_RC_MEASURE)/dint_top/insertion.rst \
