@@ -275,7 +275,7 @@ Power
 =====
 
 The block has one supply, ``VDD`` at the kit's 0.7 V typical, with ``VSS``. Its grid is M1 and M2 rails
-under the rows, M5 straps of 0.12 um at a pitch of 10.8 um in the spine and over each partition, and
+under the rows, M5 straps of 0.12 um at a pitch of 5.4 um in the spine and 10.8 um over each partition, and
 M8 and M9 straps of 1.6 um at a pitch of 10.8 um over the whole die, joined to each partition's M5 straps
 by via stacks. The M9 straps are the supply pins, and the chip must feed them from above along their
 length, as the sign-off IR run feeds them.

@@ -740,7 +740,8 @@ stage B reached its far decoder pins over about 310 um. The places above spread 
 of the north band and take the widest buses off the spine.
 
 The top routes signals on M2 to M7 and the clock on M4 to M7. Its rails are on M1 and M2, with M5 straps of 0.12 um at a
-pitch of 10.8 um in the spine and bands. The M8 and M9 straps are 1.6 um wide at a pitch of
+pitch of 5.4 um in the spine and bands (10.8 um until a spine clock buffer midway between two straps
+read 1.77% of static drop on its rails). The M8 and M9 straps are 1.6 um wide at a pitch of
 10.8 um over the whole die, and the M9 straps are the block's supply pins. Via stacks join M8 to
 the M5 straps of every partition.
 

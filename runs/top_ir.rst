@@ -1,7 +1,8 @@
 Top static IR drop
 ==================
 
-The top's grid has rails on M1 and M2 under the spine's rows, M5 straps over the spine and the bands,
+The top's grid has rails on M1 and M2 under the spine's rows, M5 straps over the spine and the bands
+(at a pitch of 10.8 um in the runs below, 5.4 um since commit 1a29375's sign-off run, see the last section),
 and an M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch over the whole die. Over each partition the M8
 straps cross the partition's own M5 straps (0.12 um wide, 10.8 um pitch, 19 for each net), and a stack
 of six cut rows joins them at each crossing. The partition's M5 straps are its supply pins. The

@@ -131,15 +131,25 @@ proc end_setup {pin} {
 
 # LATE REGISTERS
 # A register whose setup lies under skew_setup_margin takes a small clock buffer ahead of its clock
-# pin, where the paths that it launches keep that margin and its own hold keeps skew_hold_margin. On
-# the first layout with stage B's kept nets, the late ends were stage B's control copies taken from
-# dec_ready, clocked about 20 ps ahead of the mean at the slow corner, with 50 ps or more of setup on
-# the paths they launch. The setup margin covers the new clock wires, which have no parasitics until
-# the sign-off command extracts the layout again: at no margin, ends that read +0.4 ps here read
-# -5.5 ps there.
+# pin, where the paths that it launches keep skew_launch_margin, its own hold keeps skew_hold_margin,
+# and its clock comes no later than the latest register's of the top did before. On the first layout
+# with stage B's kept nets, the late ends were stage B's control copies taken from dec_ready, clocked
+# about 20 ps ahead of the mean at the slow corner, with 50 ps or more of setup on the paths they
+# launch. The setup margin covers the new clock wires, which have no parasitics until the sign-off
+# command extracts the layout again: at no margin, ends that read +0.4 ps here read -5.5 ps there.
+# The launch margin and the arrival bound cover flat timing, which read the decoder outputs 15 ps
+# worse than this stage, and whose core skew grew to 124.2 ps where a skewed copy became the latest
+# sink.
 set skew_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set skew_setup_margin 10.0
+set skew_launch_margin 20.0
 set skew_hold_margin 20.0
+set latest_clock 0.0
+foreach pin [all_registers -clock_pins] {
+  if {![[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+    set latest_clock [expr {max($latest_clock, [get_property $pin arrival_max_rise])}]
+  }
+}
 set skewed 0
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_setup_margin] {
   set end [get_property $path endpoint]
@@ -160,8 +170,9 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
     set after [end_setup $end]
     set launched [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
     set hold [end_hold $end]
+    set clock [get_property $clock_pin arrival_max_rise]
     end_trial -undo
-    if {$launched < $skew_setup_margin || $hold < $skew_hold_margin || $after <= $before} {
+    if {$launched < $skew_launch_margin || $hold < $skew_hold_margin || $clock > $latest_clock || $after <= $before} {
       continue
     }
     if {$chosen eq "" || $after > [lindex $chosen 1]} {
@@ -176,7 +187,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
     incr skewed
   }
 }
-puts "Hold: $skewed late registers clocked later by a buffer"
+puts [format "Hold: %d late registers clocked later by a buffer, none after %.1f ps at the slow corner" $skewed $latest_clock]
 report_corners "late registers skewed"
 
 # HOLD MISSES

@@ -9,11 +9,13 @@ set_voltage_domain -power VDD -ground VSS
 
 # SPINE AND BANDS
 # Rails on M1 and M2 under the rows, M5 straps over the spine and the bands, and the M8 and M9 mesh over the
-# whole die, which also feeds the partitions. The M9 straps are the block's supply pins.
+# whole die, which also feeds the partitions. The M9 straps are the block's supply pins. The M5 straps
+# stand 5.4 um apart: at 10.8 um, the rails of a spine clock buffer midway between two straps dropped
+# 1.77% on VDD in the sign-off run of commit 1a29375, against the top's 1.5%.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
