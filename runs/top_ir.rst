@@ -187,3 +187,19 @@ Not run
   under them, so the top's run fails on them until they are removed.
 - The M5 drop between stacks is measured with the partition's run fed at the stack centres, which
   takes the stacks as ideal. It is not part of any sign-off figure.
+
+M5 straps at 5.4 um in the spine
+--------------------------------
+
+The clean-checkout sign-off run of commit 1a29375 read 1.77% of static drop on VDD (12.4 mV, limit
+1.5%) at ``clkbuf_0_clock_spine_row3_out``, a spine clock buffer of row 3 at (244.6, 467.4) um that
+drives 22 loads. Only 11 terminals lay over 1.5%, all on the same M1 and M2 rail within 3 um of that
+buffer, which stood midway between two VDD straps on M5, 5 um from each. The rest of the grid read
+well under 1%. Release 1.0 read 1.04% on the same grid, so the figure depends on where the tree builder
+puts its largest buffers.
+
+The M5 straps of the spine and the bands now stand 5.4 um apart (``flow/top/pdn.tcl``), which halves
+the longest rail run to a strap. On the rebuilt layout the ir check of the sign-off command read
+0.58% on VDD and 0.57% on VSS (``signoff run signoff/dint_top.toml --only timing,ir``), and its timing
+still passed. The denser straps changed placement and the clock tree, and flat timing then moved by a
+few picoseconds (runs/top_closure.rst). The partition's grid is unchanged.

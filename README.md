@@ -90,14 +90,16 @@ changes. `make clean` removes the build.
 
 The RTL is frozen at commit 8ec7948 ("Select the output word on the FIFO count rather than on
 cw_ready"). A later RTL change needs a reason from a report, a review or a failing test, written in its
-commit. Three have been made since: stage B's output gates open on registered state and `dec_ready`
+commit. Five have been made since: stage B's output gates open on registered state and `dec_ready`
 picks load or hold at each bit (the top's setup miss from `dec_ready`, commit 5ee62e4), the
 partition's assertions wait until a reset has been seen (the gate-level runs of the top from a random
 start, commit aa65066), every `dm_` input of the partition lands in a flop at its pin with no
 clock gate enable behind it (the top's setup miss on the `dm_` inputs, commit 72d950c,
 `runs/input_port_registers.rst`), and each decoder port's collector has a first stage for each pair of
 rows and a three-entry stage B (the top's interface timing with balanced clocks, commit ff37755,
-reviewed as in `doc/design_review.rst`).
+reviewed as in `doc/design_review.rst`), and stage B's next states, next words and loads are kept nets,
+so that `dec_ready` passes one gate to each bit's select (the top's sign-off setup miss from
+`dec_ready`, -48.9 ps, commit a7e1c93).
 
 ## Tools
 
