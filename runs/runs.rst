@@ -295,9 +295,18 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      -
+   * - release 1.1 (b9b015a), clean-checkout ``make signoff``, sign-off timing
+     - dint_top
+     - hold
+     - +0.8 ps
+     - 0
+     - +8.2 ps fast
+     -
+     - 0
+     - 79,778
 
 Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``,
-``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``top_ir.rst``,
+``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``top_ir.rst``,
 ``insertion.rst``, ``flat_timing.rst``, ``top_placement.rst``, ``top_route.rst``, ``mutants.rst``,
 ``measurements.rst``, and excerpts of the sign-off reports in ``signoff_excerpts.rst``;
 ``signoff.csv`` holds the sign-off command's recorded figures. Pictures: ``dint_channel_place.png`` and ``dint_top_place.png`` of the placed levels, and

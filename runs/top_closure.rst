@@ -303,7 +303,19 @@ timing read -2.9 ps on one ``out_part`` end behind a hold cell.
      - +10.0 ps
      - met, slack 42 of 42 items
      - +6.5 ps
+   * - M5 straps at 5.4 um, skew held under the latest clock (b9b015a, release 1.1)
+     - +2.8 ps
+     - +1.7 ps
+     - met, +0.8 ps
+     - -0.2 ps, skew 122.1 ps
 
 The last row's flat timing also met hold (+8.4 ps at the fast corner), skew (113.6 ps) and insertion
-(527.9 ps), all on the project's own extraction. The runs were at 8 threads in the working build; the
-clean-checkout sign-off of commit 1a29375 is in ``release_1_1.rst``.
+(527.9 ps), all on the project's own extraction, and on the sign-off SPEFs setup +5.8 ps and skew
+119.5 ps. Its sign-off run then failed the top's static IR drop (1.77%, runs/top_ir.rst), and the
+denser M5 straps that fixed it moved placement and the clock tree. On that layout a skewed copy became
+the latest sink of flat timing (skew 124.2 ps), so the hold stage now keeps a skewed register's clock
+no later than the top's latest before skewing and its launched paths 20 ps. The last row is release
+1.1 (``release_1_1.rst``): both levels pass sign-off, and flat timing misses by 0.2 ps on one decoder
+output and by 2.1 ps of core skew, now between two partition registers, whose own spread (about 97 ps,
+with the always-on RVT trunk late at the slow corner) is most of it. On the sign-off SPEFs it reads
+setup -9.3 ps and skew 130.1 ps. The runs were at 8 threads.

@@ -14,45 +14,44 @@ mesh: the eight partitions in grey, the collector's first stages A0 (red) and A1
 (green), the arbiter and collector control (cyan), the register file and crossings (blue), the counters
 (purple), the relays (magenta), other cells in grey and the hand-placed clock trunk in white.
 
-**Release 1.0 (commit c8d8c7a) is not signed off.** In its clean-checkout run of `make signoff`
-(runs/release_1_0.rst) the partition `dint_channel` reads SIGNOFF PASS on all 27 checks that apply, and
-the top `dint_top` reads SIGNOFF OPEN: 27 checks pass, including DRC, LVS, IR drop, clocks, port
-buffers, gate-level simulation, mutants and coverage, and setup at the slow corner stays open on the
-partitions' `dm_` inputs (-55.5 ps) and on one `dec_data` output (-2.8 ps). The figures below are those
-of that run unless a row names another. Open items stand in `signoff/pending` with their figures and
-reasons.
+**Release 1.1 (commit b9b015a) reads SIGNOFF PASS at both levels.** In its clean-checkout run of
+`make signoff` (runs/release_1_1.rst) the partition `dint_channel` passes all 27 checks that apply and
+the top `dint_top` all 28, including setup and hold at every corner, DRC, LVS, IR drop, clocks, port
+buffers, gate-level simulation, mutants and coverage. Two of the project's own figures still miss,
+both in flat timing at the slow corner: setup by 0.2 ps on one decoder output and core skew by 2.1 ps
+(122.1 ps against 120 ps), and on the sign-off command's SPEFs by 9.3 ps and 10.1 ps. They stand in
+`signoff/pending` with their causes. The top's sign-off setup margin is thin (+0.8 ps). The figures
+below are those of that run unless a row names another.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +12.4 ps at SS, hold +7.6 ps at FF | release 1.0 | met |
-| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup -55.5 ps at SS (1,589 endpoints, TNS -28.5 ns), mostly the `dm_` inputs, and -2.8 ps on one `dec_data` output; hold +3.6 ps at FF | release 1.0; runs/top_closure.rst | not met |
-| Partition port registers within 5% of the period of the mean | 34.9 ps | partition 27.5, 20.1, 29.3 ps at SS, TT, FF; top 13.3, 10.9, 9.6 ps | release 1.0 | met |
-| Insertion delay, block pin to every flop and SRAM | 650 ps | 583.9 ps flat through both levels at the slow corner (105,346 sinks), 422.8 ps at the fast one; 629.2 ps on the sign-off SPEFs (c8d8c7a) | release 1.0, runs/insertion.rst | met |
-| Core skew, flat | 120 ps | 115.9 ps at the slow corner and 94.7 ps at the fast one on the router's extraction, each the exact worst pair; 135.9 and 119.1 ps on the sign-off command's SPEFs (c8d8c7a) | release 1.0; runs/top_closure.rst | met on the router's extraction, not on the sign-off SPEFs |
-| Flat timing across both levels, both modes | setup and hold at least 0 | setup -48.8 ps at the slow corner (TNS -25.6 ns) on the same paths as the top's, hold +19.4 ps slow and +5.5 ps fast, on the router's extraction; on the sign-off command's SPEFs setup -54.7 ps and hold +0.2 and +4.3 ps (c8d8c7a) | release 1.0, runs/flat_timing.rst; runs/top_closure.rst | setup not met |
-| Hold buffers | under 7% of cell area | partition 3.72%, spine 4.06%, whole block 3.78% | release 1.0 | met |
-| Idle standard-cell power | 15% of full load | block 9.57% (15.7 of 164.2 mW), partition 6.55% (1.03 of 15.8 mW) | release 1.0 | met |
-| SLVT share | 35% of cells | 18.8% of 379,954 cells in the final databases (partition 15.9% of 37,783) | release 1.0 (`make check-slvt`) | met |
-| Static IR drop | 3% per rail (1.5% a level) | partition 0.91% on VDD and 0.76% on VSS; top 1.04% on VDD and 1.13% on VSS; at most 1.95% and 1.89% summed at a partition cell (build 5acdb6a, whose IR figures are the same) | release 1.0, runs/top_ir.rst | met |
-| DRC, no class beyond a stock block's | | 0 violations of 258 rules at both levels | release 1.0 | met |
+| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +21.8 ps at SS, hold +7.8 ps at FF | release 1.1 | met |
+| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup +0.8 ps at SS, hold +8.2 ps at FF | release 1.1; runs/top_closure.rst | met |
+| Port registers within 5% of the period of the mean | 34.9 ps | partition 29.1 ps, top 25.4 ps (worst corner) | release 1.1 | met |
+| Insertion delay, block pin to every flop and SRAM | 650 ps | 548.7 ps flat through both levels at the slow corner (105,346 sinks), 394.3 ps at the fast one; 579.3 ps on the sign-off SPEFs | release 1.1, runs/insertion.rst | met |
+| Core skew, flat | 120 ps | 122.1 ps at the slow corner and 99.4 ps at the fast one on the router's extraction, each the exact worst pair; 130.1 and 112.1 ps on the sign-off command's SPEFs | release 1.1; runs/top_closure.rst | not met at the slow corner |
+| Flat timing across both levels, both modes | setup and hold at least 0 | setup -0.2 ps at the slow corner on one decoder output, hold +13.6 ps slow and +8.4 ps fast, on the router's extraction; on the sign-off SPEFs setup -9.3 ps (TNS -45.5 ps) and hold +3.8 and +6.9 ps | release 1.1, runs/flat_timing.rst | setup not met |
+| Hold buffers | under 7% of cell area | spine 4.95%, whole block 3.74% | release 1.1 | met |
+| Idle standard-cell power | 15% of full load | block 9.75% (15.9 of 162.9 mW), partition 6.58% (1.03 of 15.7 mW) | release 1.1 | met |
+| SLVT share | 35% of cells | 18.6% of 380,442 cells in the final databases (partition 16.0% of 37,583) | release 1.1 (`make check-slvt`) | met |
+| Static IR drop | 3% per rail (1.5% a level) | partition 0.91%, top 0.58% (worst rail each) | release 1.1, runs/top_ir.rst | met |
+| DRC, no class beyond a stock block's | | 0 violations at both levels | release 1.1 | met |
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
 | Throughput, eight channels | 7.9 subcarriers a cycle | 7.993 | bench run `workload` | met |
 | Codeword transfer | 225 cycles | 225 | bench runs with `dec_ready` high | met |
-| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | partition 26 of 30 and 18 of 20; top 27 of 30 (one more proved equivalent) and 14 of 20 | release 1.0, runs/mutants.rst | met |
-| Equivalence of the final netlists with the RTL | | both levels EQUIVALENT, as a chain of two proved steps (synthesized netlist against the RTL, final netlist against the synthesized one) | release 1.0 (`make equiv-final`) | met |
-| Coverage (sign-off bar 90% of lines and branches) | | 100% of lines and branches at both levels | release 1.0 | met |
-| Partition outline | about 1.5:1 at 62% | 200.070 by 133.920 um, 26,793 um2, 1.49:1, 61.7% at the floorplan | release 1.0 (`make check-floorplan-channel`) | met |
-| Channels between partitions | at most 10 um | 8.64 um | release 1.0 (`make check-floorplan-top`) | met |
+| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | partition 26 of 30 and 18 of 20; top 27 of 30 and 14 of 20 | release 1.1, runs/mutants.rst | met |
+| Equivalence of the final netlists with the RTL | | both levels EQUIVALENT (synthesized netlist against the RTL, final netlist against the synthesized one) | sign-off equiv in release 1.1; `make equiv-final` in the CI rehearsal of b9b015a | met |
+| Coverage (sign-off bar 90% of lines and branches) | | 100% of lines and branches at both levels | release 1.1 | met |
+| Partition outline | about 1.5:1 at 62% | 200.070 by 133.920 um, 26,793 um2, 1.49:1, 61.7% at the floorplan | release 1.1 (`make check-floorplan-channel`) | met |
+| Channels between partitions | at most 10 um | 8.64 um | release 1.1 (`make check-floorplan-top`) | met |
 
 ## Releases
 
-- **1.0**, commit c8d8c7a (tag v1.0), 2026-12-25: one `make signoff` at 8 threads from a clean clone
-  (runs/release_1_0.rst). Not signed off: the top's setup at the slow corner is open, as above.
-  `signoff run --release` was not run, since the top does not read SIGNOFF PASS.
-
-Since release 1.0, the top's hold stage also resizes the buffers on late decoder outputs (commit
-36687eb; a timing run of the sign-off command then reads output setup met and setup -57.5 ps), and
-the flat figures are judged on the sign-off command's SPEFs as well. These are not part of release 1.0.
+- **1.1**, commit b9b015a, 2026-12-25: one `make signoff` at 8 threads from a clean clone
+  (runs/release_1_1.rst). SIGNOFF PASS at both levels; the own flat timing misses as above.
+  `signoff run --release` has not been run on it.
+- **1.0**, commit c8d8c7a (tag v1.0), 2026-12-25: not signed off, as the top's setup at the slow corner
+  was open (runs/release_1_0.rst).
 
 ## Building and testing
 
