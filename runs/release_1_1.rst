@@ -14,8 +14,8 @@ The run
   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
 
 It started at 16:28 UTC on 2026-12-25. Both levels were synthesized, laid out to GDS and signed off in
-that run, the partition by 17:09 and the top by 18:15; the own checks followed. ``make`` exits non-zero,
-since flat timing misses its targets. ``runs/signoff.csv`` holds the figures that the run recorded.
+that run, the partition by 17:09 and the top by 18:15; the own checks followed until 18:37. ``make``
+exits non-zero, since flat timing misses its targets. ``runs/signoff.csv`` holds the figures that the run recorded.
 A CI rehearsal (``.ci/run`` on a clean clone of the same commit, empty HOME) ran beside it and passed.
 
 Verdicts
@@ -117,9 +117,13 @@ Own checks
    * - ``check-scan``
      - pass: the routed netlists shift through all 4 chains of the partition and all 37 of the top
 
-``equiv-final`` and ``handoff`` were still running when this record was written; the equivalence of
-both levels' final netlists with the RTL is also part of each level's sign-off (``equiv``, passed),
-and ``equiv-final`` passed in the CI rehearsal of the same commit.
+   * - ``equiv-final``
+     - pass: both levels EQUIVALENT, synthesized netlist against the RTL and final netlist against
+       the synthesized one
+   * - ``handoff``
+     - pass: the hand-off views and manifests of both levels
+
+``make`` ended with status 2 at 18:37 UTC, from the two flat timing checks alone.
 
 What changed since release 1.0
 ------------------------------

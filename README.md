@@ -47,7 +47,7 @@ below are those of that run unless a row names another.
 
 ## Releases
 
-- **1.1**, commit b9b015a, 2026-12-25: one `make signoff` at 8 threads from a clean clone
+- **1.1**, commit b9b015a (tag v1.1), 2026-12-25: one `make signoff` at 8 threads from a clean clone
   (runs/release_1_1.rst). SIGNOFF PASS at both levels; the own flat timing misses as above.
   `signoff run --release` has not been run on it.
 - **1.0**, commit c8d8c7a (tag v1.0), 2026-12-25: not signed off, as the top's setup at the slow corner
