@@ -336,12 +336,19 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-estimate_parasitics -placement
 
 # TAP BALANCE
 # Each tap buffer is resized to bring its registers nearest the median arrival of all taps. The
 # late arrival at the slow corner is the measure, since it is quick to update after each swap.
-# A tap output slower than 60 ps at the slow corner is not taken.
+# A tap output slower than 60 ps at the slow corner is not taken. The wires are estimated from a
+# global route with the route stage's layers: on estimates from placement, the taps beside the
+# centre buffers came out up to 40 ps ahead of those in the pin channels once routed (build of
+# commit b9b015a, tap outputs from 207.6 to 248.3 ps at the slow corner), since placement reckons
+# neither the detours of the branch wires up the channels nor the load of the routed trunk.
+set_routing_layers -signal M1-M5 -clock M4-M5
+set_global_routing_layer_adjustment M1-M5 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
 proc sample_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {

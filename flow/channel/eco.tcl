@@ -322,7 +322,10 @@ dict for {first chain} $chains {
 }
 if {[llength $removed]} {
     remove_buffers {*}$removed
+    # An upstream cell may itself be a delay cell that another chain took out; remove_buffers has
+    # then dropped the wires of the nets that it changed.
     foreach name [lsort -unique $upstream] {
+        if {[$block findInst $name] eq "NULL"} continue
         set wire [[[[$block findInst $name] findITerm Y] getNet] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
