@@ -165,10 +165,24 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # padded in the rows of the outer strips, behind their port buffers. The setup margin covers the
 # sign-off command's extraction, which read the dec_ready paths into stage B 13.5 ps worse than this
 # stage's own, where they had met setup with nothing to spare.
+# The decoder outputs are repaired against a window dec_flat_share shorter than the SDC's 315 ps. Their
+# budget counts from the register nearest the mean clock arrival. Here that is a spine register, which
+# shares the trunk and a row's spine branch with stage B; in flat timing it is a partition register,
+# which shares only the trunk's first stages, so the derates of the rest count against the path. On the
+# top built against the partition of commit 9773119 flat timing read dec_data[889] -21.0 ps against a
+# reference register of partition 2 with 15.9 ps of common path credit, where this stage's reference, a
+# stage A register in row 2, had 45.0 ps. The hold stage judges these outputs with the same share.
+# The budget is set back afterwards, so the checks below read the SDC's.
+set dec_flat_share 30
+set decoder_outputs [get_ports {dec_valid* dec_first* dec_last* dec_channel* dec_profile* dec_data*}]
+set decoder_outside [at_mean_arrival core_clk]
+set_output_delay {*}$decoder_outside -max [expr {315 + $dec_flat_share}] $decoder_outputs
 set_false_path -hold -from [get_ports dec_ready*]
 repair_routed_timing -rounds 4 -setup_margin 15 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 unset_path_exceptions -hold -from [get_ports dec_ready*]
+report_corners "repaired with the flat share off the decoder outputs"
+set_output_delay {*}$decoder_outside -max 315 $decoder_outputs
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners "repaired"
 

@@ -42,6 +42,16 @@ foreach scene {slow fast} {
 }
 report_corners "sign-off parasitics"
 
+# DECODER OUTPUTS
+# Sized, skewed and padded against the window dec_flat_share shorter than the SDC's, as in the ECO stage,
+# since flat timing counts their budget from a partition register with less common clock path. The
+# budget is set back before the last report.
+set dec_flat_share 30
+set decoder_outputs [get_ports {dec_valid* dec_first* dec_last* dec_channel* dec_profile* dec_data*}]
+set decoder_outside [at_mean_arrival core_clk]
+set_output_delay {*}$decoder_outside -max [expr {315 + $dec_flat_share}] $decoder_outputs
+report_corners "flat share off the decoder outputs"
+
 # The fill gives way to the new cells, and the global routes follow the changes.
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -138,8 +148,8 @@ proc end_setup {pin} {
 # launch. The setup margin covers the new clock wires, which have no parasitics until the sign-off
 # command extracts the layout again: at no margin, ends that read +0.4 ps here read -5.5 ps there.
 # The launch margin and the arrival bound cover flat timing, which read the decoder outputs 15 ps
-# worse than this stage, and whose core skew grew to 124.2 ps where a skewed copy became the latest
-# sink.
+# worse than this stage before the flat share above, and whose core skew grew to 124.2 ps where a skewed
+# copy became the latest sink.
 set skew_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set skew_setup_margin 10.0
 set skew_launch_margin 20.0
@@ -261,6 +271,7 @@ report_corners "padded"
 set resized [resize_late_ends $skew_setup_margin]
 set late [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $skew_setup_margin]]
 puts "Hold: $resized cells resized on ends under $skew_setup_margin ps after padding, $late ends under it after"
+set_output_delay {*}$decoder_outside -max 315 $decoder_outputs
 report_corners "padded and resized"
 
 # ROUTE THE CHANGES
