@@ -22,7 +22,7 @@ budgets.
 Codeword format
 ===============
 
-We use these definitions in the specification, the reference model and the testbench.
+These definitions hold in the specification, the reference model and the testbench.
 
 - A soft bit is a 6-bit two's complement LLR. A positive value means that the bit is more likely 0.
 - A codeword has 16200 positions. Positions 0 to 14399 are information bits and 14400 to 16199
@@ -260,7 +260,7 @@ five stored words have left. Five is therefore the smallest depth without a gap,
 pointers and the output register's gate.
 
 A channel streams one codeword at a time, so it delivers at most one codeword in about 230 cycles.
-A codeword shorter than that in beats holds the demapper back, and we count it as contended.
+A codeword shorter than that in beats holds the demapper back, and counts as contended.
 
 Commit, errors and filtering
 ----------------------------
@@ -888,7 +888,7 @@ Latency
 -------
 
 The specification allows 14 cycles from a codeword's last soft bit at a partition input to its
-first word at a decoder port without contention. We count a codeword as without contention when a
+first word at a decoder port without contention. A codeword counts as without contention when a
 decoder port is free and the other slot of its channel holds no codeword. Edges count from the edge
 that accepts the beat holding the last soft bit, and that beat is taken to find the input queue
 otherwise empty, as it does in a steady stream.
@@ -1198,7 +1198,7 @@ Hold
 A partition has about 1,100 SRAM input pins, each needing 50 ps of hold at every corner. A clock
 lead for the macros would grow from about 35 ps at the fast corner to 70 ps at the slow one and use
 up the partition's skew budget. The SRAM clock pins are therefore balanced with the registers and
-the hold is met with delay cells, two or three per pin, which we estimated at about 3% of cell area.
+the hold is met with delay cells, two or three per pin, estimated at about 3% of cell area.
 All hold buffers must stay under 7% of cell area. Hold repair after the partition's tree added 5,026
 cells, 5.8% of its cell area (runs/channel_route.rst).
 
@@ -1229,7 +1229,7 @@ figures are from synthesis and placement without a clock tree or hold repair.
 
 The collector of this plan adds A1, four slices of 880 data flops (a first stage leaves out the top
 channel bit, which stage B adds from its source), and a third entry of 441 flops in each stage B,
-5,284 data flops in all, while stage B's select shrinks from five ways to two. We had expected the
+5,284 data flops in all, while stage B's select shrinks from five ways to two. The plan had expected the
 spine to synthesize to about 43,000 cells and 15,500 registers. Synthesis of this collector
 (``make synth-top`` on commit ff37755, with the partition views of the final build) gives 52,446
 cells and 15,872 registers besides the eight partitions, with 224 clock gates. The final build's

@@ -103,7 +103,7 @@ channels. The cause lay in the channels: the placer packed the fenced registers 
 45 um of each channel, more densely still at 0.62, so every write wire ran up past the read
 registers to pins 39 to 76 um up. Only at 1.40:1, where the narrower channels
 let the registers spread over 63 um, did the channels clear, and that outline routed clean in 138 s.
-It sits at the low end of the floorplan check (1.4 to 1.6), so we kept looking.
+It sits at the low end of the floorplan check (1.4 to 1.6), so the search went on.
 
 Attempt 3 placed the channels' cells from their pins. After global placement, each fenced cell is
 moved to the height of the macro pins it serves, a write register beside its own macro's pin and a

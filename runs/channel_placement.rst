@@ -41,6 +41,6 @@ with the adder in two halves, counts information chunks modulo 4 and takes (1440
 header, keeps a registered one-hot writer select for each 128-bit slice, and registers the 216 lane
 clock-gate enables. No cycle was added.
 
-The slack before repair moves by up to 100 ps between netlists that differ only in names, so we judge
-RTL changes by the worst paths they remove rather than by that figure. The worst paths left end at the
+The slack before repair moves by up to 100 ps between netlists that differ only in names, so RTL
+changes are judged by the worst paths they remove rather than by that figure. The worst paths left end at the
 write-data registers, whose staging lanes the placer leaves 42 to 53 um from their pin channel.

@@ -43,14 +43,14 @@ threads. Figures are at the slow corner unless named, extracted after routing.
 
 The first routes failed at the mouths of the pin channels. The placer filled the channels between the
 SRAMs with logic, so 992 nets had to cross a mouth of 811 tracks, and about 550 SRAM data nets cross
-each mouth in any case. We fenced each channel to hold only the registers on its two SRAMs' data pins,
+each mouth in any case. Each channel was then fenced to hold only the registers on its two SRAMs' data pins,
 held back a quarter of each layer from the global router, opened M1 to signals and lowered the outline
 to 60%, which brought the violations to 1,000.
 
 The RTL's timing work then added a registered writer select for each 128-bit slice and a control
 register for each macro. With the same flow the global route already read -221.9 ps after repair,
 and detailed routing ended with 29,413 violations after 645 s. Hold repair ran before the detailed
-route, which then moved the fenced nets, so hold is missed as well. We have not found the cause yet.
+route, which then moved the fenced nets, so hold is missed as well. The cause is not known yet.
 The likely one is the fence: the new slice registers belong beside their macro's pins, and the fence
 of each channel takes only the registers that the old RTL had there.
 

@@ -25,7 +25,7 @@ SLVT where paths need it, registers kept by name.
 
 The partition came out about 15% under plan. The plan counted a hold multiplexer on each of the
 6,480 staging flops, and the RTL gates each staging lane's clock instead (216 lane gates), which
-removes them. We corrected the planned partition size in the design plan to about 30,000 cells. With
+removes them. The planned partition size was corrected in the design plan to about 30,000 cells. With
 the eight partitions the block holds about 330,000 placed cells, against about 315,000 planned. The
 sign-off size check counts against the 70,000 cells of each level's locked limits, which both meet
 with room.

@@ -18,7 +18,7 @@ before the change (commit 0d7abf3, ``make THREADS=2 synth-channel``, then
 Fix
 ---
 
-We changed the input queue so that every ``dm_`` input lands in a flop at the pin (commit
+The input queue was changed so that every ``dm_`` input lands in a flop at the pin (commit
 72d950c):
 
 - The head register loads whenever it is free and ``dm_ready`` is high, and the skid register

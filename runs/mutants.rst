@@ -38,7 +38,7 @@ first-word path), a one-bit codeword committed just as the reader starts (slot o
 while every channel holds codewords (reset pipeline), a sweep of every profile-mask bit of every
 channel (configuration relay) and a counter driven past 65,535 (carry into the upper half).
 
-The survivors left change no port, and we list them with the reason:
+The survivors left change no port, and are listed with the reason:
 
 - a lane clock gate's reset term, for a lane register that has no reset and is rewritten before it
   is read or sits in a restored position;
@@ -81,7 +81,7 @@ The whole sign-off runs of build 0d7abf3 gave the same counts: the partition 26 
 Survivors of the frozen RTL
 ---------------------------
 
-We ran the check again on commit 0d7abf3, with ``signoff run signoff/dint_channel.toml --only
+The check ran again on commit 0d7abf3, with ``signoff run signoff/dint_channel.toml --only
 lock,design,bench,mutants -j 2`` and the same for ``signoff/dint_top.toml``, each with its own
 ``--out``. The draw was the one of build 0d7abf3. The run after the new case is commit bc8ac4b
 with ``--only lock,design,bench,mutants,coverage -j 2``. Both runs fail ``lock`` only, because the
@@ -115,8 +115,8 @@ have yet.
 No new case kills a survivor. Each one changes no port, or changes one only in a state that the
 design never reaches, as listed below. The exception is 97 at the top, which needs 2^30 events.
 
-To check the reachability arguments we built a copy of the RTL outside the repository with counters
-in the bank writers, the gearbox and the reader, and ran the twelve runs of commit bc8ac4b on it, with
+To check the reachability arguments, a copy of the RTL outside the repository was built with counters
+in the bank writers, the gearbox and the reader, and the twelve runs of commit bc8ac4b ran on it, with
 the new case swept over header distances of 0 to 9 cycles (stops occur at 0 to 3). The copy is not
 kept, and the bench itself reads only ports.
 

@@ -187,8 +187,8 @@ Input padding, stage B's load and the late ends
 
 The sign-off timing of the layout of commit 36687eb missed setup on two groups, not one: the
 demapper inputs (184 endpoints, worst -57.5 ps from ``dm_data[227]``) and ``dec_ready`` into stage B
-(1,475 endpoints, worst -48.9 ps on ``group_pick`` and ``out_part`` of port 2). We fixed each at its
-cause and then closed the rest on the sign-off extraction.
+(1,475 endpoints, worst -48.9 ps on ``group_pick`` and ``out_part`` of port 2). Each was fixed at its
+cause, and the rest was then closed on the sign-off extraction.
 
 **Partition input padding.** The partition's slow view put a setup arc of 122.5 ps at
 ``dm_data[59]``. The head register's path there runs through the input buffer, the load select and

@@ -11,7 +11,7 @@ specification's 3% is shared as 1.5% for the top and 1.5% for the partition.
 How the sign-off models the top
 -------------------------------
 
-We rebuilt the voltage of every node from the run's ``ir/VDD.current.csv`` and the grid's resistors
+The voltage of every node was rebuilt from the run's ``ir/VDD.current.csv`` and the grid's resistors
 (``scripts/grid_resistors.tcl`` on the run's ``layout/final.odb``, then ``scripts/ir_by_layer.py``).
 The rebuilt terminal voltages agree with ``ir/VDD.voltage.csv`` within 0.03 mV. Three points decide
 the figure:
@@ -125,7 +125,7 @@ Results
      - 3%
 
 With the pieces, the M5 between two stacks is counted at neither level, since the partition's run
-feeds its straps whole and the top's run ties the pieces together. To measure it we ran the partition
+feeds its straps whole and the top's run ties the pieces together. To measure it, the partition ran
 with its feeds at the top's stack centres instead (``power.sources``), for the two rows whose strap ends
 lie furthest from a stack (7.4 and 9.9 um, and 9.6 and 7.7 um). The partition then reads 1.27% on VDD in
 both rows, and 1.14% and 1.25% on VSS, against 1.05% and 1.00% with whole straps. Adding the top's drop
