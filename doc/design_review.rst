@@ -80,15 +80,17 @@ First review
        derate adds about 40 ps, so 20 + 70 + 40 = 130 ps against 120.
      - medium
      - Skew split as 20 ps at the top and 50 ps inside a partition.
-     - Skew of the partition's tree, in the Design plan, section Clocking. The flat skew
-       measurement is still open until the top's tree is built.
+     - Skew of the partition's tree, in the Design plan, section Clocking. Flat skew in release 1.2:
+       110.6 ps at the slow corner on the router's extraction and 116.7 ps on the sign-off SPEFs
+       (``make measure-top``, runs/release_1_2.rst).
    * - R9
      - An SRAM clock lead of 35 ps for hold at the fast corner becomes about 70 ps at the slow one
        and uses the partition's skew budget.
      - medium
      - SRAM clock pins are balanced with the registers and the hold is met with delay cells.
-     - Hold cells of the partition's tree, in the Design plan, section Hold. The flat skew
-       measurement is still open until the top's tree is built.
+     - Hold cells of the partition's tree, in the Design plan, section Hold. Flat skew and hold in
+       release 1.2: 110.6 ps and +9.2 ps at the slow corner, 96.1 ps and +7.3 ps at the fast one
+       (``make measure-top``, runs/release_1_2.rst).
    * - R10
      - A 210 um macro row at 1.5:1 needs 7,000 um2 of cells for 62%, and the estimate is near
        5,000 um2.
@@ -307,16 +309,19 @@ Review of the crossbar change
      - The row 0 to A0 hop is 304 um from the far corner of the region, not 273 um along the centre
        line, which leaves -12.5 ps.
      - medium
-     - The collector is placed without regions (runs/top_closure.rst). Not closed: partition to
-       spine reads -17.8 ps on ``cw_data`` of row 0 into A0.
-     - ``make interface-slack``; listed in signoff/pending
+     - The collector is placed without regions (runs/top_closure.rst). Partition to spine reads
+       +21.5 ps at the slow corner on the final build of release 1.2 (``cw_data`` of partition 7 into
+       A1), and the top's sign-off timing passes.
+     - ``make interface-slack``; sign-off timing
    * - X6
      - The hop budgets leave out each register's offset from its branch mean, the gap between spine
        branches and the flops' measured timing, which takes A0 to B and ``dec_ready`` negative.
      - medium
      - The spine branches are balanced to the partitions of their row and the trunk's halves to each
-       other at both corners. Not closed: ``dec_data`` reads -26.0 ps.
-     - flat timing (``make measure-top``) and ``make interface-slack``; listed in signoff/pending
+       other at both corners, and the top repairs the decoder outputs with a 30 ps share for flat
+       timing. In release 1.2 ``dec_data`` reads +58.0 ps in the top's own timing, and flat setup
+       +3.6 ps at the slow corner (+11.3 ps on the sign-off SPEFs).
+     - flat timing (``make measure-top``) and ``make interface-slack``
    * - X7
      - The spine's tracks would be over 100% where A0's outputs and row 2's buses pass.
      - medium
@@ -326,8 +331,10 @@ Review of the crossbar change
    * - X8
      - The flat skew budget leaves no margin, and the partition's own spread is over its share.
      - medium
-     - Not closed: flat skew reads 134.3 ps at the slow corner.
-     - ``make measure-top``; listed in signoff/pending
+     - The partition's taps are sized on wires estimated from a global route. Flat skew reads
+       110.6 ps at the slow corner in release 1.2, and 116.7 ps on the sign-off SPEFs, 3.3 ps inside
+       the limit (runs/top_closure.rst, section "The partition's clock spread").
+     - ``make measure-top``
    * - X9
      - The partition's starting utilization is below the specification's 62%.
      - high

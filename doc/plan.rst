@@ -846,6 +846,9 @@ with derates is over its share, so the flat skew stays near the limit even with 
 Release 1.0, with the spine on the row taps, measured insertion 583.9 ps and 422.8 ps and flat skew
 115.9 ps and 94.7 ps on the router's extraction; on the sign-off command's SPEFs, which give the
 trunk's straight runs more delay, the skew is 135.9 ps at the slow corner (runs/top_closure.rst).
+Release 1.2, with the partition's taps sized on wires estimated from a global route, measured insertion
+551.0 ps and 401.3 ps and flat skew 110.6 ps and 96.1 ps on the router's extraction, and skew 116.7 ps
+at the slow corner on the sign-off command's SPEFs (runs/release_1_2.rst).
 
 Inside a partition the tree is built by hand above its leaves. A root buffer beside the root gate
 drives two centre buffers, ten branch buffers along the middle of the band and 70 taps of at most
@@ -854,8 +857,10 @@ registers within 18 um, and each copy drives its registers directly; registers w
 their own take a leaf buffer. The always-on registers have a trunk of their own from the clock
 pin. Each pin channel has a tap halfway up, fed from the branch below it, and a buffer beside its
 two SRAM clock pins. The tree builder then works only below the taps, with a skew bound of 30 ps,
-and each tap is sized towards the median arrival. The trunk of the gated tree is SLVT, which takes
-about 70 ps off the insertion; registers, gates and leaf buffers stay RVT.
+and each tap is sized towards the median arrival on wires estimated from a global route, which see
+the branch wires' detours up the pin channels that estimates from placement miss. The trunk of the
+gated tree is SLVT, which takes about 70 ps off the insertion; registers, gates and leaf buffers stay
+RVT.
 
 .. list-table::
    :header-rows: 1

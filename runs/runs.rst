@@ -304,9 +304,38 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      - 79,778
+   * - top_closure, partition taps balanced on global routes, top built against the new views
+       (9773119), flat timing
+     - dint_top
+     - hold
+     - -27.3 ps flat
+     - -180.5 ps flat
+     - +9.2 ps slow, flat
+     -
+     - 0
+     -
+   * - release 1.2 (67e5107), clean build, sign-off timing
+     - dint_channel
+     - eco
+     - +12.3 ps
+     - 0
+     - +3.8 ps typical
+     -
+     - 0
+     - 37,511
+   * - release 1.2 (67e5107), clean build, sign-off timing; decoder outputs with the flat share
+       (c7c43a2)
+     - dint_top
+     - hold
+     - +18.9 ps
+     - 0
+     - +1.7 ps fast
+     -
+     - 0
+     - 79,080
 
 Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``,
-``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``top_ir.rst``,
+``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``top_ir.rst``,
 ``insertion.rst``, ``flat_timing.rst``, ``top_placement.rst``, ``top_route.rst``, ``mutants.rst``,
 ``measurements.rst``, and excerpts of the sign-off reports in ``signoff_excerpts.rst``;
 ``signoff.csv`` holds the sign-off command's recorded figures. Pictures: ``dint_channel_place.png`` and ``dint_top_place.png`` of the placed levels, and

@@ -308,6 +308,12 @@ timing read -2.9 ps on one ``out_part`` end behind a hold cell.
      - +1.7 ps
      - met, +0.8 ps
      - -0.2 ps, skew 122.1 ps
+   * - partition taps balanced on global routes, decoder outputs with a 30 ps flat share (c7c43a2,
+       release 1.2)
+     - +15.5 ps
+     - +4.5 ps
+     - met, +18.9 ps
+     - +3.6 ps, skew 110.6 ps
 
 The last row's flat timing also met hold (+8.4 ps at the fast corner), skew (113.6 ps) and insertion
 (527.9 ps), all on the project's own extraction, and on the sign-off SPEFs setup +5.8 ps and skew
@@ -319,3 +325,96 @@ no later than the top's latest before skewing and its launched paths 20 ps. The 
 output and by 2.1 ps of core skew, now between two partition registers, whose own spread (about 97 ps,
 with the always-on RVT trunk late at the slow corner) is most of it. On the sign-off SPEFs it reads
 setup -9.3 ps and skew 130.1 ps. The runs were at 8 threads.
+
+The partition's clock spread
+----------------------------
+
+Release 1.1's flat core skew, 122.1 ps at the slow corner on the router's extraction and 130.1 ps on
+the sign-off SPEFs, paired a late register of partition 4 with an early one of partition 1. Of it,
+the partition alone holds 98.0 ps (latest late arrival at the slow corner less earliest early
+arrival, router's extraction): its registers ran from 246.0 to 304.7 ps late. The taps beside the
+centre buffers came out up to 40 ps ahead of those in the pin channels (tap outputs from 207.6 to
+248.3 ps), and the latest registers hung on the pin channels' taps and on the always-on trunk. The
+tree stage had sized the taps towards the median on wires estimated from placement, which reckon
+neither the detours of the branch wires up the channels nor the load of the routed trunk. Each trial
+below was judged on the routed partition of its own build, at 8 threads.
+
+.. list-table:: Partition alone, slow corner, router's extraction
+   :header-rows: 1
+
+   * - Trial
+     - Registers, late arrival
+     - Result
+   * - Release 1.1 (b9b015a)
+     - 246.0 to 304.7 ps
+     - partition skew 98.0 ps
+   * - Trunk nets above the taps at twice the width and spacing on M4 and M5
+     - no gain at the channel taps
+     - the wire from branch 1 to the channel taps of slice 0 took 20.1 and 23.6 ps, against 20.0 and
+       22.6 ps before, with slews of 69 and 77 ps at the taps: the wires' capacitance, not their
+       resistance, sets the delay. Not taken
+   * - Always-on trunk of SLVT buffers
+     - 231.7 to 295.6 ps
+     - its registers became the earliest, and its RVT taps, held to a 60 ps slew, could not slow them
+       enough. Not taken
+   * - With that trunk, taps resized on the routed wires and their nets routed again (towards the
+       0.75 point of the taps' means, both ways)
+     - 231.9 to 305.3 ps after the resize
+     - the latest registers, in the pin channels, came 10 ps later. Not taken
+   * - The same, only slowing taps, towards the 0.9 point
+     - 231.7 to 304.6 ps after the resize
+     - rerouting the branch nets made the channel taps 6 to 7 ps later (inputs 201.7 and 204.2 ps
+       before, 207.3 and 211.0 ps after). Not taken
+   * - Pin-channel taps in the band below each channel's mouth
+     - 232.5 to 355.7 ps
+     - the tap's own wire up the channel is slow: channel taps up to 350.5 ps in the tree stage.
+       Not taken
+   * - Taps balanced on estimates from a global route in the tree stage, and on the routed wires
+       swapped to their other threshold voltage only (no route), towards the 0.9 point
+     - 248.3 to 301.3 ps
+     - the swap added 1.7 ps at the late end (248.3 to 299.6 ps before it). The swap was not taken
+   * - Taps balanced on estimates from a global route in the tree stage (9773119)
+     - 249.8 to 299.7 ps
+     - partition skew 87.4 ps, earliest early arrival 212.3 ps. Taken
+
+The trials' figures come from the eco stage's own log on the routed partition, before its repair,
+read before or right after the trial's step; the first and last rows are the final partitions read
+alone.
+
+With the taken partition, release 1.1's top read a flat core skew of 116.1 ps on the router's
+extraction (122.1 ps). The top built against the new views (commit 9773119) read 110.6 ps, the pair
+now ``capture_q[25]`` in the pin channel of partition 6 (551.0 ps late) and a lane register of
+partition 1 (424.5 ps early), with 15.9 ps of common path credit at the trunk's centre buffer.
+
+**Trunk halves, a trial not taken.** In that flat reading partitions 4 to 7 run about 7 ps behind
+partitions 0 to 3; on release 1.1's top the north half's pins came 9.6 ps after the south half's on
+the router's extraction, over wires of the same length (143.0 and 144.7 um), where the tree stage's
+global-route estimate had them within 3 ps. The eco stage would size the two quarter buffers again on
+the extracted wires. The sizes that close the gap on the extraction (south BUFx8, north BUFx12f) lost
+it in the new route: with the centre net routed again as well, the north half came out 55 ps late
+(gap summed over both corners 17.0 ps before, 112.5 ps after); keeping the centre net's wire and
+routing only the south quarter's output net, that net came out 8 ps faster than before and the gap
+read 44.1 ps. The router's new wires, not the buffers, set the result, so the trunk stays as the tree
+stage builds it.
+
+**Decoder outputs in flat timing.** The same top build read flat setup -27.3 ps at the slow corner
+(TNS -180.5 ps), on decoder outputs of stage B in row 2, while the top's own stages met them. Their
+budget counts from the register nearest the mean clock arrival: in the top's timing a stage A
+register of row 2, which shares the trunk and the row's spine branch with stage B (45.0 ps of common
+path credit), and in flat timing a lane register of partition 2, which shares only the trunk's first
+stages (15.9 ps). The hold stage had also clocked ``out_part[25]`` of port 2 17.6 ps later for its own
+setup, which the top's timing allowed with its launch margin. The eco stage now repairs the decoder
+outputs against a window 30 ps shorter than the SDC's, and the hold stage sizes and skews against
+the same window (commit c7c43a2); both set the SDC's budget back before their last report. Flat
+setup then read +3.6 ps at the slow corner, with the skew unchanged at 110.6 ps.
+
+With both changes the top's sign-off timing met setup by 18.9 ps at the slow corner (+0.8 ps in
+release 1.1), the worst path still from ``dec_ready[2]`` into stage B's ``out_part``; these runs do not
+separate the two changes' shares of that gain. Hold is thinner: +1.7 ps at the fast
+corner from ``dec_ready[2]`` to ``out_part[33]`` of port 2 (+8.2 ps in release 1.1), and the
+partition view's minimum period lies 1.6 ps inside the clock period at the slow corner. Flat timing met every figure in
+both modes at both corners, on the router's extraction (setup +3.6 ps, hold +9.2 and +7.3 ps, skew
+110.6 and 96.1 ps, insertion 551.0 and 401.3 ps) and on the sign-off command's SPEFs (setup +11.3 ps,
+hold +7.3 and +6.0 ps, skew 116.7 and 102.5 ps, insertion 578.3 and 427.9 ps). The skew on the
+sign-off SPEFs keeps 3.3 ps to its limit. These are the figures of release 1.2 (``release_1_2.rst``),
+whose clean build gave the same layouts as the working build that first measured them.

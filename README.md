@@ -14,39 +14,44 @@ mesh: the eight partitions in grey, the collector's first stages A0 (red) and A1
 (green), the arbiter and collector control (cyan), the register file and crossings (blue), the counters
 (purple), the relays (magenta), other cells in grey and the hand-placed clock trunk in white.
 
-**Release 1.1 (commit b9b015a) reads SIGNOFF PASS at both levels.** In its clean-checkout run of
-`make signoff` (runs/release_1_1.rst) the partition `dint_channel` passes all 27 checks that apply and
-the top `dint_top` all 28, including setup and hold at every corner, DRC, LVS, IR drop, clocks, port
-buffers, gate-level simulation, mutants and coverage. Two of the project's own figures still miss,
-both in flat timing at the slow corner: setup by 0.2 ps on one decoder output and core skew by 2.1 ps
-(122.1 ps against 120 ps), and on the sign-off command's SPEFs by 9.3 ps and 10.1 ps. They stand in
-`signoff/pending` with their causes. The top's sign-off setup margin is thin (+0.8 ps). The figures
-below are those of that run unless a row names another.
+**Release 1.2 (tag v1.2, built from commit 67e5107) reads SIGNOFF PASS at both levels, and every one of
+the project's own checks passes.** In its clean-checkout build (runs/release_1_2.rst) the partition `dint_channel` passes
+all 27 sign-off checks that apply and the top `dint_top` all 28, including setup and hold at every
+corner, DRC, LVS, IR drop, clocks, port buffers, gate-level simulation, mutants and coverage, and flat
+timing across both levels meets setup, hold, insertion and core skew in both modes at both corners, on
+the router's extraction and on the sign-off command's SPEFs. `signoff/pending` lists nothing. The
+thinnest margins are the flat core skew on the sign-off SPEFs (116.7 ps against 120 ps), the top's
+hold at the fast corner (+1.7 ps) and the partition view's minimum period at the slow corner (1.6 ps
+inside the period). The figures below are those of that run unless a row names another.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +21.8 ps at SS, hold +7.8 ps at FF | release 1.1 | met |
-| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup +0.8 ps at SS, hold +8.2 ps at FF | release 1.1; runs/top_closure.rst | met |
-| Port registers within 5% of the period of the mean | 34.9 ps | partition 29.1 ps, top 25.4 ps (worst corner) | release 1.1 | met |
-| Insertion delay, block pin to every flop and SRAM | 650 ps | 548.7 ps flat through both levels at the slow corner (105,346 sinks), 394.3 ps at the fast one; 579.3 ps on the sign-off SPEFs | release 1.1, runs/insertion.rst | met |
-| Core skew, flat | 120 ps | 122.1 ps at the slow corner and 99.4 ps at the fast one on the router's extraction, each the exact worst pair; 130.1 and 112.1 ps on the sign-off command's SPEFs | release 1.1; runs/top_closure.rst | not met at the slow corner |
-| Flat timing across both levels, both modes | setup and hold at least 0 | setup -0.2 ps at the slow corner on one decoder output, hold +13.6 ps slow and +8.4 ps fast, on the router's extraction; on the sign-off SPEFs setup -9.3 ps (TNS -45.5 ps) and hold +3.8 and +6.9 ps | release 1.1, runs/flat_timing.rst | setup not met |
-| Hold buffers | under 7% of cell area | spine 4.95%, whole block 3.74% | release 1.1 | met |
-| Idle standard-cell power | 15% of full load | block 9.75% (15.9 of 162.9 mW), partition 6.58% (1.03 of 15.7 mW) | release 1.1 | met |
-| SLVT share | 35% of cells | 18.6% of 380,442 cells in the final databases (partition 16.0% of 37,583) | release 1.1 (`make check-slvt`) | met |
-| Static IR drop | 3% per rail (1.5% a level) | partition 0.91%, top 0.58% (worst rail each) | release 1.1, runs/top_ir.rst | met |
-| DRC, no class beyond a stock block's | | 0 violations at both levels | release 1.1 | met |
+| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +12.3 ps at SS, hold +3.8 ps at TT and +5.1 ps at FF | release 1.2 | met |
+| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup +18.9 ps at SS, hold +1.7 ps at FF | release 1.2; runs/top_closure.rst | met |
+| Port registers within 5% of the period of the mean | 34.9 ps | partition 22.9 ps, top 17.4 ps (worst corner) | release 1.2 | met |
+| Insertion delay, block pin to every flop and SRAM | 650 ps | 551.0 ps flat through both levels at the slow corner (105,346 sinks), 401.3 ps at the fast one; 578.3 ps on the sign-off SPEFs | release 1.2, runs/insertion.rst | met |
+| Core skew, flat | 120 ps | 110.6 ps at the slow corner and 96.1 ps at the fast one on the router's extraction, each the exact worst pair; 116.7 and 102.5 ps on the sign-off command's SPEFs | release 1.2; runs/top_closure.rst | met |
+| Flat timing across both levels, both modes | setup and hold at least 0 | setup +3.6 ps at the slow corner, hold +9.2 ps slow and +7.3 ps fast, on the router's extraction; on the sign-off SPEFs setup +11.3 ps and hold +7.3 and +6.0 ps | release 1.2, runs/flat_timing.rst | met |
+| Hold buffers | under 7% of cell area | spine 4.39%, whole block 3.78% | release 1.2 | met |
+| Idle standard-cell power | 15% of full load | block 9.78% (16.2 of 165.8 mW), partition 6.96% (1.12 of 16.0 mW) | release 1.2 | met |
+| SLVT share | 35% of cells | 19.3% of 379,168 cells in the final databases (partition 16.6% of 37,511) | release 1.2 (`make check-slvt`) | met |
+| Static IR drop | 3% per rail (1.5% a level) | partition 0.88%, top 0.69% (worst rail each) | release 1.2, runs/top_ir.rst | met |
+| DRC, no class beyond a stock block's | | 0 violations at both levels | release 1.2 | met |
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
 | Throughput, eight channels | 7.9 subcarriers a cycle | 7.993 | bench run `workload` | met |
 | Codeword transfer | 225 cycles | 225 | bench runs with `dec_ready` high | met |
-| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | partition 26 of 30 and 18 of 20; top 27 of 30 and 14 of 20 | release 1.1, runs/mutants.rst | met |
-| Equivalence of the final netlists with the RTL | | both levels EQUIVALENT (synthesized netlist against the RTL, final netlist against the synthesized one) | sign-off equiv in release 1.1; `make equiv-final` in the CI rehearsal of b9b015a | met |
-| Coverage (sign-off bar 90% of lines and branches) | | 100% of lines and branches at both levels | release 1.1 | met |
-| Partition outline | about 1.5:1 at 62% | 200.070 by 133.920 um, 26,793 um2, 1.49:1, 61.7% at the floorplan | release 1.1 (`make check-floorplan-channel`) | met |
-| Channels between partitions | at most 10 um | 8.64 um | release 1.1 (`make check-floorplan-top`) | met |
+| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | partition 26 of 30 and 18 of 20; top 27 of 30 and 14 of 20 | release 1.2, runs/mutants.rst | met |
+| Equivalence of the final netlists with the RTL | | both levels EQUIVALENT (synthesized netlist against the RTL, final netlist against the synthesized one) | sign-off equiv and `make equiv-final` in release 1.2 | met |
+| Coverage (sign-off bar 90% of lines and branches) | | 100% of lines and branches at both levels | release 1.2 | met |
+| Partition outline | about 1.5:1 at 62% | 200.070 by 133.920 um, 26,793 um2, 1.49:1, 61.7% at the floorplan | release 1.2 (`make check-floorplan-channel`) | met |
+| Channels between partitions | at most 10 um | 8.64 um | release 1.2 (`make check-floorplan-top`) | met |
 
 ## Releases
 
+- **1.2**, tag v1.2, 2026-12-25: a clean clone of commit 67e5107 built and signed off at 8 threads
+  (runs/release_1_2.rst); the commits up to the tag change only documents, pictures and
+  `signoff/pending`. SIGNOFF PASS at both levels and every own check passes. `signoff run --release`
+  passes at both levels on the working build, whose layouts are the same as the clone's.
 - **1.1**, commit b9b015a (tag v1.1), 2026-12-25: one `make signoff` at 8 threads from a clean clone
   (runs/release_1_1.rst). SIGNOFF PASS at both levels; the own flat timing misses as above.
   `signoff run --release` has not been run on it.
