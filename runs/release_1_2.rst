@@ -27,6 +27,9 @@ build folder, with nothing rebuilt, once memory was free::
   make -k measure-top THREADS=4                                  # 22:10 to 22:18, passes
   signoff run signoff/dint_top.toml -j 8 --record                # 22:20 to 23:21, SIGNOFF PASS
 
+A CI rehearsal (``.ci/run`` on a clean clone of commit 391f3c9, which differs from 67e5107 only in
+``signoff/pending``, with an empty HOME) ran from 23:24 to 23:52 and passed.
+
 The clone's final DEFs of both levels are the same, line for line apart from their headers, as those of
 the working build that first measured these figures, so the working build's runs below describe the
 same layouts.
