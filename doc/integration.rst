@@ -166,8 +166,9 @@ full behaviour.
      - 32 ``core_clk`` cycles
      - Every codeword, slot, staging buffer, FIFO, open decoder port, pending request and counter. The
        register contents stay, and the AHB port keeps working. It is asserted asynchronously and
-       synchronized inside by two flops without scan. ``dm_ready`` and ``dec_valid`` are low from the
-       fourth ``core_clk`` edge, and the partitions run again from the seventh edge after the release.
+       synchronized inside by two flops without scan. ``dm_ready`` and ``dec_valid`` fall at the
+       fourth ``core_clk`` edge, or the fifth when the fall is too close to the first, and the
+       partitions run again from the seventh edge after the release.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - The register file to its defaults, which disables every channel. It is synchronous, released on

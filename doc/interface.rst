@@ -389,8 +389,9 @@ codeword can start on another port while the previous one still drains. A port t
 its last word can carry word 0 of its next codeword 7 cycles later at the earliest.
 
 A codeword's first word reaches a decoder port at most 14 cycles after the edge that accepts the beat
-holding its last soft bit, when it meets no contention: a decoder port is free at that edge and the
-other slot of its channel holds no codeword. A codeword that waits for its channel's previous
+holding its last soft bit, when it meets no contention: a decoder port is free at that edge, the
+other slot of its channel holds no codeword, and no other channel's codeword is granted a port
+before it. A codeword that waits for its channel's previous
 codeword to drain, as short codewords in a steady stream do, is not counted against that limit.
 
 
@@ -477,7 +478,7 @@ Configuration reaching the channels
 
 ``CHANNEL_ENABLE`` and ``PROFILE_MASK`` reach every channel as one set that is sent again and again.
 A write reaches the input register of the partition at most 17 ns after the edge that ends its data
-phase. Writes in consecutive ``hclk`` cycles all land in the registers, and the channels always end
+phase. An ``hresetn`` that falls within that time replaces this bound with its own. Writes in consecutive ``hclk`` cycles all land in the registers, and the channels always end
 with the last value, but a value that is overwritten within that time may never reach them. The
 channel then applies the set by the rules in the Design plan (a disable at once, a mask at the next
 header).
@@ -507,8 +508,9 @@ from the pin change.
      - 32 ``core_clk`` cycles
      - 8 ``hclk`` cycles
    * - Assertion
-     - Asynchronous at the pin. ``dm_ready`` and ``dec_valid`` are low from edge 4, the spine is
-       cleared at edge 4 and the partitions at edge 5.
+     - Asynchronous at the pin. ``dm_ready`` and ``dec_valid`` fall at edge 4, the spine is cleared
+       at edge 4 and the partitions at edge 5, each one edge later when the fall is too close to
+       edge 1.
      - Synchronous. The register file is reset at the first edge with ``hresetn`` low, or the
        second when that edge is too close to the fall. ``ahb_readyout`` is 1, ``ahb_resp`` 0 and
        ``ahb_rdata`` 0 in reset.
@@ -521,8 +523,9 @@ from the pin change.
        The registers keep their contents, and the AHB port keeps working. The channels stay
        disabled until the first complete set after the release, at most 17 ns after it, then take
        the register values and hunt for a header.
-     - Restores the register defaults. The channels are disabled at most 5.3 ns after the release,
-       plus two ``core_clk`` cycles, or already during the reset. An open uncommitted codeword is
+     - Restores the register defaults. The channels are disabled at most 5.3 ns plus two
+       ``core_clk`` cycles after the first ``hclk`` edge with ``hresetn`` high, or already during the
+       reset. An open uncommitted codeword is
        dropped, committed codewords are still delivered and the core counters keep counting.
    * - Counter reads
      - Return the values from before the reset until each counter is copied again, at most 400 ns
@@ -594,8 +597,8 @@ give the shadow before the load.
 A reset and a transfer
 ----------------------
 
-A decoder-port transfer between the fall of ``core_rst_n`` and edge 4 still takes place, and so
-does a beat accepted before edge 4, which the reset then discards. A codeword cut by a core reset
+A decoder-port transfer or a beat at the edge at which ``dm_ready`` and ``dec_valid`` fall, or before
+it, still takes place, and the reset discards the beat. A codeword cut by a core reset
 has no word with ``dec_last``, and the next word on that port after the reset has ``dec_first``, so
 the decoder drops a cut codeword. A core reset discards every codeword in the spine and in the
 partitions. An AHB transfer whose data phase ends at an edge with ``hresetn`` low is not performed.

@@ -281,14 +281,15 @@ The protocol errors are:
 #. a data beat with no open codeword (a stray beat).
 
 An error discards the open uncommitted codeword and gives one ``stat_errored`` pulse. A beat gives
-at most one pulse, so a bad header while a codeword is open counts once, and the channel then hunts
+at most one ``stat_errored`` pulse, so a bad header while a codeword is open counts once, and the channel then hunts
 because the bad header starts no codeword. After errors 1, 2, 3 and 5 the channel hunts.
 
 The profile filter acts at the header. If ``cfg_profiles`` does not accept the profile, the
 codeword is dropped with one ``stat_dropped`` pulse at the header. Its data beats are accepted and
 discarded, it takes no slot, and its header does not wait for one. Its protocol errors are still
 reported. A header with error 1 is never filtered and gives no ``stat_dropped`` pulse. A change of
-``cfg_profiles`` acts at the next header.
+``cfg_profiles`` acts at the next header. A header that waits for a slot is judged by the mask in force
+when it leaves the head of the queue.
 
 Enable and hunting
 ------------------
@@ -894,7 +895,8 @@ Latency
 
 The specification allows 14 cycles from a codeword's last soft bit at a partition input to its
 first word at a decoder port without contention. A codeword counts as without contention when a
-decoder port is free and the other slot of its channel holds no codeword. Edges count from the edge
+decoder port is free, the other slot of its channel holds no codeword, and no other channel's
+codeword is granted a port before it. Edges count from the edge
 that accepts the beat holding the last soft bit, and that beat is taken to find the input queue
 otherwise empty, as it does in a steady stream.
 
