@@ -71,6 +71,7 @@
       "+test=commit",
       "+test=ready",
       "+test=resets",
+      "+test=counter_resets",
       "+test=errors",
       "+test=config",
       "+test=idle",

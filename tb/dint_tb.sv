@@ -24,6 +24,7 @@ module dint_tb;
   localparam logic [11:0] DROPPED_COUNT = 12'h140;
   localparam logic [11:0] ERROR_COUNT = 12'h180;
   localparam logic [11:0] DELIVERED_COUNT = 12'h1C0;
+  localparam int COUNTERS = 3 * NUM_CHANNELS + PORTS;
 
   localparam logic [1:0] IDLE_TRANSFER = 2'b00;
   localparam logic [1:0] BUSY_TRANSFER = 2'b01;
@@ -806,32 +807,45 @@ module dint_tb;
     @(negedge core_clk);
   endtask
 
+  // Counter i is the stored, dropped and error count of each channel, then the delivered count of each port
+  function automatic logic [11:0] counter_address(int i);
+    if (i < NUM_CHANNELS)
+      return STORED_COUNT + 12'(4 * i);
+    if (i < 2 * NUM_CHANNELS)
+      return DROPPED_COUNT + 12'(4 * (i - NUM_CHANNELS));
+    if (i < 3 * NUM_CHANNELS)
+      return ERROR_COUNT + 12'(4 * (i - 2 * NUM_CHANNELS));
+    return DELIVERED_COUNT + 12'(4 * (i - 3 * NUM_CHANNELS));
+  endfunction
+
+  function automatic logic [31:0] counter_reference(int i);
+    if (i < NUM_CHANNELS)
+      return model[i].stored;
+    if (i < 2 * NUM_CHANNELS)
+      return model[i - NUM_CHANNELS].dropped;
+    if (i < 3 * NUM_CHANNELS)
+      return model[i - 2 * NUM_CHANNELS].errored;
+    return delivered_model[i - 3 * NUM_CHANNELS];
+  endfunction
+
+  function automatic int counter_index(logic [11:0] address);
+    for (int i = 0; i < COUNTERS; i++)
+      if (counter_address(i) == address)
+        return i;
+    return -1;
+  endfunction
+
   // Read after the documented age of a shadow, with the traffic quiet
   task automatic check_counters(string when);
     logic [31:0] value;
-    logic [31:0] expected;
-    logic [11:0] address;
     string wrong;
     wait_cycles(10);
     #(COUNTER_AGE_NS);
     wrong = "";
-    for (int i = 0; i < 3 * NUM_CHANNELS + PORTS; i++) begin
-      if (i < NUM_CHANNELS) begin
-        address = STORED_COUNT + 12'(4 * i);
-        expected = model[i].stored;
-      end else if (i < 2 * NUM_CHANNELS) begin
-        address = DROPPED_COUNT + 12'(4 * (i - NUM_CHANNELS));
-        expected = model[i - NUM_CHANNELS].dropped;
-      end else if (i < 3 * NUM_CHANNELS) begin
-        address = ERROR_COUNT + 12'(4 * (i - 2 * NUM_CHANNELS));
-        expected = model[i - 2 * NUM_CHANNELS].errored;
-      end else begin
-        address = DELIVERED_COUNT + 12'(4 * (i - 3 * NUM_CHANNELS));
-        expected = delivered_model[i - 3 * NUM_CHANNELS];
-      end
-      read_register(address, value);
-      if (value !== expected)
-        wrong = {wrong, $sformatf(" 0x%03h=%0d(expected %0d)", address, value, expected)};
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_register(counter_address(i), value);
+      if (value !== counter_reference(i))
+        wrong = {wrong, $sformatf(" 0x%03h=%0d(expected %0d)", counter_address(i), value, counter_reference(i))};
     end
     if (wrong != "")
       fail($sformatf("counters %s:%s", when, wrong));
@@ -1577,6 +1591,210 @@ module dint_tb;
     check_counters("after resets");
   endtask
 
+  // Core resets alone while the counters are read back to back. A read returns the shadow as it was at the
+  // edge that ends its address phase. Until the release every counter must read its value from before the
+  // reset, and after it each may change once, to 0, and must read 0 from 400 ns after the release.
+  bit counter_watch;
+  bit counter_reader_running;
+  bit counter_reader_done;
+  realtime counter_fall_ns;                        // below 0 until core_rst_n falls
+  realtime counter_release_ns;                     // below 0 until core_rst_n rises
+  realtime counter_last_clear_ns;
+  logic [31:0] counter_before[COUNTERS];
+  bit counter_cleared[COUNTERS];                   // read 0 since the release
+  bit counter_final[COUNTERS];                     // read after the copy deadline
+  bit counter_wrong[COUNTERS];
+  int reads_in_reset[COUNTERS];                    // in this reset
+  int reads_in_any_reset[COUNTERS];
+  int counter_rotation;                            // last counter other than 0x100 read in reset
+  string counter_faults;
+  bit monitor_pending;
+  int monitor_index;
+  realtime monitor_sample_ns;
+
+  function automatic void counter_misread(int i, string what);
+    if (counter_wrong[i])
+      return;
+    counter_wrong[i] = 1;
+    counter_faults = {counter_faults, $sformatf(" 0x%03h %s;", counter_address(i), what)};
+  endfunction
+
+  function automatic void check_counter_read(int i, logic [31:0] value, realtime sample_ns);
+    realtime after_release;
+    if (counter_release_ns < 0.0 || sample_ns < counter_release_ns) begin
+      if (counter_fall_ns >= 0.0 && sample_ns >= counter_fall_ns) begin
+        reads_in_reset[i]++;
+        reads_in_any_reset[i]++;
+        if (value !== counter_before[i])
+          counter_misread(i, $sformatf("read 0x%08h in reset %0.1f ns after the fall, expected 0x%08h", value,
+                                       sample_ns - counter_fall_ns, counter_before[i]));
+      end else if (value !== counter_before[i]) begin
+        counter_misread(i, $sformatf("read 0x%08h before the reset, expected 0x%08h", value, counter_before[i]));
+      end
+      return;
+    end
+
+    after_release = sample_ns - counter_release_ns;
+    if (value === 32'h0) begin
+      if (!counter_cleared[i] && after_release > counter_last_clear_ns)
+        counter_last_clear_ns = after_release;
+      counter_cleared[i] = 1;
+    end else if (counter_cleared[i]) begin
+      counter_misread(i, $sformatf("read 0x%08h %0.1f ns after the release, after it had read 0", value,
+                                   after_release));
+    end else if (value !== counter_before[i]) begin
+      counter_misread(i, $sformatf("read 0x%08h %0.1f ns after the release, expected 0x%08h or 0", value,
+                                   after_release, counter_before[i]));
+    end
+    if (after_release > COUNTER_AGE_NS + HCLK_PERIOD_NS) begin
+      counter_final[i] = 1;
+      if (value !== 32'h0)
+        counter_misread(i, $sformatf("read 0x%08h %0.1f ns after the release, expected 0", value, after_release));
+    end
+  endfunction
+
+  always @(posedge hclk) begin : counter_monitor
+    if (monitor_pending && ahb_readyout === 1'b1) begin
+      monitor_pending = 0;
+      check_counter_read(monitor_index, ahb_rdata, monitor_sample_ns);
+    end
+    if (counter_watch && ahb_sel === 1'b1 && ahb_ready === 1'b1 && ahb_trans[1] === 1'b1 && ahb_write === 1'b0 &&
+        counter_index(ahb_addr) >= 0) begin
+      monitor_pending = 1;
+      monitor_index = counter_index(ahb_addr);
+      monitor_sample_ns = $realtime;
+    end
+  end
+
+  // Four reads stay posted, so the master has one for every address phase. In reset every other read is
+  // STORED_COUNT 0, and the rest take the other counters in turn across the resets.
+  task automatic read_counters_back_to_back();
+    int tags[$];
+    int sweep;
+    int reset_step;
+    int index;
+    logic resp;
+    logic [31:0] rdata;
+    sweep = 0;
+    reset_step = 0;
+    while (counter_reader_running || tags.size() > 0) begin
+      while (counter_reader_running && tags.size() < 4) begin
+        if (core_rst_n === 1'b0) begin
+          reset_step++;
+          index = 0;
+          if (reset_step % 2 == 0) begin
+            counter_rotation = counter_rotation % (COUNTERS - 1) + 1;
+            index = counter_rotation;
+          end
+        end else begin
+          index = sweep;
+          sweep = (sweep + 1) % COUNTERS;
+        end
+        tags.push_back(ahb_post(1'b0, counter_address(index), '0));
+      end
+      ahb_collect(tags.pop_front(), resp, rdata);
+    end
+    counter_reader_done = 1;
+  endtask
+
+  // Every counter counts: one stored codeword and one delivered on each port at least, a stray beat, one to
+  // three filtered headers of profile 15 and an illegal header
+  task automatic counter_events(int round);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      push_codeword(c, c, INFORMATION, PARITY - 1, {1});
+      push_data(c, 1);
+      repeat (1 + (c + round) % 3)
+        push_header(c, 15, 14000, 1000);
+      push_header(c, 1, INFORMATION + 1, 0);
+    end
+    wait_quiet("counter_resets, events");
+  endtask
+
+  // Length in core_clk cycles, delay after the reference read in ns, so that the falls spread over the
+  // round robin of copies, and the fall's phase in percent of a core_clk cycle
+  localparam int COUNTER_RESETS = 8;
+  localparam int COUNTER_RESET_TABLE[COUNTER_RESETS][3] = '{
+    '{32, 0, 10}, '{120, 215, 73}, '{48, 86, 35}, '{32, 301, 91}, '{96, 43, 54}, '{40, 258, 17}, '{72, 129, 80},
+    '{32, 172, 42}};
+
+  task automatic run_counter_resets();
+    int length;
+    int failed;
+    longint limit;
+    failed = 0;
+    counter_rotation = 0;
+    for (int i = 0; i < COUNTERS; i++)
+      reads_in_any_reset[i] = 0;
+    set_all_masks(16'h7FFF);
+
+    for (int trial = 0; trial < COUNTER_RESETS; trial++) begin
+      // New counts and their reference
+      length = COUNTER_RESET_TABLE[trial][0];
+      counter_events(trial);
+      check_counters($sformatf("before core reset %0d", trial));
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter_before[i] = counter_reference(i);
+        counter_cleared[i] = 0;
+        counter_final[i] = 0;
+        counter_wrong[i] = 0;
+        reads_in_reset[i] = 0;
+        if (counter_before[i] == 0)
+          fail($sformatf("stimulus: counter 0x%03h is 0 before core reset %0d", counter_address(i), trial));
+      end
+      counter_faults = "";
+      counter_fall_ns = -1.0;
+      counter_release_ns = -1.0;
+      counter_last_clear_ns = 0.0;
+
+      // Reads from before the fall to the copy deadline
+      counter_watch = 1;
+      counter_reader_running = 1;
+      counter_reader_done = 0;
+      fork
+        read_counters_back_to_back();
+      join_none
+
+      // Core reset alone
+      #(COUNTER_RESET_TABLE[trial][1] * 1.0);
+      @(posedge core_clk);
+      #(COUNTER_RESET_TABLE[trial][2] * 0.01 * core_period_ns);
+      counter_fall_ns = $realtime;
+      assert_core_reset();
+      #((length + stimulus.range(0, 99) * 0.01) * core_period_ns);
+      core_rst_n = 1'b1;
+      counter_release_ns = $realtime;
+
+      // Every counter read once more after the copy deadline
+      #(COUNTER_AGE_NS + HCLK_PERIOD_NS);
+      limit = cycle + 400;
+      for (int i = 0; i < COUNTERS; i++)
+        while (!counter_final[i] && cycle < limit)
+          @(negedge hclk);
+      counter_reader_running = 0;
+      wait (counter_reader_done);
+      counter_watch = 0;
+
+      // Checks of this reset
+      if (verbose)
+        $display("counter_resets: core reset %0d of %0d cycles, 0x100 read %0d times in it, all 0 after %0.1f ns",
+                 trial, length, reads_in_reset[0], counter_last_clear_ns);
+      for (int i = 0; i < COUNTERS; i++)
+        if (!counter_final[i])
+          counter_misread(i, "not read after the copy deadline");
+      if (reads_in_reset[0] == 0)
+        fail($sformatf("counter_resets: STORED_COUNT 0 was not read inside core reset %0d", trial));
+      if (counter_faults != "") begin
+        failed++;
+        fail($sformatf("counter_resets: core reset %0d of %0d cycles:%s", trial, length, counter_faults));
+      end
+    end
+
+    for (int i = 0; i < COUNTERS; i++)
+      if (reads_in_any_reset[i] == 0)
+        fail($sformatf("counter_resets: 0x%03h was never read inside a core reset", counter_address(i)));
+    $display("counter_resets: %0d core resets, %0d with a wrong counter read", COUNTER_RESETS, failed);
+  endtask
+
   // Protocol errors and profile drops, each followed by a good codeword
   task automatic errors_channel(int c);
     int bits;
@@ -2292,6 +2510,9 @@ module dint_tb;
     vectors_active = 0;
     ready_low_all = 0;
     counter_reads_checked = 0;
+    counter_watch = 0;
+    counter_reader_running = 0;
+    monitor_pending = 0;
     ready_previous = '0;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
@@ -2356,6 +2577,7 @@ module dint_tb;
       "commit": watchdog_ns = 12000;
       "ready": watchdog_ns = 8000;
       "resets": watchdog_ns = 25000;
+      "counter_resets": watchdog_ns = 20000;
       "errors": watchdog_ns = 12000;
       "config": watchdog_ns = 10000;
       "idle": watchdog_ns = 8000;
@@ -2384,6 +2606,7 @@ module dint_tb;
       "commit": run_commit();
       "ready": run_ready();
       "resets": run_resets();
+      "counter_resets": run_counter_resets();
       "errors": run_errors();
       "config": run_config();
       "idle": run_idle();
