@@ -21,6 +21,7 @@ module dint_count_cdc #(
   logic                   acknowledge;
   logic                   acknowledge_sync;
   logic                   request_sync;
+  logic                   hold_valid;           // the held word is a count, not the late reset's
   logic [INDEX_WIDTH-1:0] hold_index;
   logic [INDEX_WIDTH-1:0] next_index;
   logic [31:0]            hold_count;
@@ -29,7 +30,8 @@ module dint_count_cdc #(
 
   // CORE SENDER
   // No transfer starts while either reset is asserted, and the held word is cleared only by the late reset,
-  // when hclk has long finished sampling the last one.
+  // when hclk has long finished sampling the last one. The late reset may toggle the request, so it also
+  // clears hold_valid, and the receiver loads nothing from that toggle.
   dint_sync u_sync_acknowledge (
     .clock    (core_clk),
     .data_in  (acknowledge),
@@ -50,10 +52,12 @@ module dint_count_cdc #(
   always_ff @(posedge core_clk) begin
     if (!core_late_reset_n) begin
       request <= 1'b0;
+      hold_valid <= 1'b0;
       hold_index <= '0;
       hold_count <= '0;
     end else if (core_reset_n & (acknowledge_sync == request)) begin
       request <= ~request;
+      hold_valid <= 1'b1;
       hold_index <= next_index;
       hold_count <= next_count;
     end
@@ -68,7 +72,7 @@ module dint_count_cdc #(
 
   // The acknowledge follows the request also in reset, which takes no load. A shadow reads 0 from an hclk
   // reset until its next copy.
-  assign load = hresetn & (request_sync != acknowledge);
+  assign load = hresetn & hold_valid & (request_sync != acknowledge);
 
   always_ff @(posedge hclk) begin
     acknowledge <= request_sync;

@@ -48,7 +48,7 @@ reason = "toggles of the configuration and counter handshakes, each into a two-f
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.hold_enable", "u_cfg_cdc.hold_mask", "u_count_cdc.hold_count", "u_count_cdc.hold_index"]
+from = ["u_cfg_cdc.hold_enable", "u_cfg_cdc.hold_mask", "u_count_cdc.hold_valid", "u_count_cdc.hold_count", "u_count_cdc.hold_index"]
 reason = "held sets that the receiver loads only after the synchronized request toggles"
 
 # PORT BUDGETS
