@@ -27,17 +27,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Demapper port, outer edge
-# The top buffers these ports in the rows of its outer strips and pads them there for any hold that its
-# own clock leaves, so the partition pads them only for its own.
-set_input_delay {*}$outside -max 280 [get_ports {dm_valid dm_header dm_count* dm_data*}]
+# Each outer port's budget is the specification's 280 ps plus the top's share between its port and this pin:
+# the port buffer in the outer strip, the strip wire, the top's hold delay cells and the offset of the top's
+# reference register. The top pads these inputs for its own hold, so the partition pads them only for its own.
+set_input_delay {*}$outside -max 385 [get_ports {dm_valid dm_header dm_count* dm_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {dm_valid dm_header dm_count* dm_data*}]
-set_output_delay {*}$outside -max 280 [get_ports dm_ready]
+set_output_delay {*}$outside -max 360 [get_ports dm_ready]
 set_output_delay {*}$outside -min 0 [get_ports dm_ready]
 
 # Scan chains, outer edge
-set_input_delay {*}$outside -max 280 [get_ports scan_in*]
+set_input_delay {*}$outside -max 355 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 280 [get_ports scan_out*]
+set_output_delay {*}$outside -max 395 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Decoder-side port, inner edge

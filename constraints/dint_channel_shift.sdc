@@ -27,13 +27,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Scan chains
-set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
+# The outer ports carry the top's share of the functional budgets on top of the 2,000 ps.
+set_input_delay {*}$outside -max 2075 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -max 2115 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports, held by the tester during shift
-set_input_delay {*}$outside -max 2000 [get_ports {dm_valid dm_header dm_count* dm_data* cw_ready cfg_enable cfg_profiles* core_rst_n scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {dm_valid dm_header dm_count* dm_data* cw_ready cfg_enable cfg_profiles* core_rst_n scan_en}]
-set_output_delay {*}$outside -max 2000 [get_ports {dm_ready cw_valid cw_first cw_last cw_profile* cw_data* cw_req stat_dropped stat_errored}]
-set_output_delay {*}$outside -min 0 [get_ports {dm_ready cw_valid cw_first cw_last cw_profile* cw_data* cw_req stat_dropped stat_errored}]
+set_input_delay {*}$outside -max 2105 [get_ports {dm_valid dm_header dm_count* dm_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {dm_valid dm_header dm_count* dm_data*}]
+set_output_delay {*}$outside -max 2080 [get_ports dm_ready]
+set_output_delay {*}$outside -min 0 [get_ports dm_ready]
+set_input_delay {*}$outside -max 2000 [get_ports {cw_ready cfg_enable cfg_profiles* core_rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {cw_ready cfg_enable cfg_profiles* core_rst_n scan_en}]
+set_output_delay {*}$outside -max 2000 [get_ports {cw_valid cw_first cw_last cw_profile* cw_data* cw_req stat_dropped stat_errored}]
+set_output_delay {*}$outside -min 0 [get_ports {cw_valid cw_first cw_last cw_profile* cw_data* cw_req stat_dropped stat_errored}]

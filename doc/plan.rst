@@ -142,7 +142,7 @@ gate is closed waits one cycle, and the table gains one.
 
 In the final build ``dm_valid`` reached the enables of the input gates through ten levels of logic
 and kept -0.2 ps against the partition's own input budget (``make interface-slack`` on build
-0d7abf3). The budget of 397.5 ps now holds only the wire from the pin, the hold delay
+0d7abf3). The budget of 292.5 ps holds only the wire from the pin, the hold delay
 cells and the load select. The partition pads the ``dm_`` inputs only for its own hold, with no
 minimum delay outside, since the top now buffers these ports in rows of its outer strips and pads
 them there. In the first build of this change the 40 ps that the partition used to carry took eight
@@ -980,9 +980,12 @@ insertion. Each of these ports has a register at its pin.
 The partition's port budgets share each path between the partition and the spine. The spine's share
 holds the offset of 20 ps between the two ends' mean clocks, the derate of 32 ps on their separate
 clock paths, and its own wire, select and register, from the hop lengths under Top floorplan and
-the terms under Timing. All budgets count from the mean clock arrival at the partition's
-registers, with 20 ps setup uncertainty. In mode ``shift`` every port gets a fifth of the 10 ns
-period outside.
+the terms under Timing. On the outer edge the top's share lies between its port and the partition's
+pin, in the port buffer, the strip wire, the delay cells and the offset of its reference register,
+and is added to the specification's 280 ps. Budgets derives it from the top's layout. All budgets
+count from the mean clock arrival at the partition's registers, with 20 ps setup uncertainty. In
+mode ``shift`` every port gets a fifth of the 10 ns period outside, and each outer port the top's
+share on top of it.
 
 .. list-table::
    :header-rows: 1
@@ -994,18 +997,30 @@ period outside.
      - Outside
      - Constraint
      - Partition keeps
-   * - ``dm_`` inputs, scan ports
+   * - ``dm_`` inputs
      - outer
      - in
-     - specification
-     - 280 ps
-     - 397.5 ps
+     - specification + top's share
+     - 385 ps
+     - 292.5 ps
    * - ``dm_ready``
      - outer
      - out
-     - as its inputs
-     - 280 ps
-     - 397.5 ps
+     - specification + top's share
+     - 360 ps
+     - 317.5 ps
+   * - ``scan_in``
+     - outer
+     - in
+     - specification + top's share
+     - 355 ps
+     - 322.5 ps
+   * - ``scan_out``
+     - outer
+     - out
+     - specification + top's share
+     - 395 ps
+     - 282.5 ps
    * - ``cw_valid``, ``cw_first``, ``cw_last``, ``cw_profile``, ``cw_data``
      - inner
      - out

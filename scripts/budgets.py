@@ -26,6 +26,7 @@ GROUPS = [
     ("scan_en", "``scan_en``", ["scan_en"], "inner"),
     ("core_rst_n", "``core_rst_n``", ["core_rst_n"], "inner"),
 ]
+SPECIFICATION_PS = 280.0
 PLANNED_PIN_PS = 380.0
 PLANNED_INSIDE_PS = 220.0
 TARGET_PS = 650.0
@@ -33,7 +34,7 @@ TARGET_PS = 650.0
 
 # FIGURES
 def read_figures(path, level, mode, corner):
-    figures = {"groups": {}, "pins": {}, "sinks": {}, "port": None, "clock_ports": {}, "reference": None}
+    figures = {"groups": {}, "pins": {}, "sinks": {}, "port": None, "clock_ports": {}, "reference": None, "outer": {}}
     lines = open(path).read().splitlines()
     if not lines or lines[0] != f"session {level} {mode} {corner}":
         raise ValueError(f"{path}: not the session of {level} {mode} {corner}")
@@ -53,6 +54,8 @@ def read_figures(path, level, mode, corner):
             figures["port"] = (float(words[3]), float(words[5]))
         elif words[0] == "port" and len(words) == 5 and words[2] == "slew":
             figures["clock_ports"][words[1]] = (float(words[3]), float(words[4]))
+        elif words[0] == "outer" and len(words) == 5:
+            figures["outer"].setdefault(words[1], {})[words[2]] = (float(words[3]), float(words[4]))
         elif words[0] == "reference" and len(words) == 8:
             figures["reference"] = (words[1], float(words[3]), float(words[5]), float(words[7]))
         else:
@@ -61,6 +64,9 @@ def read_figures(path, level, mode, corner):
         for check in ("setup", "hold"):
             if (group, check) not in figures["groups"]:
                 raise ValueError(f"{path}: no {check} figure of {group}")
+    for group, _, _, edge in GROUPS:
+        if edge == "outer" and not figures["outer"].get(group):
+            raise ValueError(f"{path}: no pin figures of {group}")
     return figures
 
 
@@ -130,6 +136,49 @@ def port_tables(figures, channel_sdc):
                                      f"``{entry[1]}`` to ``{entry[2]}``.")
     if worst:
         lines += ["", "Paths that miss:", ""] + worst
+    return lines
+
+
+def top_share(figures, channel_sdc):
+    """The top's share of each outer group, pin by pin, against the part of the partition's budget above 280 ps.
+
+    At every instance's pin the top's setup slack must be at least the partition's own slack at that port, in both
+    modes and at both corners. The least difference is the margin, and the budget above 280 ps less the margin is
+    the most that the top spends between its port and a partition pin. Hold is shown alone, since the top pads
+    these inputs for the hold that its own clock leaves."""
+    delays = {mode: port_delays(path) for mode, path in channel_sdc.items()}
+    rows = []
+    short = []
+    for group, label, patterns, edge in GROUPS:
+        if edge != "outer":
+            continue
+        kind, maximum = budget(delays["func"], patterns).split()[:2]
+        above = float(maximum) - SPECIFICATION_PS
+        row = [label, f"{kind} {above:+g}"]
+        for mode in MODES:
+            for corner in CORNERS:
+                partition = figures[("dint_channel", mode, corner)]["outer"][group]
+                top = figures[("dint_top", mode, corner)]["outer"][group]
+                margins = {"setup": [], "hold": []}
+                for pin, (setup, hold) in top.items():
+                    port = pin.rsplit("/", 1)[-1]
+                    if port not in partition:
+                        raise ValueError(f"{pin} has no port {port} in the partition's figures")
+                    margins["setup"].append((setup - partition[port][0], pin))
+                    margins["hold"].append((hold - partition[port][1], pin))
+                if len({pin.rsplit("/", 1)[-1] for pin in top}) != len(partition):
+                    raise ValueError(f"the top's {group} pins do not cover the partition's ports")
+                setup = min(margins["setup"])
+                hold = min(margins["hold"])
+                if mode == "func":
+                    row += [f"{above - setup[0]:.1f}", f"{setup[0]:+.1f}", f"{hold[0]:+.1f}"]
+                if setup[0] < 0:
+                    short.append(f"{label} in mode {mode} at the {corner} corner: the top's setup slack at {setup[1]} "
+                                 f"is {-setup[0]:.1f} ps below the partition's")
+    lines = table(["Ports", "Budget above 280 ps", "Top's share, slow", "Setup margin, slow", "Hold margin, slow",
+                   "Top's share, fast", "Setup margin, fast", "Hold margin, fast"], rows, [28, 12, 10, 10, 10, 10, 10, 10])
+    if short:
+        raise ValueError("the partition's budget leaves the top less than it spends: " + "; ".join(short))
     return lines
 
 
@@ -237,7 +286,8 @@ def main():
         channel_sdc = dict(entry.split("=", 1) for entry in options.channel_sdc)
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
         origin = head(commit, options.database)
-        blocks = {"ports": origin + port_tables(figures, channel_sdc), "clock": origin + clock_tables(figures),
+        blocks = {"ports": origin + port_tables(figures, channel_sdc), "top_share": origin + top_share(figures, channel_sdc),
+                  "clock": origin + clock_tables(figures),
                   "clock_ports": origin + clock_port_table(figures, options.top_sdc)}
         texts = {path: open(path).read() for path in options.document}
         for name, lines in blocks.items():

@@ -64,6 +64,40 @@ foreach {group direction ports} $partition_groups {
   }
 }
 
+# OUTER PINS
+# The worst setup and hold slack through each pin of the outer groups: on the partition alone at its ports, at
+# the top at every instance's pins. Where the top's slack at a pin is below the partition's, the top spends
+# more between its port and that pin than the partition's budget leaves it.
+set outer_groups {
+  dm_inputs {dm_valid dm_header dm_count* dm_data*}
+  dm_ready  {dm_ready}
+  scan_in   {scan_in*}
+  scan_out  {scan_out*}
+}
+foreach {group ports} $outer_groups {
+  if {$level eq "dint_channel"} {
+    set objects [get_ports -quiet $ports]
+  } else {
+    set objects {}
+    foreach cell $partitions {
+      foreach port $ports {
+        lappend objects {*}[get_pins -quiet -of_objects $cell -filter "name =~ $port"]
+      }
+    }
+  }
+  if {![llength $objects]} {
+    error "budgets: no outer pin matches $ports"
+  }
+  foreach object $objects {
+    set setup [get_property $object slack_max]
+    set hold [get_property $object slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+      error "budgets: no slack at [get_full_name $object]"
+    }
+    puts $figures [format "outer %s %s %.1f %.1f" $group [get_full_name $object] $setup $hold]
+  }
+}
+
 # CLOCK ARRIVAL
 # Late and early arrival of the rising edge. In the partition alone the arrival counts from its clock port,
 # and the registers are the sinks that the port budgets count from; clock gates are not among them.

@@ -25,7 +25,8 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
 # PORT BUDGETS
-# The partition's budgets follow from the top's hops, as the plan derives them.
+# The partition's budgets follow from the top's hops and, on the outer edge, from the top's share between
+# its ports and the partition's pins, as Budgets derives them.
 [[timing.port]]
 name = "core_clk"
 driver = "BUFx8_ASAP7_75t_R"
@@ -65,6 +66,54 @@ name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "dm_ready"
+modes = ["func"]
+output_ns = [0.0, 0.360]
+load_ff = 5
+
+[[timing.port]]
+name = "dm_*"
+modes = ["func"]
+input_ns = [0.0, 0.385]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.395]
+load_ff = 5
+
+[[timing.port]]
+name = "dm_ready"
+modes = ["shift"]
+output_ns = [0.0, 2.080]
+load_ff = 5
+
+[[timing.port]]
+name = "dm_*"
+modes = ["shift"]
+input_ns = [0.0, 2.105]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.075]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.115]
+load_ff = 5
 
 [[timing.port]]
 name = "*"

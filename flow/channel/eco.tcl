@@ -350,21 +350,8 @@ set_max_transition 130 [all_outputs]
 # views' session, which times the ports from a reference register of its own without the driving
 # cells: after the port-register balance it read core_rst_n to ready_q 7.9 ps worse than this stage,
 # and a view's minimum period over the clock period fails at the top.
-# The demapper inputs are repaired against a window dm_top_share shorter than the SDC's budget gives
-# them. At the top these inputs also cross the top's port buffer, the strip wire and the delay cells
-# that the top's clock asks for there, and the budget counts from a reference register in the top,
-# with no common clock path credited against the partition's registers: about 130 ps of the window at
-# the slow corner in release 1.0. The budget is set back afterwards, so the views and the checks below
-# read the SDC's.
-set dm_top_share 100
-set dm_inputs [get_ports {dm_valid dm_header dm_count* dm_data*}]
-set dm_budget 280
-set dm_outside [at_mean_arrival core_clk]
-set_input_delay {*}$dm_outside -max [expr {$dm_budget + $dm_top_share}] $dm_inputs
 repair_routed_timing -rounds 4 -setup_margin 12 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer M1 -top_routing_layer M5]
-report_corners "repaired with the top's share off the demapper inputs"
-set_input_delay {*}$dm_outside -max $dm_budget $dm_inputs
 report_corners "repaired"
 
 # LAST ROUTER VIOLATIONS
