@@ -160,3 +160,35 @@ budgets: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(for
 	$(PYTHON) scripts/budgets.py $(BUDGETS) $(foreach mode,$(HANDOFF_MODES),--channel-sdc $(mode)=$(dint_channel_$(mode)_HANDOFF_SDC)) \
 	  $(foreach level,$(HANDOFF_LEVELS),--database $(BUILD)/$(level)/final/$(level).odb) --top-sdc $(dint_top_func_HANDOFF_SDC) \
 	  --document doc/budgets.rst --document doc/integration.rst
+
+# The same tables written into copies of the documents, so that the check of the top's share runs without
+# changing the checkout.
+.PHONY: check-budgets
+check-budgets: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),\
+  $(BUDGETS)/$(level)_$(mode)_$(corner).txt))) scripts/budgets.py
+	rm -rf $(BUDGETS)/check
+	mkdir -p $(BUDGETS)/check
+	cp doc/budgets.rst doc/integration.rst $(BUDGETS)/check/
+	$(PYTHON) scripts/budgets.py $(BUDGETS) $(foreach mode,$(HANDOFF_MODES),--channel-sdc $(mode)=$(dint_channel_$(mode)_HANDOFF_SDC)) \
+	  $(foreach level,$(HANDOFF_LEVELS),--database $(BUILD)/$(level)/final/$(level).odb) --top-sdc $(dint_top_func_HANDOFF_SDC) \
+	  --document $(BUDGETS)/check/budgets.rst --document $(BUDGETS)/check/integration.rst
+
+# The check of the top's share must fail on the partition's figures timed with the whole 280 ps outside its
+# outer pins, as the partition was closed before its outer budgets took the top's share.
+.PHONY: budgets-fault
+budgets-fault: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),\
+  $(BUDGETS)/$(level)_$(mode)_$(corner).txt))) scripts/budgets.py
+	rm -rf $(BUDGETS)/fault
+	mkdir -p $(BUDGETS)/fault
+	cp $(BUDGETS)/*.txt doc/budgets.rst doc/integration.rst $(BUDGETS)/fault/
+	sed -E '/get_ports \{?(dm_|scan_in|scan_out)/ s/-max [0-9]+ /-max 280 /' $(dint_channel_func_HANDOFF_SDC) > $(BUDGETS)/fault/dint_channel.sdc
+	! cmp -s $(dint_channel_func_HANDOFF_SDC) $(BUDGETS)/fault/dint_channel.sdc
+	LEVEL=dint_channel DATABASE=$(BUILD)/dint_channel/final/dint_channel.odb CORNERS=slow BLOCK_LIBS="$(dint_channel_HANDOFF_LIBS)" \
+	  SPEF=$(HANDOFF)/dint_channel/dint_channel_slow.spef SDC=$(BUDGETS)/fault/dint_channel.sdc MODE=func \
+	  FIGURES=$(BUDGETS)/fault/dint_channel_func_slow.txt NUM_CORES=$(THREADS) \
+	  $(PNR) -exit scripts/budgets.tcl > $(BUDGETS)/fault/dint_channel_func_slow.log 2>&1
+	! $(PYTHON) scripts/budgets.py $(BUDGETS)/fault --channel-sdc func=$(BUDGETS)/fault/dint_channel.sdc \
+	  --channel-sdc shift=$(dint_channel_shift_HANDOFF_SDC) $(foreach level,$(HANDOFF_LEVELS),--database $(BUILD)/$(level)/final/$(level).odb) \
+	  --top-sdc $(dint_top_func_HANDOFF_SDC) --document $(BUDGETS)/fault/budgets.rst --document $(BUDGETS)/fault/integration.rst \
+	  > $(BUDGETS)/fault/check.log
+	grep "FAIL  budgets: the partition's budget leaves the top less than it spends" $(BUDGETS)/fault/check.log
