@@ -137,7 +137,7 @@ equiv-final: $(BUILD)/dint_channel/final/dint_channel.v $(BUILD)/dint_top/final/
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-port-registers check-floorplan-channel check-floorplan-top check-slvt check-slack check-reset \
-  check-scan measure-channel measure-top equiv-final handoff
+  check-scan measure-channel measure-top equiv-final handoff check-budgets
 .PHONY: signoff
 signoff: gds-channel views-channel gds-top
 	status=0; \
