@@ -231,6 +231,9 @@ puts "Clock tree: $leaf_count leaf buffers"
 # TRUNKS
 # Each trunk is a root buffer beside the root gate, centre buffers at the middle of the band,
 # branch buffers spread evenly along the band's midline, and taps of at most 16 leaf cells.
+# The always-on trunk's few loads are scattered along the outer edge, so its taps also span at most
+# 36 um. Over a wider spread the tree builder adds two levels below a tap and clocks its far loads
+# about 50 ps late.
 # The gated trunk is built of SLVT buffers, which take about a fifth off its insertion. The
 # always-on trunk carries few registers and is built of RVT buffers, which bring them to about
 # the gated registers' arrival.
@@ -254,7 +257,7 @@ proc trunk_cell {name master x y {input ""}} {
     return $net
 }
 
-proc build_trunk {prefix input loads centre_count branch_count masters row} {
+proc build_trunk {prefix input loads centre_count branch_count masters row {tap_span 0}} {
     global block die_width band_middle gate_x gate_y row_height tap_nets branch_nets upper_nets
     lassign $masters root_master centre_master branch_master tap_master
     set root [trunk_cell ${prefix}_root $root_master [expr {$gate_x - 4 * $row_height}] [expr {$gate_y + $row * $row_height}] $input]
@@ -267,7 +270,7 @@ proc build_trunk {prefix input loads centre_count branch_count masters row} {
     set branches {}
     set index 0
     dict for {zone part} [by_zone $loads] {
-        foreach group [split_loads $part 16] {
+        foreach group [split_loads $part 16 $tap_span] {
             lassign [centroid $group] x y
             set net [trunk_cell ${prefix}_tap$index $tap_master $x $y]
             foreach load $group {
@@ -293,7 +296,7 @@ set branch_count 10
 build_trunk clock_trunk $gated_root [dict get $leaf_loads gated] 2 $branch_count \
     {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} 0
 build_trunk clock_always $always_root [dict get $leaf_loads always] 1 2 \
-    {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 2
+    {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 2 [ord::microns_to_dbu 36]
 
 # SRAM CLOCK PINS ON THE TRUNK
 # The clock pins sit at the north end of the macros, 80 um and more from the band. Each pin
