@@ -71,7 +71,6 @@
       "+test=commit",
       "+test=ready",
       "+test=resets",
-      "+test=counter_resets",
       "+test=errors",
       "+test=config",
       "+test=idle",

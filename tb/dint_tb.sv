@@ -2576,8 +2576,7 @@ module dint_tb;
       "ports": watchdog_ns = 9000;
       "commit": watchdog_ns = 12000;
       "ready": watchdog_ns = 8000;
-      "resets": watchdog_ns = 25000;
-      "counter_resets": watchdog_ns = 20000;
+      "resets": watchdog_ns = 45000;
       "errors": watchdog_ns = 12000;
       "config": watchdog_ns = 10000;
       "idle": watchdog_ns = 8000;
@@ -2605,8 +2604,10 @@ module dint_tb;
       "ports": run_ports();
       "commit": run_commit();
       "ready": run_ready();
-      "resets": run_resets();
-      "counter_resets": run_counter_resets();
+      "resets": begin
+        run_resets();
+        run_counter_resets();
+      end
       "errors": run_errors();
       "config": run_config();
       "idle": run_idle();
