@@ -29,16 +29,19 @@ set outside [at_mean_arrival core_clk]
 # Demapper port, outer edge
 # Each outer port's budget is the specification's 280 ps plus the top's share between its port and this pin:
 # the port buffer in the outer strip, the strip wire, the top's hold delay cells and the offset of the top's
-# reference register. The top pads these inputs for its own hold, so the partition pads them only for its own.
-set_input_delay {*}$outside -max 385 [get_ports {dm_valid dm_header dm_count* dm_data*}]
+# reference register. The count and the data bits above the profile go straight into the head registers,
+# whose short paths the top pads for hold, so their share is the larger. dm_valid, dm_header and the profile
+# bits are decoded on arrival and take no padding at the top.
+set_input_delay {*}$outside -max 460 [get_ports {dm_valid dm_header dm_count* dm_data*}]
+set_input_delay {*}$outside -max 390 [get_ports {dm_valid dm_header dm_data[0] dm_data[1] dm_data[2] dm_data[3]}]
 set_input_delay {*}$outside -min 0 [get_ports {dm_valid dm_header dm_count* dm_data*}]
-set_output_delay {*}$outside -max 360 [get_ports dm_ready]
+set_output_delay {*}$outside -max 355 [get_ports dm_ready]
 set_output_delay {*}$outside -min 0 [get_ports dm_ready]
 
 # Scan chains, outer edge
-set_input_delay {*}$outside -max 355 [get_ports scan_in*]
+set_input_delay {*}$outside -max 410 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 395 [get_ports scan_out*]
+set_output_delay {*}$outside -max 355 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Decoder-side port, inner edge

@@ -28,15 +28,16 @@ set outside [at_mean_arrival core_clk]
 
 # Scan chains
 # The outer ports carry the top's share of the functional budgets on top of the 2,000 ps.
-set_input_delay {*}$outside -max 2075 [get_ports scan_in*]
+set_input_delay {*}$outside -max 2130 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2115 [get_ports scan_out*]
+set_output_delay {*}$outside -max 2075 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports, held by the tester during shift
-set_input_delay {*}$outside -max 2105 [get_ports {dm_valid dm_header dm_count* dm_data*}]
+set_input_delay {*}$outside -max 2180 [get_ports {dm_valid dm_header dm_count* dm_data*}]
+set_input_delay {*}$outside -max 2110 [get_ports {dm_valid dm_header dm_data[0] dm_data[1] dm_data[2] dm_data[3]}]
 set_input_delay {*}$outside -min 0 [get_ports {dm_valid dm_header dm_count* dm_data*}]
-set_output_delay {*}$outside -max 2080 [get_ports dm_ready]
+set_output_delay {*}$outside -max 2075 [get_ports dm_ready]
 set_output_delay {*}$outside -min 0 [get_ports dm_ready]
 set_input_delay {*}$outside -max 2000 [get_ports {cw_ready cfg_enable cfg_profiles* core_rst_n scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {cw_ready cfg_enable cfg_profiles* core_rst_n scan_en}]

@@ -14,7 +14,9 @@ CORNERS = ("slow", "fast")
 
 # Group, ports as scripts/budgets.tcl names them, and the edge of the partition.
 GROUPS = [
-    ("dm_inputs", "``dm_valid``, ``dm_header``, ``dm_count``, ``dm_data``", ["dm_valid", "dm_header", "dm_count*", "dm_data*"], "outer"),
+    ("dm_decoded", "``dm_valid``, ``dm_header``, ``dm_data[3:0]``", ["dm_valid", "dm_header", "dm_data[0]", "dm_data[1]", "dm_data[2]",
+                                                                       "dm_data[3]"], "outer"),
+    ("dm_registered", "``dm_count``, ``dm_data[83:4]``", ["dm_count*", "dm_data*"], "outer"),
     ("dm_ready", "``dm_ready``", ["dm_ready"], "outer"),
     ("cw_outputs", "``cw_valid``, ``cw_first``, ``cw_last``, ``cw_profile``, ``cw_data``, ``cw_req``",
      ["cw_valid", "cw_first", "cw_last", "cw_profile*", "cw_data*", "cw_req"], "inner"),
@@ -75,23 +77,29 @@ def port_delays(sdc):
     """Each port delay of the constraints as (kind, side, value, port patterns)."""
     delays = []
     for line in open(sdc):
-        match = re.match(r"^\s*set_(input|output)_delay\s+\{\*\}\$\w+\s+-(max|min)\s+(-?[\d.]+)\s+\[get_ports\s+\{?([^}\]]+)\}?\]", line)
+        match = re.match(r"^\s*set_(input|output)_delay\s+\{\*\}\$\w+\s+-(max|min)\s+(-?[\d.]+)\s+\[get_ports\s+(?:\{([^}]+)\}|([^\s{}]+))\]", line)
         if match:
-            delays.append((match[1], match[2], float(match[3]), match[4].split()))
+            delays.append((match[1], match[2], float(match[3]), (match[4] or match[5]).split()))
     return delays
 
 
 def budget(delays, patterns):
+    """The delays of the ports that the patterns name; a later line replaces an earlier one for its ports."""
     found = {}
-    for kind, side, value, ports in delays:
-        if any(port == pattern or fnmatch.fnmatchcase(pattern, port) for port in ports for pattern in patterns):
-            found.setdefault(side, set()).add((kind, value))
+    for pattern in patterns:
+        for kind, side, value, ports in delays:
+            if any(port == pattern or fnmatch.fnmatchcase(pattern, port) for port in ports):
+                found.setdefault(pattern, {})[side] = (kind, value)
     if not found:
         return "none"
-    if any(len(values) > 1 for values in found.values()):
+    sides = {}
+    for values in found.values():
+        for side, entry in values.items():
+            sides.setdefault(side, set()).add(entry)
+    if any(len(entries) > 1 for entries in sides.values()) or set(sides) != {"max", "min"}:
         raise ValueError(f"ports {patterns} take more than one delay of a kind")
-    (kind, maximum), = found["max"]
-    (_, minimum), = found["min"]
+    (kind, maximum), = sides["max"]
+    (_, minimum), = sides["min"]
     return f"{kind} {maximum:g} / {minimum:g}"
 
 

@@ -17,7 +17,8 @@ puts $figures "session $level $::env(MODE) $::env(CORNERS)"
 # Each group of partition ports, with its ends on the partition and at the top. At the top, paths end at a
 # partition's input pin, where its view holds the check, and leave through its output pins.
 set partition_groups {
-  dm_inputs  in  {dm_valid dm_header dm_count* dm_data*}
+  dm_decoded    in  {dm_valid dm_header dm_data[0] dm_data[1] dm_data[2] dm_data[3]}
+  dm_registered in  {dm_count* dm_data*}
   dm_ready   out {dm_ready}
   cw_outputs out {cw_valid cw_first cw_last cw_profile* cw_data* cw_req}
   cw_ready   in  {cw_ready}
@@ -27,6 +28,20 @@ set partition_groups {
   scan_out   out {scan_out*}
   scan_en    in  {scan_en}
   core_rst_n in  {core_rst_n}
+}
+
+# The registered demapper inputs are the count and the data bits above the profile.
+proc without_profile {group objects} {
+  if {$group ne "dm_registered"} {
+    return $objects
+  }
+  set kept {}
+  foreach object $objects {
+    if {![regexp {(^|/)dm_data\[[0-3]\]$} [get_full_name $object]]} {
+      lappend kept $object
+    }
+  }
+  return $kept
 }
 
 proc worst {group side args} {
@@ -45,7 +60,7 @@ proc worst {group side args} {
 set partitions [get_cells -quiet -filter "ref_name == dint_channel" *]
 foreach {group direction ports} $partition_groups {
   if {$level eq "dint_channel"} {
-    set objects [get_ports -quiet $ports]
+    set objects [without_profile $group [get_ports -quiet $ports]]
     if {![llength $objects]} {
       error "budgets: no port matches $ports"
     }
@@ -57,6 +72,7 @@ foreach {group direction ports} $partition_groups {
         lappend pins {*}[get_pins -quiet -of_objects $cell -filter "name =~ $port"]
       }
     }
+    set pins [without_profile $group $pins]
     if {![llength $pins]} {
       error "budgets: no partition pin matches $ports"
     }
@@ -69,7 +85,8 @@ foreach {group direction ports} $partition_groups {
 # the top at every instance's pins. Where the top's slack at a pin is below the partition's, the top spends
 # more between its port and that pin than the partition's budget leaves it.
 set outer_groups {
-  dm_inputs {dm_valid dm_header dm_count* dm_data*}
+  dm_decoded    {dm_valid dm_header dm_data[0] dm_data[1] dm_data[2] dm_data[3]}
+  dm_registered {dm_count* dm_data*}
   dm_ready  {dm_ready}
   scan_in   {scan_in*}
   scan_out  {scan_out*}
@@ -85,6 +102,7 @@ foreach {group ports} $outer_groups {
       }
     }
   }
+  set objects [without_profile $group $objects]
   if {![llength $objects]} {
     error "budgets: no outer pin matches $ports"
   }

@@ -70,49 +70,68 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "dm_ready"
 modes = ["func"]
-output_ns = [0.0, 0.360]
+output_ns = [0.0, 0.355]
 load_ff = 5
 
 [[timing.port]]
-name = "dm_*"
+name = "dm_valid"
 modes = ["func"]
-input_ns = [0.0, 0.385]
+input_ns = [0.0, 0.390]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "dm_header"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "dm_count*"
+modes = ["func"]
+input_ns = [0.0, 0.460]
+driver = "BUFx4_ASAP7_75t_R"
+
+# The profile bits, dm_data[3:0], take 390 ps and the bits above them 460 ps in the constraints.
+[[timing.port]]
+name = "dm_data*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.355]
+input_ns = [0.0, 0.410]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.395]
+output_ns = [0.0, 0.355]
 load_ff = 5
 
 [[timing.port]]
 name = "dm_ready"
 modes = ["shift"]
-output_ns = [0.0, 2.080]
+output_ns = [0.0, 2.075]
 load_ff = 5
 
 [[timing.port]]
 name = "dm_*"
 modes = ["shift"]
-input_ns = [0.0, 2.105]
+input_ns = [0.0, 2.110]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 2.075]
+input_ns = [0.0, 2.130]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 2.115]
+output_ns = [0.0, 2.075]
 load_ff = 5
 
 [[timing.port]]
