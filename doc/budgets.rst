@@ -24,14 +24,17 @@ The spine's share of a ``cw_`` path is a hop of 350 ps for wire and a 5:1 select
 the spine register. That of a path into the partition is the spine register's clock to output of 55 ps
 and its hop, which for ``cw_ready`` is 290 ps, since it passes no select. The 5% late derate applies to
 the spine's share. The demapper and scan ports on the outer edge cross the top's outer strip, where the top
-places a port buffer for each of them and pads the ``dm_`` inputs with delay cells for the hold that its
-own clock leaves. Their budget at the partition is the specification's 280 ps plus the top's share
-between its port and the partition's pin: the port buffer, the strip wire, the delay cells and the offset
-of the top's reference register, with the top's derates. On the top of release 1.2 the worst slack of each
-group inside the partition, at 280 ps, and at the top differed by 89.3 ps (``dm_`` inputs), 60.2 ps
-(``dm_ready``), 59.7 ps (``scan_in``) and 98.5 ps (``scan_out``). Each share is that difference with about
-15 ps of margin, rounded up to 5 ps, and the table under The top's share checks it pin by pin on the final
-databases.
+places a port buffer for each of them and pads the inputs with delay cells for the hold that its own clock
+leaves. Their budget at the partition is the specification's 280 ps plus the top's share between its port
+and the partition's pin: the port buffer, the strip wire, the delay cells and the offset of the top's
+reference register, with the top's derates. The share depends on the pin's role. The count and the data
+bits above the profile go straight into the head registers, whose short paths the top pads for hold,
+while ``dm_valid``, ``dm_header`` and the profile bits ``dm_data[3:0]`` are decoded on arrival and need no
+padding. On the top built against the partition of commit 3ef32c9, the largest share of each group at the
+slow corner was 164.6 ps for the registered inputs (``dm_data[65]`` of ``gen_channel[0]``), 91.5 ps for
+the decoded ones, 55.5 ps for ``dm_ready``, 112.8 ps for ``scan_in`` and 58.9 ps for ``scan_out``. Each
+budget adds that share with 15 ps of margin, rounded up to 5 ps, and the table under The top's share
+checks it pin by pin on the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -42,26 +45,31 @@ databases.
      - Outside, late
      - Constraint
      - Partition keeps
-   * - ``dm_`` inputs
+   * - ``dm_valid``, ``dm_header``, ``dm_data[3:0]``
      - outer
-     - 280 + 105 ps
-     - 385 ps
-     - 292.5 ps
+     - 280 + 110 ps
+     - 390 ps
+     - 287.5 ps
+   * - ``dm_count``, ``dm_data[83:4]``
+     - outer
+     - 280 + 180 ps
+     - 460 ps
+     - 217.5 ps
    * - ``dm_ready``
-     - outer
-     - 280 + 80 ps
-     - 360 ps
-     - 317.5 ps
-   * - ``scan_in``
      - outer
      - 280 + 75 ps
      - 355 ps
      - 322.5 ps
+   * - ``scan_in``
+     - outer
+     - 280 + 130 ps
+     - 410 ps
+     - 267.5 ps
    * - ``scan_out``
      - outer
-     - 280 + 115 ps
-     - 395 ps
-     - 282.5 ps
+     - 280 + 75 ps
+     - 355 ps
+     - 322.5 ps
    * - ``cw_`` outputs, ``cw_req``, ``stat_``
      - inner
      - 1.05 x (350 + 25) ps

@@ -142,8 +142,8 @@ gate is closed waits one cycle, and the table gains one.
 
 In the final build ``dm_valid`` reached the enables of the input gates through ten levels of logic
 and kept -0.2 ps against the partition's own input budget (``make interface-slack`` on build
-0d7abf3). The budget of 292.5 ps holds only the wire from the pin, the hold delay
-cells and the load select. The partition pads the ``dm_`` inputs only for its own hold, with no
+0d7abf3). The count and data bits keep 217.5 ps of the cycle, which holds only the wire from the
+pin, the hold delay cells and the load select. The partition pads the ``dm_`` inputs only for its own hold, with no
 minimum delay outside, since the top now buffers these ports in rows of its outer strips and pads
 them there. In the first build of this change the 40 ps that the partition used to carry took eight
 delay cells and about 250 ps of the budget at the slow corner. The head register takes a clock edge
@@ -997,30 +997,36 @@ share on top of it.
      - Outside
      - Constraint
      - Partition keeps
-   * - ``dm_`` inputs
+   * - ``dm_valid``, ``dm_header``, ``dm_data[3:0]``
      - outer
      - in
      - specification + top's share
-     - 385 ps
-     - 292.5 ps
+     - 390 ps
+     - 287.5 ps
+   * - ``dm_count``, ``dm_data[83:4]``
+     - outer
+     - in
+     - specification + top's share
+     - 460 ps
+     - 217.5 ps
    * - ``dm_ready``
      - outer
      - out
      - specification + top's share
-     - 360 ps
-     - 317.5 ps
+     - 355 ps
+     - 322.5 ps
    * - ``scan_in``
      - outer
      - in
      - specification + top's share
-     - 355 ps
-     - 322.5 ps
+     - 410 ps
+     - 267.5 ps
    * - ``scan_out``
      - outer
      - out
      - specification + top's share
-     - 395 ps
-     - 282.5 ps
+     - 355 ps
+     - 322.5 ps
    * - ``cw_valid``, ``cw_first``, ``cw_last``, ``cw_profile``, ``cw_data``
      - inner
      - out
