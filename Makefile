@@ -20,7 +20,7 @@ dint_top_RTL := $(addprefix rtl/,dint_top.sv dint_arbiter.sv dint_cfg_cdc.sv din
   dint_slice.sv dint_port_slice.sv dint_sync.sv dint_clock_gate.sv)
 dint_top_SDC := constraints/dint_top.sdc
 dint_top_FLOW := flow/top
-dint_top_STAGES := floorplan pdn scan place cts route eco hold
+dint_top_STAGES := floorplan pdn scan place cts route eco hold vt
 dint_top_NETLIST ?= $(BUILD)/dint_top/synth/dint_top.v
 CHANNEL_VIEWS := $(BUILD)/dint_channel/views
 export CHANNEL_VIEWS
@@ -78,7 +78,7 @@ $(BUILD)/%/route.png: $(BUILD)/%/route.odb
 $(BUILD)/dint_channel/final/dint_channel.odb: $(BUILD)/dint_channel/eco.odb
 	@test -f $@
 
-$(BUILD)/dint_top/final/dint_top.odb: $(BUILD)/dint_top/hold.odb
+$(BUILD)/dint_top/final/dint_top.odb: $(BUILD)/dint_top/vt.odb
 	@test -f $@
 
 # SIGN-OFF PARASITICS OF THE TOP'S ECO LAYOUT
@@ -91,6 +91,16 @@ $(BUILD)/dint_top/eco_parasitics/parasitics/FF.spef: $(BUILD)/dint_top/eco.odb $
 	@test -s $@
 
 $(BUILD)/dint_top/hold.inputs: $(BUILD)/dint_top/eco_parasitics/parasitics/FF.spef
+
+# The top's vt stage swaps threshold voltages on what the sign-off extraction of the hold stage's layout shows.
+$(BUILD)/dint_top/hold_parasitics/parasitics/FF.spef: $(BUILD)/dint_top/hold.odb $(dint_top_VIEWS) signoff/dint_top.toml
+	signoff run signoff/dint_top.toml --only parasitics -D layout=$(BUILD)/dint_top/hold -j $(THREADS) \
+	  --out $(BUILD)/dint_top/hold_parasitics > $(BUILD)/dint_top/logs/hold_parasitics.log 2>&1 \
+	  || { tail -20 $(BUILD)/dint_top/logs/hold_parasitics.log; exit 1; }
+	@grep -h "parasitics" $(BUILD)/dint_top/logs/hold_parasitics.log
+	@test -s $@
+
+$(BUILD)/dint_top/vt.inputs: $(BUILD)/dint_top/hold_parasitics/parasitics/FF.spef
 
 # GDS
 # The kit's cell layouts are merged into the routed DEF; the SRAM abstracts have no layout.
@@ -105,7 +115,7 @@ $(BUILD)/dint_channel/final/dint_channel.gds: $(BUILD)/dint_channel/eco.odb flow
 	@grep -h "^GDS:" $(BUILD)/dint_channel/logs/gds.log
 
 # Each partition instance takes the partition's own GDS in place of its abstract.
-$(BUILD)/dint_top/final/dint_top.gds: $(BUILD)/dint_top/hold.odb $(CHANNEL_GDS) flow/channel/gds.py
+$(BUILD)/dint_top/final/dint_top.gds: $(BUILD)/dint_top/vt.odb $(CHANNEL_GDS) flow/channel/gds.py
 	klayout -zz -r flow/channel/gds.py -rd def_file=$(BUILD)/dint_top/final/dint_top.def -rd gds_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS) $(abspath $(CHANNEL_VIEWS))/dint_channel.lef" \
 	  -rd cell_gds_files="$(KIT_GDS)" -rd block_gds_files="$(abspath $(CHANNEL_GDS))" \

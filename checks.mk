@@ -50,7 +50,7 @@ ci-flow: gds-channel check-port-registers check-port-registers-fault check-floor
   early-channel gds-top check-floorplan-top early-top check-slvt check-slvt-fault check-slack check-slack-fault equiv-final
 
 # TOP TARGETS
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top hold-top gds-top picture-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top hold-top vt-top gds-top picture-top
 synth-top: $(BUILD)/dint_top/synth/dint_top.v
 floorplan-top: $(BUILD)/dint_top/floorplan.odb
 pdn-top: $(BUILD)/dint_top/pdn.odb
@@ -59,6 +59,7 @@ cts-top: $(BUILD)/dint_top/cts.odb
 route-top: $(BUILD)/dint_top/route.odb
 eco-top: $(BUILD)/dint_top/eco.odb
 hold-top: $(BUILD)/dint_top/hold.odb
+vt-top: $(BUILD)/dint_top/vt.odb
 gds-top: $(BUILD)/dint_top/final/dint_top.gds
 picture-top: $(BUILD)/dint_top/place.png $(BUILD)/dint_top/route.png
 
@@ -106,12 +107,13 @@ check-port-registers-fault: $(BUILD)/dint_channel/synth/dint_channel.v
 	grep "dm_valid reaches clock gate pin u_input.u_head_gate" $(BUILD)/checks/gate_on_pin.log
 
 # SLACK AND ROUTER VIOLATIONS
-# Each level is judged after its ECO stage, and the top after its hold stage as well.
+# Each level is judged after its ECO stage, and the top after its hold and vt stages as well.
 .PHONY: check-slack
-check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/hold.odb
+check-slack: $(BUILD)/dint_channel/eco.odb $(BUILD)/dint_top/vt.odb
 	$(PYTHON) scripts/check_slack.py dint_channel eco $(BUILD)/dint_channel/logs/eco.log
 	$(PYTHON) scripts/check_slack.py dint_top eco $(BUILD)/dint_top/logs/eco.log
 	$(PYTHON) scripts/check_slack.py dint_top hold $(BUILD)/dint_top/logs/hold.log
+	$(PYTHON) scripts/check_slack.py dint_top vt $(BUILD)/dint_top/logs/vt.log
 
 # The check must fail on a copy of the top's hold log whose padded hold at the fast corner is negative.
 .PHONY: check-slack-fault

@@ -774,7 +774,9 @@ No delay cell is placed on a clock branch to meet a data path's hold. Hold is me
 on the data paths. The other way round, the top's hold stage may clock a register that misses setup
 on the sign-off extraction later by a small buffer at its own clock pin, where the paths that it
 launches keep 10 ps of setup and its own hold keeps 20 ps. In the build of commit 1a29375, 33 of
-stage B's registers taken from ``dec_ready`` have one.
+stage B's registers taken from ``dec_ready`` have one. After the hold stage, the vt stage reads the sign-off
+extraction of the hold stage's layout and gives the RVT cells on each path within 15 ps of setup
+their SLVT twin, which has the same outline and pins, so no wire moves.
 
 In the final build the spine hung below one RVT buffer at the centre tap, through three delay
 buffers that the eco stage added for the hold of the ``dm_`` inputs, and about ten levels of RVT

@@ -25,6 +25,12 @@ PATTERNS = {
         ("hold", r"^Hold: padded and resized, (?:slow|fast) corner, setup -?[\d.]+ ps \(TNS -?[\d.]+\), hold (-?[\d.]+) ps", 0.0),
         ("drc", r"^Hold: (\d+) router violations after fill", None),
     ],
+    # The top's vt stage judges the sign-off extraction of the hold stage's layout, once swapped.
+    "vt": [
+        ("setup", r"^Vt: final, slow corner, setup (-?[\d.]+) ps", 0.0),
+        ("hold", r"^Vt: final, (?:slow|fast) corner, setup -?[\d.]+ ps \(TNS -?[\d.]+\), hold (-?[\d.]+) ps", 0.0),
+        ("drc", r"^Vt: (\d+) router violations after fill", None),
+    ],
 }
 
 
