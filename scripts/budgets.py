@@ -181,13 +181,13 @@ def top_share(figures, channel_sdc):
                 if mode == "func":
                     row += [f"{above - setup[0]:.1f}", f"{setup[0]:+.1f}", f"{hold[0]:+.1f}"]
                 if setup[0] < 0:
-                    short.append(f"{label} in mode {mode} at the {corner} corner: the top's setup slack at {setup[1]} "
+                    short.append(f"{label} in mode {mode} at the {corner} corner: the top's setup slack at ``{setup[1]}`` "
                                  f"is {-setup[0]:.1f} ps below the partition's")
     lines = table(["Ports", "Budget above 280 ps", "Top's share, slow", "Setup margin, slow", "Hold margin, slow",
                    "Top's share, fast", "Setup margin, fast", "Hold margin, fast"], rows, [28, 12, 10, 10, 10, 10, 10, 10])
     if short:
-        raise ValueError("the partition's budget leaves the top less than it spends: " + "; ".join(short))
-    return lines
+        lines += ["", "Where the top spends more than the budget leaves it:", ""] + [f"- {line}." for line in short]
+    return lines, short
 
 
 def clock_tables(figures):
@@ -294,7 +294,8 @@ def main():
         channel_sdc = dict(entry.split("=", 1) for entry in options.channel_sdc)
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
         origin = head(commit, options.database)
-        blocks = {"ports": origin + port_tables(figures, channel_sdc), "top_share": origin + top_share(figures, channel_sdc),
+        share_lines, short = top_share(figures, channel_sdc)
+        blocks = {"ports": origin + port_tables(figures, channel_sdc), "top_share": origin + share_lines,
                   "clock": origin + clock_tables(figures),
                   "clock_ports": origin + clock_port_table(figures, options.top_sdc)}
         texts = {path: open(path).read() for path in options.document}
@@ -308,6 +309,10 @@ def main():
         return 1
     for path, text in texts.items():
         open(path, "w").write(text)
+    if short:
+        print(f"FAIL  budgets: the partition's budget leaves the top less than it spends: {'; '.join(short)}; "
+              f"{', '.join(options.document)} written from {options.folder}")
+        return 1
     print(f"PASS  budgets: {', '.join(options.document)} written from {options.folder}")
     return 0
 
