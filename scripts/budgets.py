@@ -162,7 +162,7 @@ def top_share(figures, channel_sdc):
             continue
         kind, maximum = budget(delays["func"], patterns).split()[:2]
         above = float(maximum) - SPECIFICATION_PS
-        row = [label, f"{kind} {above:+g}"]
+        row = [label, f"{kind}, {above:g} ps"]
         for mode in MODES:
             for corner in CORNERS:
                 partition = figures[("dint_channel", mode, corner)]["outer"][group]
@@ -183,6 +183,7 @@ def top_share(figures, channel_sdc):
                 if setup[0] < 0:
                     short.append(f"{label} in mode {mode} at the {corner} corner: the top's setup slack at ``{setup[1]}`` "
                                  f"is {-setup[0]:.1f} ps below the partition's")
+        rows.append(row)
     lines = table(["Ports", "Budget above 280 ps", "Top's share, slow", "Setup margin, slow", "Hold margin, slow",
                    "Top's share, fast", "Setup margin, fast", "Hold margin, fast"], rows, [28, 12, 10, 10, 10, 10, 10, 10])
     if short:
