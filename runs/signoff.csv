@@ -4,18 +4,18 @@ dint_channel,bench_first_word_latency,12
 dint_channel,bench_idle_end_ns,3122.01
 dint_channel,bench_idle_start_ns,1029.51
 dint_channel,bench_subcarriers_per_cycle,7.9933
-dint_channel,cell_area_um2,7199.52
+dint_channel,cell_area_um2,7268.61
 dint_channel,core_area_um2,26793.4
 dint_channel,die_area_um2,26793.4
 dint_channel,excepted_endpoints,0
 dint_channel,exceptions,2
-dint_channel,hold_slack_ns,0.003819
+dint_channel,hold_slack_ns,0.004074
 dint_channel,period_ns,0.6975
-dint_channel,power_mw,62.4114
-dint_channel,setup_slack_ns,0.012345
-dint_channel,synth_cells,29177
-dint_channel,timed_endpoints,49698
-dint_channel,wire_length_um,510904
+dint_channel,power_mw,62.9063
+dint_channel,setup_slack_ns,0.009863
+dint_channel,synth_cells,29120
+dint_channel,timed_endpoints,49726
+dint_channel,wire_length_um,540575
 dint_top,bench_codeword_cycles,225
 dint_top,bench_first_word_latency,12
 dint_top,bench_idle_end_ns,3122.01
