@@ -110,8 +110,8 @@ the partition (from the port to its registers, on the partition alone) and at th
 registers or ports to the partition pin, or from the partition pin onward, on the partition's views).
 Each session loads one corner and the hand-off parasitics, which are the sign-off extraction's, as the
 sign-off command times them. The sign-off run of the partition (``signoff run signoff/dint_channel.toml``,
-runs/signoff_excerpts.rst) reads its worst setup at +13.0 ps on ``cw_ready``, where the table reads
-+10.6 ps, as the two timers differ by a few picoseconds.
+runs/signoff_excerpts.rst) reads its worst setup at +9.9 ps from ``dm_data[70]``, where the table reads
++10.0 ps.
 
 .. generated ports
 
@@ -364,8 +364,8 @@ Worst slack in ps, functional mode, and hold in the shift mode:
 .. end of generated ports
 
 Every group meets its budget at both corners inside the partition and at the top. The tables read the
-flow's own extraction with the hand-off parasitics; the sign-off command's timing of the same layouts
-passed at both levels in release 1.2, at the top with +18.9 ps of setup at the slow corner.
+hand-off parasitics; the sign-off command's timing of the same layouts passes at both levels, at the
+top with +2.6 ps of setup at the slow corner.
 
 
 The top's share
@@ -373,7 +373,8 @@ The top's share
 
 At each pin of an outer group, on every instance, the top's worst setup slack must be at least the
 partition's own slack at that port, in both modes and at both corners, or the top spends more between
-its port and the pin than the partition's budget leaves it. ``make budgets`` fails when it does not.
+its port and the pin than the partition's budget leaves it. ``make budgets`` and ``make check-budgets``
+fail when it does not, and the table then lists the pins.
 The share below is the budget above 280 ps less the least such difference, which is the margin. Hold is
 shown for each group but not held to the partition's figure, since the top pads these inputs for the
 hold that its own clock leaves and closes it in its own timing.
@@ -452,8 +453,8 @@ corner. The top's SLVT trunk brings the partition pins well under their share, w
 tree is over its share, and the sum stays within the target. The table counts the late arrival with
 derates. The partition's part is measured on the partition alone from its clock pin, so the last column
 of the second table adds it to each instance's pin, which is an estimate. The flat figure through both
-levels is 636.1 ps at the slow corner (``make measure-top``, runs/measurements.rst), with the flow's own
-extraction. The SRAM clock pins are timed through the SRAM's typical-only view, so their figures are
+levels is 559.3 ps at the slow corner on the router's extraction and 587.1 ps on the sign-off
+command's SPEFs (``make measure-top`` on the build of commit 7063981, runs/insertion.rst). The SRAM clock pins are timed through the SRAM's typical-only view, so their figures are
 estimates.
 
 .. generated clock
@@ -567,5 +568,5 @@ The tables above are generated, so that they follow the layout. ``make budgets``
 runs ``scripts/budgets.tcl`` on each level's final database in each mode at the slow and fast corner,
 with the hand-off parasitics of ``make handoff``, and ``scripts/budgets.py`` writes the tables between
 the comments that mark them, here and in the Integration notes. The head of each table names the
-commit and the final databases that it comes from. The figures above come from the final build of
-both levels in the run of release 1.2 (commit 67e5107, runs/release_1_2.rst).
+commit and the final databases that it comes from. The figures above come from the build of commit
+7063981 (runs/outer_budgets.rst), which is not signed off.

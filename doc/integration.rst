@@ -7,11 +7,10 @@ the soft bits of eight channels at its west and east edges, hands codewords to f
 north edge, and has its clocks, resets, AHB-Lite port and scan control at the south end of its spine.
 Inside it stand eight copies of the partition ``dint_channel``. The ports and their behaviour are given
 in the Interface specification; these notes give what the chip needs to place, clock, power and time
-the block. The figures come from release 1.2 (commit 67e5107): its clean-checkout build and
-sign-off (runs/release_1_2.rst), which also wrote the hand-off views, and ``make budgets`` on the same
-build.
-
-Both levels read SIGNOFF PASS in that run, and the project's own flat timing meets every figure.
+the block. The figures come from the build of commit 7063981 (runs/outer_budgets.rst), its sign-off
+runs, ``make handoff`` and ``make budgets``. That layout is not signed off: four items stand in
+``signoff/pending`` (see Open items). The last signed-off layout is release 1.2 (commit b05cbbf,
+runs/release_1_2.rst).
 
 
 Hand-off views
@@ -224,8 +223,8 @@ Port budgets
 
 The chip must meet these delays outside the block. Each counts from the block's reference register for
 its clock, the register whose clock arrives nearest the mean of the block's registers, and not from the
-clock pin. At the slow corner that register's clock arrives 511.6 ps after the edge at ``core_clk`` and
-168.9 ps after that at ``hclk``, and at the fast corner 358.8 and 97.0 ps (``make handoff``, the heads
+clock pin. At the slow corner that register's clock arrives 516.6 ps after the edge at ``core_clk`` and
+162.5 ps after that at ``hclk``, and at the fast corner 362.1 and 94.1 ps (``make handoff``, the heads
 of ``dint_top_func_slow.sdc`` and ``dint_top_func_fast.sdc``). A chip register clocked earlier than the
 reference gains the difference, and one clocked later loses it.
 
@@ -292,24 +291,25 @@ The specification's 3% static IR drop is shared as 1.5% for the partition and 1.
      - Value
      - Run
    * - IR drop, partition alone
-     - 0.88% on ``VDD``, 0.72% on ``VSS``
+     - 0.91% on ``VDD``, 0.81% on ``VSS``
      - ``signoff run signoff/dint_channel.toml``
    * - IR drop, top
-     - 0.66% on ``VDD``, 0.69% on ``VSS``, with each partition drawing the 62.41 mW of its own run
+     - 0.63% on ``VDD``, 0.73% on ``VSS``, with each partition drawing the 62.91 mW of its own run
      - ``signoff run signoff/dint_top.toml``
    * - IR drop, both levels summed at a partition cell
      - at most 1.95% on ``VDD`` and 1.89% on ``VSS`` in build 5acdb6a, whose top read 1.04% and 1.13%
-       alone (runs/top_ir.rst); not summed again since. The two levels' worst figures of release 1.2
-       add up to 1.54% on ``VDD``
+       alone (runs/top_ir.rst); not summed again since. The two levels' worst figures of the build of
+       commit 7063981 add up to 1.54% on each rail
      - runs/top_ir.rst
    * - Power at full load, typical corner
-     - 529.3 mW, about 0.76 A, of which the SRAMs about 50 mW in each partition (estimate)
+     - 534.5 mW, about 0.76 A: the spine's 31.2 mW and eight partitions of 62.9 mW, each of which holds
+       about 50 mW of SRAM (estimate), summed from the two runs
      - ``signoff run signoff/dint_top.toml``
    * - Standard cells at full load and idle, typical corner
-     - 165.8 mW and 16.2 mW, about 237 mA and 23 mA
+     - 172.9 mW and 16.6 mW, about 247 mA and 24 mA
      - ``make measure-top``
 
-The sign-off figures are from runs/signoff_excerpts.rst and the measurements from runs/release_1_2.rst. The SRAM figures rest on the SRAM's typical-only abstract model and the IR runs
+The sign-off figures are from runs/signoff_excerpts.rst and the measurements from runs/outer_budgets.rst. The SRAM figures rest on the SRAM's typical-only abstract model and the IR runs
 take each SRAM at 3 mW, so both are estimates. The SRAM model has no leakage, so the block's idle
 current beside the standard cells' is not known. Idle means channels enabled, no subcarriers and clocks
 running.
@@ -326,9 +326,10 @@ M1 to M9 over the whole outline. Chip wires reach the signal pins at the die edg
 Open items
 ==========
 
-``signoff/pending`` lists nothing: both levels pass sign-off in release 1.2, and the project's own flat
-measurements across both levels meet their figures. The thinnest margins are the flat core skew on the
-sign-off command's SPEFs (116.7 ps against 120 ps), the top's hold at the fast corner from
-``dec_ready[2]`` into stage B (+1.7 ps) and the partition view's minimum period at the slow corner,
-1.6 ps inside the clock period (runs/top_closure.rst). The hand-off SPEF is extracted the way the
+The layout of commit 7063981 is not signed off. ``signoff/pending`` lists one DRC marker in the
+partition (a router wire on a cell pin, rule V0.M1.AUX.3), flat core skew of 127.9 ps at the slow
+corner on the sign-off command's SPEFs against 120 ps, and the partition's count and data inputs,
+for which the top spends 186.5 ps between its port and the pin where their budget leaves 180 ps
+(doc/budgets.rst, The top's share). The top's own sign-off timing passes, with +2.6 ps of setup at
+the slow corner on ``dec_ready[2]`` into stage B. The hand-off SPEF is extracted the way the
 sign-off command extracts, and the chip's timing should read it.

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is tag v1.2. Its layout comes from commits 9773119 (the partition's taps balanced on wires
+Release 1.2 is commit b05cbbf. Its layout comes from commits 9773119 (the partition's taps balanced on wires
 estimated from a global route) and c7c43a2 (the top's decoder outputs repaired, skewed and sized with a
 30 ps flat share off their window). A clean clone of commit 67e5107, with an empty build folder, built
 both levels to GDS and signed them off; the commits after c7c43a2 up to the tag change only documents,

@@ -333,9 +333,54 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      - 79,080
+   * - outer_budgets, build 1: outer budgets from release 1.2's group slacks (7ffd9f1), sign-off timing
+     - dint_top
+     - hold
+     - -11.2 ps
+     - -1,091 ps
+     -
+     -
+     - 0
+     -
+   * - outer_budgets, build 2: always-on taps of at most 36 um (3ef32c9), sign-off timing
+     - dint_top
+     - hold
+     - -4.6 ps
+     - -4.6 ps
+     -
+     -
+     - 0
+     -
+   * - outer_budgets, build 2's hold layout with the vt stage's swaps, sign-off timing
+     - dint_top
+     - vt
+     - +0.7 ps
+     - 0
+     - +7.0 ps
+     -
+     - 0
+     -
+   * - outer_budgets, build 3: budgets by class (96983c9) and the vt stage (d22e324), sign-off timing
+     - dint_channel
+     - eco
+     - +9.9 ps
+     - 0
+     - +4.1 ps fast
+     -
+     - 1 DRC marker
+     - 39,181
+   * - outer_budgets, build 3, sign-off timing
+     - dint_top
+     - vt
+     - +2.6 ps
+     - 0
+     - +9.6 ps fast
+     -
+     - 0
+     - 79,929
 
 Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``,
-``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``top_ir.rst``,
+``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``outer_budgets.rst``, ``top_ir.rst``,
 ``insertion.rst``, ``flat_timing.rst``, ``top_placement.rst``, ``top_route.rst``, ``mutants.rst``,
 ``measurements.rst``, and excerpts of the sign-off reports in ``signoff_excerpts.rst``;
 ``signoff.csv`` holds the sign-off command's recorded figures. Pictures: ``dint_channel_place.png`` and ``dint_top_place.png`` of the placed levels, and

@@ -21,16 +21,16 @@ dint_top,bench_first_word_latency,12
 dint_top,bench_idle_end_ns,3122.01
 dint_top,bench_idle_start_ns,1029.51
 dint_top,bench_subcarriers_per_cycle,7.9933
-dint_top,cell_area_um2,12308.4
+dint_top,cell_area_um2,12535.1
 dint_top,core_area_um2,311834
 dint_top,die_area_um2,315331
 dint_top,excepted_endpoints,4264
 dint_top,exceptions,14
-dint_top,hold_slack_ns,0.001654
+dint_top,hold_slack_ns,0.009616
 dint_top,max_delays_ns,10.6975
 dint_top,period_ns,0.6975
-dint_top,power_mw,529.264
-dint_top,setup_slack_ns,0.01885
-dint_top,synth_cells,52840
-dint_top,timed_endpoints,69436
-dint_top,wire_length_um,1.60941e+06
+dint_top,power_mw,31.2085
+dint_top,setup_slack_ns,0.002568
+dint_top,synth_cells,53411
+dint_top,timed_endpoints,69440
+dint_top,wire_length_um,1.59526e+06

@@ -14,48 +14,48 @@ mesh: the eight partitions in grey, the collector's first stages A0 (red) and A1
 (green), the arbiter and collector control (cyan), the register file and crossings (blue), the counters
 (purple), the relays (magenta), other cells in grey and the hand-placed clock trunk in white.
 
-**Release 1.2 (tag v1.2, built from commit 67e5107) reads SIGNOFF PASS at both levels, and every one of
-the project's own checks passes.** In its clean-checkout build (runs/release_1_2.rst) the partition `dint_channel` passes
-all 27 sign-off checks that apply and the top `dint_top` all 28, including setup and hold at every
-corner, DRC, LVS, IR drop, clocks, port buffers, gate-level simulation, mutants and coverage, and flat
-timing across both levels meets setup, hold, insertion and core skew in both modes at both corners, on
-the router's extraction and on the sign-off command's SPEFs. `signoff/pending` lists nothing. The
-thinnest margins are the flat core skew on the sign-off SPEFs (116.7 ps against 120 ps), the top's
-hold at the fast corner (+1.7 ps) and the partition view's minimum period at the slow corner (1.6 ps
-inside the period). The figures below are those of that run unless a row names another.
+**The layout of main is not signed off.** Main holds the counter crossing's mend for core resets
+and the partition's outer port budgets with the top's share in them, both levels laid out again from
+the tree of commit 7063981 (runs/outer_budgets.rst). The partition passes every sign-off check but
+one DRC marker of the router (rule V0.M1.AUX.3), and the top every check but `levels`, which needs
+the partition's own run to pass. Two of the project's own checks miss: the flat core skew on the
+sign-off command's SPEFs reads 127.9 ps against 120 ps, and the top spends 186.5 ps of the registered
+demapper inputs' window where their budget leaves 180 ps. These four items stand in
+`signoff/pending`. Release 1.2 (commit b05cbbf) is the last signed-off layout. The figures below are
+those of the build of commit 7063981.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +12.3 ps at SS, hold +3.8 ps at TT and +5.1 ps at FF | release 1.2 | met |
-| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup +18.9 ps at SS, hold +1.7 ps at FF | release 1.2; runs/top_closure.rst | met |
-| Port registers within 5% of the period of the mean | 34.9 ps | partition 22.9 ps, top 17.4 ps (worst corner) | release 1.2 | met |
-| Insertion delay, block pin to every flop and SRAM | 650 ps | 551.0 ps flat through both levels at the slow corner (105,346 sinks), 401.3 ps at the fast one; 578.3 ps on the sign-off SPEFs | release 1.2, runs/insertion.rst | met |
-| Core skew, flat | 120 ps | 110.6 ps at the slow corner and 96.1 ps at the fast one on the router's extraction, each the exact worst pair; 116.7 and 102.5 ps on the sign-off command's SPEFs | release 1.2; runs/top_closure.rst | met |
-| Flat timing across both levels, both modes | setup and hold at least 0 | setup +3.6 ps at the slow corner, hold +9.2 ps slow and +7.3 ps fast, on the router's extraction; on the sign-off SPEFs setup +11.3 ps and hold +7.3 and +6.0 ps | release 1.2, runs/flat_timing.rst | met |
-| Hold buffers | under 7% of cell area | spine 4.39%, whole block 3.78% | release 1.2 | met |
-| Idle standard-cell power | 15% of full load | block 9.78% (16.2 of 165.8 mW), partition 6.96% (1.12 of 16.0 mW) | release 1.2 | met |
-| SLVT share | 35% of cells | 19.3% of 379,168 cells in the final databases (partition 16.6% of 37,511) | release 1.2 (`make check-slvt`) | met |
-| Static IR drop | 3% per rail (1.5% a level) | partition 0.88%, top 0.69% (worst rail each) | release 1.2, runs/top_ir.rst | met |
-| DRC, no class beyond a stock block's | | 0 violations at both levels | release 1.2 | met |
+| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +9.9 ps at SS, hold +6.5 ps at TT and +4.1 ps at FF | runs/outer_budgets.rst | met |
+| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup +2.6 ps at SS, hold +9.6 ps at FF | runs/outer_budgets.rst | met |
+| Port registers within 5% of the period of the mean | 34.9 ps | partition 31.9 ps, top 20.6 ps (worst corner) | runs/outer_budgets.rst | met |
+| Insertion delay, block pin to every flop and SRAM | 650 ps | 559.3 ps flat through both levels at the slow corner (105,347 sinks), 409.6 ps at the fast one; 587.1 ps on the sign-off SPEFs | runs/insertion.rst | met |
+| Core skew, flat | 120 ps | 119.7 ps at the slow corner and 101.6 ps at the fast one on the router's extraction; 127.9 and 110.6 ps on the sign-off command's SPEFs | runs/outer_budgets.rst | not met on the sign-off SPEFs |
+| Flat timing across both levels, both modes | setup and hold at least 0 | setup +12.4 ps at the slow corner, hold +16.1 ps slow and +4.5 ps fast, on the router's extraction; on the sign-off SPEFs setup +6.2 ps and hold +13.7 and +3.0 ps | runs/flat_timing.rst | met |
+| Hold buffers | under 7% of cell area | spine 4.48%, whole block 3.80%, partition 3.66% | runs/outer_budgets.rst | met |
+| Idle standard-cell power | 15% of full load | block 9.61% (16.6 of 172.9 mW), partition 6.86% (1.15 of 16.7 mW) | runs/outer_budgets.rst | met |
+| SLVT share | 35% of cells | 21.9% of 393,369 cells in the final databases (partition 20.1% of 39,181) | `make check-slvt` | met |
+| Static IR drop | 3% per rail (1.5% a level) | partition 0.91%, top 0.73% (worst rail each) | runs/outer_budgets.rst | met |
+| DRC, no class beyond a stock block's | | partition 1 marker (V0.M1.AUX.3) on the 59 of 294 windows that the deck sampled; top none on 637 of 3,185 | runs/outer_budgets.rst | not met |
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
 | Throughput, eight channels | 7.9 subcarriers a cycle | 7.993 | bench run `workload` | met |
 | Codeword transfer | 225 cycles | 225 | bench runs with `dec_ready` high | met |
-| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | partition 26 of 30 and 18 of 20; top 27 of 30 and 14 of 20 | release 1.2, runs/mutants.rst | met |
-| Equivalence of the final netlists with the RTL | | both levels EQUIVALENT (synthesized netlist against the RTL, final netlist against the synthesized one) | sign-off equiv and `make equiv-final` in release 1.2 | met |
-| Coverage (sign-off bar 90% of lines and branches) | | 100% of lines and branches at both levels | release 1.2 | met |
-| Partition outline | about 1.5:1 at 62% | 200.070 by 133.920 um, 26,793 um2, 1.49:1, 61.7% at the floorplan | release 1.2 (`make check-floorplan-channel`) | met |
-| Channels between partitions | at most 10 um | 8.64 um | release 1.2 (`make check-floorplan-top`) | met |
+| Mutants caught (sign-off bars 26 of 30, 14 of 20) | | partition 26 of 30 and 18 of 20; top 27 of 30 and 14 of 20 | runs/mutants.rst | met |
+| Equivalence of the final netlists with the RTL | | both levels EQUIVALENT (synthesized netlist against the RTL, final netlist against the synthesized one) | sign-off equiv and `make equiv-final` | met |
+| Coverage (sign-off bar 90% of lines and branches) | | 100% of lines and branches at both levels | sign-off coverage | met |
+| Partition outline | about 1.5:1 at 62% | 200.070 by 133.920 um, 26,793 um2, 1.49:1, 61.7% at the floorplan | `make check-floorplan-channel` | met |
+| Channels between partitions | at most 10 um | 8.64 um | `make check-floorplan-top` | met |
 
 ## Releases
 
-- **1.2**, tag v1.2, 2026-12-25: a clean clone of commit 67e5107 built and signed off at 8 threads
+- **1.2**, commit b05cbbf, 2026-12-25: a clean clone of commit 67e5107 built and signed off at 8 threads
   (runs/release_1_2.rst); the commits up to the tag change only documents, pictures and
   `signoff/pending`. SIGNOFF PASS at both levels and every own check passes. `signoff run --release`
   passes at both levels on the working build, whose layouts are the same as the clone's.
-- **1.1**, commit b9b015a (tag v1.1), 2026-12-25: one `make signoff` at 8 threads from a clean clone
+- **1.1**, commit b9b015a, 2026-12-25: one `make signoff` at 8 threads from a clean clone
   (runs/release_1_1.rst). SIGNOFF PASS at both levels; the own flat timing misses as above.
   `signoff run --release` has not been run on it.
-- **1.0**, commit c8d8c7a (tag v1.0), 2026-12-25: not signed off, as the top's setup at the slow corner
+- **1.0**, commit c8d8c7a, 2026-12-25: not signed off, as the top's setup at the slow corner
   was open (runs/release_1_0.rst).
 
 ## Building and testing
@@ -63,7 +63,9 @@ inside the period). The figures below are those of that run unless a row names a
 The test command is `make test`: the reference model's tests and the sign-off command's design, bench,
 mutant and coverage checks at both levels. `make ci-flow` runs both levels at full size through
 synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage, the top's hold
-stage (which reads the sign-off command's extraction of the ECO layout) and GDS, then the
+stage (which reads the sign-off command's extraction of the ECO layout), the top's vt stage (which
+reads the extraction of the hold stage's layout and swaps RVT cells on paths within 15 ps of setup to
+their SLVT twins) and GDS, then the
 equivalence of each level's final netlist with its RTL (`equiv-final`), the early sign-off of each placed
 level, the floorplan and scan check, the SLVT share and the slack check, which fails on router
 violations or negative slack that `signoff/pending` does not list. `check-port-registers` holds the
@@ -76,10 +78,11 @@ structure, SLVT share, slack, the four-state reset run and the scan shift of the
 simulator), flat timing with the insertion table and flat skew (on the router's own extraction and
 again on the sign-off command's SPEFs), hold-buffer share and idle power
 (`measure-channel`, `measure-top`), the equivalence of the last netlists with the RTL as a chain of two
-proved steps (`equiv-final`) and the hand-off views (`handoff`). Each own check has a fault target that
+proved steps (`equiv-final`), the hand-off views (`handoff`) and the top's share at each outer pin of
+every partition against the partition's budget (`check-budgets`). Each own check has a fault target that
 shows it failing on a bad input (`check-port-registers-fault`, `check-floorplan-fault`,
 `check-slvt-fault`, `check-reset-fault`, `check-scan-fault`, `measure-faults`, `equiv-layout-fault`,
-`handoff-fault`).
+`handoff-fault`, `budgets-fault`).
 
 `make handoff` writes the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty
 at three corners, netlists, SPEF at two corners, the SDC of each mode and a manifest), `make budgets`
@@ -94,7 +97,7 @@ changes. `make clean` removes the build.
 
 The RTL is frozen at commit 8ec7948 ("Select the output word on the FIFO count rather than on
 cw_ready"). A later RTL change needs a reason from a report, a review or a failing test, written in its
-commit. Five have been made since: stage B's output gates open on registered state and `dec_ready`
+commit. Six have been made since: stage B's output gates open on registered state and `dec_ready`
 picks load or hold at each bit (the top's setup miss from `dec_ready`, commit 5ee62e4), the
 partition's assertions wait until a reset has been seen (the gate-level runs of the top from a random
 start, commit aa65066), every `dm_` input of the partition lands in a flop at its pin with no
@@ -103,7 +106,8 @@ clock gate enable behind it (the top's setup miss on the `dm_` inputs, commit 72
 rows and a three-entry stage B (the top's interface timing with balanced clocks, commit ff37755,
 reviewed as in `doc/design_review.rst`), and stage B's next states, next words and loads are kept nets,
 so that `dec_ready` passes one gate to each bit's select (the top's sign-off setup miss from
-`dec_ready`, -48.9 ps, commit a7e1c93).
+`dec_ready`, -48.9 ps, commit a7e1c93), and the counter crossing's late reset no longer loads a
+shadow (`STORED_COUNT` 0 read 0 during a core reset in `test=resets`, commit 3653211).
 
 ## Tools
 
