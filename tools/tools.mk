@@ -23,9 +23,11 @@ endef
 # LAYOUT STAGES
 # $(1) is the level, $(2) the stage and $(3) what it starts from: the netlist for the first stage,
 # else the previous stage's database. Each stage script reads it and writes STAGE.odb and STAGE.def.
-# LEVEL_SHARED names scripts that several stages source, which every stage's hash takes in.
+# LEVEL_SHARED names scripts that several stages source, which every stage's hash takes in, and
+# LEVEL_STAGE_USES the further files that one stage reads.
 define stage_rules
-$(BUILD)/$(1)/$(2).inputs: $(3) $$($(1)_FLOW)/$(2).tcl $$($(1)_FLOW)/libraries.tcl $$($(1)_SHARED) $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/$(2).inputs: $(3) $$($(1)_FLOW)/$(2).tcl $$($(1)_FLOW)/libraries.tcl $$($(1)_SHARED) $$($(1)_$(2)_USES) \
+  $$($(1)_SDC) $$($(1)_VIEWS) FORCE
 	$$(call hash_inputs,$(PNR_VERSION))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
