@@ -229,8 +229,14 @@ foreach side {gated always} {
 puts "Clock tree: $leaf_count leaf buffers"
 
 # TRUNKS
-# Each trunk is a root buffer beside the root gate, centre buffers at the middle of the band,
-# branch buffers spread evenly along the band's midline, and taps of at most 16 leaf cells.
+# Each trunk is a root buffer beside the root gate, centre buffers on the band's midline, each in the
+# middle of the branches that it drives, branch buffers spread evenly along the midline, and taps of at
+# most 16 leaf cells. The taps of a pin channel hang on a branch buffer of their own at the channel's
+# mouth. With both centres of the gated trunk at the middle of the band, the branches at the ends of
+# the band were clocked 25 ps after those beside the centres, and the bank's taps in the westernmost
+# channel, 88 um up from a branch buffer shared with nine band taps, a further 20 ps after the other
+# taps of that branch: their 384 registers were the partition's latest, 35 ps after the median
+# (sign-off extraction of the partition of commit 7063981 at the slow corner).
 # The always-on trunk's few loads are scattered along the outer edge, so its taps also span at most
 # 36 um. Over a wider spread the tree builder adds two levels below a tap and clocks its far loads
 # about 50 ps late.
@@ -258,16 +264,18 @@ proc trunk_cell {name master x y {input ""}} {
 }
 
 proc build_trunk {prefix input loads centre_count branch_count masters row {tap_span 0}} {
-    global block die_width band_middle gate_x gate_y row_height tap_nets branch_nets upper_nets
+    global block die_width band_top band_middle gate_x gate_y row_height tap_nets branch_nets upper_nets
     lassign $masters root_master centre_master branch_master tap_master
     set root [trunk_cell ${prefix}_root $root_master [expr {$gate_x - 4 * $row_height}] [expr {$gate_y + $row * $row_height}] $input]
     lappend upper_nets $root
     for {set index 0} {$index < $centre_count} {incr index} {
-        set centre($index) [trunk_cell ${prefix}_centre$index $centre_master [expr {$die_width / 2}] \
+        set centre($index) [trunk_cell ${prefix}_centre$index $centre_master \
+            [expr {$die_width * (2 * $index + 1) / (2 * $centre_count)}] \
             [expr {$band_middle + ($index - $centre_count / 2) * $row_height}] $root]
         lappend upper_nets $centre($index)
     }
     set branches {}
+    set channel_branches {}
     set index 0
     dict for {zone part} [by_zone $loads] {
         foreach group [split_loads $part 16 $tap_span] {
@@ -277,7 +285,11 @@ proc build_trunk {prefix input loads centre_count branch_count masters row {tap_
                 [lindex $load 0] connect $net
             }
             lappend tap_nets $net
-            dict lappend branches [expr {min($branch_count - 1, int(double($x) * $branch_count / $die_width))}] $index
+            if {[string match channel_* $zone]} {
+                dict lappend channel_branches $zone [list $index $x]
+            } else {
+                dict lappend branches [expr {min($branch_count - 1, int(double($x) * $branch_count / $die_width))}] $index
+            }
             incr index
         }
     }
@@ -289,7 +301,16 @@ proc build_trunk {prefix input loads centre_count branch_count masters row {tap_
             [[$block findInst ${prefix}_tap$index] findITerm A] connect $net
         }
     }
-    puts "Clock tree: $prefix, $index taps on [dict size $branches] branches"
+    dict for {zone members} $channel_branches {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+        set net [trunk_cell ${prefix}_branch_$zone $branch_master $x [expr {$band_top - $row_height}] \
+            $centre([expr {min($centre_count - 1, int(double($x) * $centre_count / $die_width))}])]
+        lappend branch_nets $net
+        foreach member $members {
+            [[$block findInst ${prefix}_tap[lindex $member 0]] findITerm A] connect $net
+        }
+    }
+    puts "Clock tree: $prefix, $index taps on [expr {[dict size $branches] + [dict size $channel_branches]}] branches"
 }
 
 set branch_count 10
@@ -383,6 +404,92 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# LEAF BALANCE
+# A gate copy or leaf buffer with few registers clocked them up to 30 ps ahead of the other leaves of
+# its tap: on the sign-off extraction of the partition of commit 7063981 at the slow corner, the
+# partition's earliest registers, at 252.8 ps, hung alone on leaf buffers of taps whose registers
+# averaged 280 ps, and such leaves set the partition's spread of register clocks. Each leaf cell is
+# resized to bring the mean of its registers nearest the mean of its tap's leaves, ahead of the taps'
+# own balance and within the same bound on the output slew.
+proc leaf_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend pins {*}[leaf_pins [[$inst findITerm Y] getNet]]
+        } elseif {[string match ICG* [$master getName]]} {
+            lappend pins {*}[leaf_pins [[$inst findITerm GCLK] getNet]]
+        } elseif {[$master isSequential]} {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+set leaf_masters {
+    BUF {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+         BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+    ICG {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
+set leaves_by_tap {}
+foreach net $leaf_nets {
+    set pins [leaf_pins $net]
+    if {![llength $pins]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set cell [$iterm getInst]
+            set output [[$iterm getMTerm] getName]
+        }
+    }
+    set kind [expr {[string match ICG* [[$cell getMaster] getName]] ? "ICG" : "BUF"}]
+    set input [[$cell findITerm [expr {$kind eq "ICG" ? "CLK" : "A"}]] getNet]
+    dict lappend leaves_by_tap [$input getName] [list $cell $kind $output $pins]
+}
+set leaf_resized 0
+set leaf_count 0
+set leaf_spread_before 0.0
+set leaf_spread_after 0.0
+dict for {tap leaves} $leaves_by_tap {
+    set means [lmap leaf $leaves { mean_arrival [lindex $leaf 3] }]
+    set target [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+    set leaf_spread_before [expr {max($leaf_spread_before, [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means])}]
+    foreach leaf $leaves {
+        lassign $leaf cell kind output pins
+        incr leaf_count
+        set original [$cell getMaster]
+        set best $original
+        set best_off [expr {abs([mean_arrival $pins] - $target)}]
+        if {$best_off <= 2} {
+            continue
+        }
+        foreach name [dict get $leaf_masters $kind] {
+            set master [$db findMaster $name]
+            if {$master eq "NULL"} {
+                continue
+            }
+            $cell swapMaster $master
+            set off [expr {abs([mean_arrival $pins] - $target)}]
+            if {$off < $best_off - 0.5 && [get_property [get_pins [$cell getName]/$output] slew_max] <= 60} {
+                set best $master
+                set best_off $off
+            }
+        }
+        $cell swapMaster $best
+        if {$best ne $original} {
+            incr leaf_resized
+        }
+    }
+    set means [lmap leaf $leaves { mean_arrival [lindex $leaf 3] }]
+    set leaf_spread_after [expr {max($leaf_spread_after, [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means])}]
+}
+puts [format "Clock tree: %d of %d leaf cells resized, widest spread of leaf means within a tap %.1f ps before and %.1f ps after" \
+    $leaf_resized $leaf_count $leaf_spread_before $leaf_spread_after]
+
 set samples {}
 foreach net [concat $tap_nets $sram_nets] {
     dict set samples [regsub {_out$} [$net getName] {}] [sample_pins $net]
@@ -390,7 +497,7 @@ foreach net [concat $tap_nets $sram_nets] {
 set means [lsort -real [lmap {name pins} $samples { mean_arrival $pins }]]
 set target [lindex $means [expr {[llength $means] / 2}]]
 set tap_masters {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-    BUFx6f_ASAP7_75t_SL BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+    BUFx6f_ASAP7_75t_SL BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set resized 0
 dict for {name pins} $samples {
     set cell [$block findInst $name]
