@@ -8,6 +8,7 @@ dint_channel_RTL := $(addprefix rtl/,dint_pkg.sv dint_clock_gate.sv dint_sram.sv
 dint_channel_SDC := constraints/dint_channel.sdc
 dint_channel_FLOW := flow/channel
 dint_channel_SHARED := flow/channel/pin_channels.tcl
+dint_channel_eco_USES := scripts/m1_jumpers.py
 dint_channel_STAGES := floorplan pdn scan place cts route eco
 dint_channel_NETLIST ?= $(BUILD)/dint_channel/synth/dint_channel.v
 dint_channel_VIEWS_FROM := eco

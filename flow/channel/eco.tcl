@@ -354,6 +354,49 @@ repair_routed_timing -rounds 4 -setup_margin 12 -hold_margin 5 -extract_args [li
     -route_args [list -bottom_routing_layer M1 -top_routing_layer M5]
 report_corners "repaired"
 
+# M1 JUMPERS ON CELL PINS
+# The router at times passes between two M2 wires through a cell pin's short arm, by an M1 run with a V1
+# via at each end that crosses the arm at right angles and widens it. Over a contact under the arm the
+# kit's rules then read the M1 as wider than the contact: the sign-off DRC of the partition of commit
+# 7063981 found one (V0.M1.AUX.3 at 70.21, 11.21 um) among the 33 runs that scripts/m1_jumpers.py lists
+# on that layout. Each listed run is blocked on M1 while its net is routed again, and the blockages are
+# taken away afterwards; the stage stops with an error if runs are left after three rounds.
+set jumper_script [file normalize [file join [file dirname [info script]] .. .. scripts m1_jumpers.py]]
+set cell_lefs [lmap flavour {R SL} { file join $::env(PLATFORM_DIR) lef asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+proc m1_jumpers {} {
+    write_def $::reports/jumpers.def
+    set found [exec python3 $::jumper_script $::reports/jumpers.def {*}$::cell_lefs]
+    file delete $::reports/jumpers.def
+    return [split [string trim $found] "\n"]
+}
+set m1_layer [[ord::get_db_tech] findLayer M1]
+set jumper_rounds 0
+while 1 {
+    set jumpers [lsearch -all -inline -not [m1_jumpers] {}]
+    puts "ECO: [llength $jumpers] M1 jumpers across pin arms"
+    if {![llength $jumpers]} {
+        break
+    }
+    if {[incr jumper_rounds] > 3} {
+        error "ECO: M1 jumpers across pin arms left after three rounds: [lrange $jumpers 0 9]"
+    }
+    global_route -start_incremental
+    set blockages {}
+    foreach jumper $jumpers {
+        lassign $jumper name x1 y1 x2 y2
+        lappend blockages [odb::dbObstruction_create $block $m1_layer $x1 $y1 $x2 $y2]
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M5
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+}
+
 # LAST ROUTER VIOLATIONS
 puts "ECO: [finish_route] router violations left after mending"
 
