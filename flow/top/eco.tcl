@@ -47,6 +47,74 @@ report_corners "routed"
 # missed hold by 36 ps. Setup is left to the repair rounds below.
 global_route -start_incremental
 
+# DEMAPPER INPUT PADDING
+# The tree and route stages pad the demapper inputs on estimates, and on the routed top those chains keep
+# far more hold than the fast corner asks for: on the build of commit 7063981 every registered demapper
+# input met hold at the fast corner by 24 ps or more, with up to four delay cells that cost it 126 ps of
+# setup at the slow corner. That time is the top's share of the partition's outer budget, which make
+# check-budgets holds to the budget. On each chain of delay cells between a port buffer and the partition
+# pin, the cells nearest the pin are taken out as long as the chain's hold at the fast corner, less
+# demapper_cell_delay for each cell taken, stays above demapper_hold_margin; these cells take 11 to 16 ps
+# there. The typical corner read the hold of every such pin 1.6 ps or more above the fast one in that
+# build's sign-off.
+set demapper_hold_margin 12.0
+set demapper_cell_delay 14.0
+proc hold_chains {net} {
+  set chains {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      lappend chains {*}[hold_chains [[$inst findITerm Y] getNet]]
+      continue
+    }
+    set chain [list $inst]
+    while 1 {
+      set loads [lmap load [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        expr {[$load isInputSignal] ? $load : [continue]}
+      }]
+      set next [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || ![regexp {^hold[0-9]+$} [$next getName]]} break
+      lappend chain $next
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+set removed {}
+set upstream {}
+foreach port [get_ports {dm_valid* dm_header* dm_count* dm_data*}] {
+  foreach chain [hold_chains [[$block findBTerm [get_full_name $port]] getNet]] {
+    set hold [get_property [get_pins [[lindex $chain 0] getName]/A] slack_min]
+    set count [expr {min([llength $chain], int(($hold - $demapper_hold_margin) / $demapper_cell_delay))}]
+    if {$count <= 0} continue
+    lappend removed {*}[lmap inst [lrange $chain end-[expr {$count - 1}] end] { $inst getName }]
+    if {$count < [llength $chain]} {
+      lappend upstream [[lindex $chain end-$count] getName]
+    } else {
+      foreach iterm [[[[lindex $chain 0] findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend upstream [[$iterm getInst] getName]
+        }
+      }
+    }
+  }
+}
+# remove_buffers with no names would take out every buffer.
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+  foreach name [lsort -unique $upstream] {
+    if {[$block findInst $name] eq "NULL"} continue
+    set wire [[[[$block findInst $name] findITerm Y] getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "ECO: [llength $removed] delay cells taken off the demapper inputs"
+report_corners "demapper padding trimmed"
+
 # DECODER READY BRANCHES
 # dec_ready reaches about thirty registers and clock gates of its port through shared logic, and each
 # of them has little more time between its hold and setup checks at the slow corner than the 5% derates
@@ -161,9 +229,12 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 
 # REPAIR ON EXTRACTED WIRES
 # Rounds of hold and electrical repair, each routed and extracted again; a round that makes things worse
-# is undone. The hold of dec_ready stays with its branches. The demapper and partition scan inputs are
-# padded in the rows of the outer strips, behind their port buffers. The setup margin covers the
-# sign-off command's extraction, which read the dec_ready paths into stage B 13.5 ps worse than this
+# is undone. The hold of dec_ready stays with its branches, and that of the demapper inputs with their
+# trimmed chains: the rounds also pad ends that meet hold narrowly, and in a trial of this stage on the
+# routed top of commit 7063981 they put back 440 of the 486 delay cells that the trim had taken off.
+# The hold stage pads any demapper input that misses on the sign-off extraction. The partition scan
+# inputs are padded in the rows of the outer strips, behind their port buffers. The setup margin covers
+# the sign-off command's extraction, which read the dec_ready paths into stage B 13.5 ps worse than this
 # stage's own, where they had met setup with nothing to spare.
 # The decoder outputs are repaired against a window dec_flat_share shorter than the SDC's 315 ps. Their
 # budget counts from the register nearest the mean clock arrival. Here that is a spine register, which
@@ -177,10 +248,10 @@ set dec_flat_share 30
 set decoder_outputs [get_ports {dec_valid* dec_first* dec_last* dec_channel* dec_profile* dec_data*}]
 set decoder_outside [at_mean_arrival core_clk]
 set_output_delay {*}$decoder_outside -max [expr {315 + $dec_flat_share}] $decoder_outputs
-set_false_path -hold -from [get_ports dec_ready*]
+set_false_path -hold -from [get_ports {dec_ready* dm_valid* dm_header* dm_count* dm_data*}]
 repair_routed_timing -rounds 4 -setup_margin 15 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
-unset_path_exceptions -hold -from [get_ports dec_ready*]
+unset_path_exceptions -hold -from [get_ports {dec_ready* dm_valid* dm_header* dm_count* dm_data*}]
 report_corners "repaired with the flat share off the decoder outputs"
 set_output_delay {*}$decoder_outside -max 315 $decoder_outputs
 extract_parasitics -ext_model_file $rules -for_timing
