@@ -92,7 +92,9 @@ checks it pin by pin on the final databases.
      - 252.5 ps
 
 The early delays are all 0. The top pads the ``dm_`` and ``scan_in`` inputs in its outer strips, so the
-partition pads them only for its own hold. The partition's eco stage takes off the delay cells that the
+partition pads them only for its own hold. The top's eco stage takes off the delay cells of each ``dm_``
+input's chain that its hold at the fast corner does not need, keeping 12 ps, since each of them adds
+about 30 ps to the top's share at the slow corner. The partition's eco stage takes off the delay cells that the
 fast corner does not need on every functional input (runs/top_closure.rst, section Input padding,
 stage B's load and the late ends). The configuration
 relay stands by the partition's pins, and its hop kept 54 ps at the top (``make interface-slack`` on the

@@ -854,14 +854,17 @@ Release 1.2, with the partition's taps sized on wires estimated from a global ro
 at the slow corner on the sign-off command's SPEFs (runs/release_1_2.rst).
 
 Inside a partition the tree is built by hand above its leaves. A root buffer beside the root gate
-drives two centre buffers, ten branch buffers along the middle of the band and 70 taps of at most
-16 leaf cells each. Every gate below the root is copied for each compact group of up to 24
-registers within 18 um, and each copy drives its registers directly; registers without a gate of
-their own take a leaf buffer. The always-on registers have a trunk of their own from the clock
-pin. Each pin channel has a tap halfway up, fed from the branch below it, and a buffer beside its
-two SRAM clock pins. The tree builder then works only below the taps, with a skew bound of 30 ps,
-and each tap is sized towards the median arrival on wires estimated from a global route, which see
-the branch wires' detours up the pin channels that estimates from placement miss. The trunk of the
+drives two centre buffers, each in the middle of the five branch buffers that it drives along the
+middle of the band, and 70 taps of at most 16 leaf cells each. The taps of the bank's gates in each
+pin channel hang on a branch buffer of their own at the channel's mouth. Every gate below the root is
+copied for each compact group of up to 24 registers within 18 um, and each copy drives its registers
+directly; registers without a gate of their own take a leaf buffer. The always-on registers have a
+trunk of their own from the clock pin. Each pin channel has a tap halfway up for its two SRAM clock
+pins, fed from the branch below it, and a buffer beside them. The tree builder then works only below
+the taps, with a skew bound of 30 ps. On wires estimated from a global route, which see the branch
+wires' detours up the pin channels that estimates from placement miss, each leaf buffer and gate copy
+is sized towards the mean of its tap's leaves, and then each tap towards the median arrival of all
+taps. The trunk of the
 gated tree is SLVT, which takes about 70 ps off the insertion; registers, gates and leaf buffers stay
 RVT.
 

@@ -229,14 +229,14 @@ foreach side {gated always} {
 puts "Clock tree: $leaf_count leaf buffers"
 
 # TRUNKS
-# Each trunk is a root buffer beside the root gate, centre buffers on the band's midline, each in the
-# middle of the branches that it drives, branch buffers spread evenly along the midline, and taps of at
-# most 16 leaf cells. The taps of a pin channel hang on a branch buffer of their own at the channel's
-# mouth. With both centres of the gated trunk at the middle of the band, the branches at the ends of
-# the band were clocked 25 ps after those beside the centres, and the bank's taps in the westernmost
-# channel, 88 um up from a branch buffer shared with nine band taps, a further 20 ps after the other
-# taps of that branch: their 384 registers were the partition's latest, 35 ps after the median
-# (sign-off extraction of the partition of commit 7063981 at the slow corner).
+# Each trunk is a root buffer beside the root gate, centre buffers at the middle of the band, branch
+# buffers spread evenly along the band's midline, and taps of at most 16 leaf cells. The taps of a pin
+# channel hang on a branch buffer of their own at the channel's mouth: the bank's taps in the westernmost
+# channel, 88 um up from a branch buffer shared with nine band taps, were clocked 20 ps after the other
+# taps of that branch, and their 384 registers were the partition's latest, 35 ps after the median
+# (sign-off extraction of the partition of commit 7063981 at the slow corner). The centres stay side by
+# side at the middle: each at the middle of its own half, on the partition of commit 6143f7c, clocked
+# the half away from the root gate about 40 ps after the other.
 # The always-on trunk's few loads are scattered along the outer edge, so its taps also span at most
 # 36 um. Over a wider spread the tree builder adds two levels below a tap and clocks its far loads
 # about 50 ps late.
@@ -269,8 +269,7 @@ proc build_trunk {prefix input loads centre_count branch_count masters row {tap_
     set root [trunk_cell ${prefix}_root $root_master [expr {$gate_x - 4 * $row_height}] [expr {$gate_y + $row * $row_height}] $input]
     lappend upper_nets $root
     for {set index 0} {$index < $centre_count} {incr index} {
-        set centre($index) [trunk_cell ${prefix}_centre$index $centre_master \
-            [expr {$die_width * (2 * $index + 1) / (2 * $centre_count)}] \
+        set centre($index) [trunk_cell ${prefix}_centre$index $centre_master [expr {$die_width / 2}] \
             [expr {$band_middle + ($index - $centre_count / 2) * $row_height}] $root]
         lappend upper_nets $centre($index)
     }

@@ -230,6 +230,89 @@ if {[llength $delay_taps]} {
 puts "ECO: [llength $delay_taps] delay buffers ahead of taps whose port registers are all early"
 balance_report "port registers after balance" $port_registers [register_means]
 
+# EARLY LEAVES
+# Flat timing holds the spread of all core registers' clocks, both levels together, to 120 ps, and the
+# partition's own spread is most of it. On the sign-off extraction of the partition of commit 7063981
+# the registers spread from 252.8 to 318.9 ps at the slow corner, about a mean of 283 ps, and the
+# earliest 1% lay more than 18 ps under the mean, on leaf buffers and gate copies with few registers. A
+# leaf cell whose earliest register lies more than early_leaf_aim under the mean at the slow corner
+# gets a delay buffer ahead of it, placed and routed here, unless its latest register would then lie
+# more than late_leaf_bound over the mean. The repair rounds below then see the new arrivals.
+set early_leaf_aim 20.0
+set late_leaf_bound 15.0
+set leaf_delay 20.0
+set means [register_means]
+set leaves {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [instance_of [get_full_name $pin]]
+    if {[[[$block findInst $name] getMaster] isBlock]} {
+        continue
+    }
+    set leaf [lindex [clock_path $name] 0]
+    if {$leaf eq "" || [$leaf getPlacementStatus] eq "FIRM"} {
+        continue
+    }
+    dict lappend leaves [$leaf getName] [clock_arrival $pin slow]
+}
+set early_leaves {}
+dict for {name arrivals} $leaves {
+    set mean [dict get $means slow]
+    if {[tcl::mathfunc::min {*}$arrivals] < $mean - $early_leaf_aim
+            && [tcl::mathfunc::max {*}$arrivals] + $leaf_delay <= $mean + $late_leaf_bound} {
+        lappend early_leaves $name
+    }
+}
+if {[llength $early_leaves]} {
+    global_route -start_incremental
+    set delayed {}
+    foreach name $early_leaves {
+        set leaf [$block findInst $name]
+        set pin [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+        set input [[$leaf findITerm $pin] getNet]
+        set held_input [$input isDoNotTouch]
+        $input setDoNotTouch 0
+        set cell [odb::dbInst_create $block $delay_master ${name}_leaf_delay]
+        set output [odb::dbNet_create $block ${name}_leaf_delay_out]
+        $output setSigType CLOCK
+        [$cell findITerm A] connect $input
+        [$leaf findITerm $pin] disconnect
+        [$leaf findITerm $pin] connect $output
+        [$cell findITerm Y] connect $output
+        $input setDoNotTouch $held_input
+        lassign [$leaf getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend delayed $cell
+        set wire [$input getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $delayed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach cell $delayed {
+        $cell setPlacementStatus FIRM
+        set_dont_touch [get_cells [$cell getName]]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M5
+    extract_parasitics -ext_model_file $rules -for_timing
+}
+set arrivals [lmap pin [all_registers -clock_pins -edge_triggered] {
+    expr {[[[$block findInst [instance_of [get_full_name $pin]]] getMaster] isBlock] ? [continue] : [clock_arrival $pin slow]}
+}]
+puts [format "ECO: %d delay buffers ahead of early leaves; registers from %.1f to %.1f ps at the slow corner" \
+    [llength $early_leaves] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
 # INPUT PADDING
 # The tree stage pads the inputs for hold on estimates of the clock, and on the routed partition those
 # paths keep more hold than the fast corner asks for, while each delay cell costs about 30 ps of their
