@@ -8,9 +8,27 @@ set corner [lindex $corners 0]
 set views $::env(RESULTS)/views
 file mkdir $views
 
+# PARASITICS
+# The wires come first: the constraints take their reference register, the one nearest the mean clock
+# arrival, when they are read. On the partition of commit f3dcc1b a reference taken without wires was
+# clocked 18.5 ps after the one taken on them at the slow corner, which put the view's minimum period
+# at 702.8 ps where the eco stage had read 14.8 ps of setup slack.
+set routed [expr {[[$block findNet core_clk] getWire] ne "NULL"}]
+proc parasitics {} {
+    if {$::routed} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
+}
+parasitics
+
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # The model would count the driving cell of the clock port into every arc, and the top adds its own
 # driver, so the views are timed from a copy of the constraints without the set_driving_cell lines.
+# The wires are taken again, since port loads set after them are timed wrongly until then.
 set ::clock_tree_built [expr {[odb::dbBoolProperty_find $block clock_tree_built] ne "NULL"}]
 set source [open $::env(SDC)]
 set lines [split [read $source] "\n"]
@@ -20,16 +38,7 @@ set copy [open $constraints w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
 close $copy
 read_sdc $constraints
-
-# PARASITICS
-set routed [expr {[[$block findNet core_clk] getWire] ne "NULL"}]
-if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-}
+parasitics
 puts [format "Views: %s corner, %s database, clock tree %s, worst setup %.1f ps, worst hold %.1f ps" \
     $corner [expr {$routed ? "routed" : "placed"}] [expr {$::clock_tree_built ? "built" : "ideal"}] \
     [sta::worst_slack -max] [sta::worst_slack -min]]
