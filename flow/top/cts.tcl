@@ -12,7 +12,7 @@ set reports $::env(RESULTS)/reports
 set start [clock seconds]
 
 # CELL CHOICE
-set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
+set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* SDFL* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 
 # CLOCK WIRES
 # Tree nets are planned on M5's values (19 ohm/um) instead of the platform's mean for clock wires

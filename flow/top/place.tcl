@@ -7,12 +7,30 @@ set_thread_count $::env(NUM_CORES)
 set start [clock seconds]
 
 # CELL CHOICE
-# Repairs add no cell that synthesis may not use.
-set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
+# Repairs add no cell that synthesis may not use, and the scan flops change size only among their own
+# kind. On the top built against the partition of commit 222e295 the worst decoder-ready ends were stage
+# B's SDFHx1 output registers, whose setup time at the slow corner, 25.7 ps, is twice that of SDFHx2;
+# the later stages keep the same choice.
+set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* SDFL* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 
 # ROUTING LAYERS
 # M1 holds only the cells' own shapes, and M8 and M9 belong to the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# DECODER PORT WINDOW
+# The decoder ports' budgets count from a reference register some 500 ps down the tree at the slow corner,
+# and a port shares no clock path with the register at the other end of its path, so the 5% late and
+# early derates take about 50 ps from these paths once the tree is built, which ideal clocks do not show.
+# Stage B sits between dec_ready and the decoder outputs. On the top built against the partition of
+# commit 222e295, placed with the full windows, stage B's output registers lay 60 um further from the
+# north edge than on the top of commit 7063981, and the tree stage read dec_ready into stage B at
+# -66.4 ps. Placement and its repair therefore judge these ports with dec_place_share taken off their
+# windows; the constraints' budgets are set back before the design is written.
+set dec_place_share 50
+set decoder_outputs [get_ports {dec_valid* dec_first* dec_last* dec_channel* dec_profile* dec_data*}]
+set decoder_outside [at_mean_arrival core_clk]
+set_output_delay {*}$decoder_outside -max [expr {315 + $dec_place_share}] $decoder_outputs
+set_input_delay {*}$decoder_outside -max [expr {350 + $dec_place_share}] [get_ports dec_ready*]
 
 # GLOBAL PLACEMENT
 # Before the tree, the timer clocks a partition's pin early by the insertion that its view gives, as the
@@ -186,6 +204,8 @@ repair_timing -setup -setup_margin 20
 # DETAILED PLACEMENT
 detailed_placement
 check_placement
+set_output_delay {*}$decoder_outside -max 315 $decoder_outputs
+set_input_delay {*}$decoder_outside -max 350 [get_ports dec_ready*]
 estimate_parasitics -placement
 
 # REPORTS

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set reports $::env(RESULTS)/reports
 set start [clock seconds]
 
-set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
+set_dont_use {*xp*_ASAP7* *x1p*_ASAP7* SDFL* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 
 # Scan enable stays free for repair, as in the tree stage.
 unset_case_analysis [get_ports scan_en]
