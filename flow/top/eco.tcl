@@ -232,8 +232,12 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 # is undone. The hold of dec_ready stays with its branches, and that of the demapper inputs with their
 # trimmed chains: the rounds also pad ends that meet hold narrowly, and in a trial of this stage on the
 # routed top of commit 7063981 they put back 440 of the 486 delay cells that the trim had taken off.
-# The hold stage pads any demapper input that misses on the sign-off extraction. The partition scan
-# inputs are padded in the rows of the outer strips, behind their port buffers. The setup margin covers
+# The hold stage pads any demapper input that misses on the sign-off extraction. So it does for the
+# partitions' scan outputs: on the top built against the partition of commit 222e295 the rounds put
+# three delay cells, 111 ps at the slow corner, behind scan_out[2] of partition 1 alone, which kept
+# 66.6 ps of hold at the fast corner where the other partitions' kept 26 ps, and make check-budgets
+# read the top's share of that output 63.7 ps over the partition's budget. The partition scan inputs
+# are padded in the rows of the outer strips, behind their port buffers. The setup margin covers
 # the sign-off command's extraction, which read the dec_ready paths into stage B 13.5 ps worse than this
 # stage's own, where they had met setup with nothing to spare.
 # The decoder outputs are repaired against a window dec_flat_share shorter than the SDC's 315 ps. Their
@@ -248,10 +252,13 @@ set dec_flat_share 30
 set decoder_outputs [get_ports {dec_valid* dec_first* dec_last* dec_channel* dec_profile* dec_data*}]
 set decoder_outside [at_mean_arrival core_clk]
 set_output_delay {*}$decoder_outside -max [expr {315 + $dec_flat_share}] $decoder_outputs
+set partition_scan_outputs [get_pins -of_objects [get_cells -filter "ref_name == dint_channel" *] -filter "direction == output && name =~ scan_out*"]
 set_false_path -hold -from [get_ports {dec_ready* dm_valid* dm_header* dm_count* dm_data*}]
+set_false_path -hold -through $partition_scan_outputs
 repair_routed_timing -rounds 4 -setup_margin 15 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 unset_path_exceptions -hold -from [get_ports {dec_ready* dm_valid* dm_header* dm_count* dm_data*}]
+unset_path_exceptions -hold -through $partition_scan_outputs
 report_corners "repaired with the flat share off the decoder outputs"
 set_output_delay {*}$decoder_outside -max 315 $decoder_outputs
 extract_parasitics -ext_model_file $rules -for_timing
