@@ -266,6 +266,42 @@ close $log
 puts "Hold: $padded delay cells added, $left ends that meet hold left under the margin, $unmet ends still under zero"
 report_corners "padded"
 
+# DECODER READY IN FLAT TIMING
+# Flat timing counts dec_ready's budget from a partition register, which shares only the trunk's first
+# stages with stage B, and at the slow corner it read the hold of these ends about 9 ps worse than this
+# stage's frame does: on the top of commit 4f4befc the sign-off run read +8.4 ps at out_part[49] of port
+# 1's stage B and flat timing on the sign-off SPEFs -0.2 ps, while the next dec_ready end kept 14.8 ps.
+# An end reached from dec_ready whose hold at the slow corner lies under dec_flat_hold takes the delay
+# cell that brings it nearest over that bound, where its setup keeps skew_setup_margin.
+set dec_flat_hold 13.0
+set flat_padded 0
+foreach path [find_timing_paths -from [get_ports dec_ready*] -path_delay min -scenes slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $dec_flat_hold] {
+  set pin [get_property $path endpoint]
+  set chosen ""
+  foreach master $masters {
+    begin_trial
+    insert_buffer -buffer_cell $master -load_pins $pin -buffer_name hold -net_name hold_net
+    set after [get_property [find_timing_paths -path_delay min -to $pin -scenes slow] slack]
+    set setup_after [end_setup $pin]
+    end_trial -undo
+    if {$setup_after < $skew_setup_margin} {
+      continue
+    }
+    if {$chosen eq "" || ($after >= $dec_flat_hold ? 1 : $after > [lindex $chosen 1])} {
+      set chosen [list $master $after]
+    }
+    if {$after >= $dec_flat_hold} {
+      break
+    }
+  }
+  if {$chosen ne ""} {
+    insert_buffer -buffer_cell [lindex $chosen 0] -load_pins $pin -buffer_name hold -net_name hold_net
+    incr flat_padded
+  }
+}
+puts "Hold: $flat_padded dec_ready ends padded for flat timing at the slow corner"
+
 # A delay cell at an end slows its setup path too, so ends that the padding left under the skew margin
 # are sized once more.
 set resized [resize_late_ends $skew_setup_margin]
