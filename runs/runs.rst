@@ -378,6 +378,60 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      - 79,929
+   * - outer_budgets, build 4: partition tree with centres at the halves' middles (6143f7c), eco stage
+     - dint_channel
+     - eco
+     - +4.8 ps
+     - 0
+     - +5.1 ps fast
+     -
+     - 0
+     -
+   * - outer_budgets, build 5: centres at the middle, early leaves delayed (f3dcc1b, 222e295), sign-off
+     - dint_channel
+     - eco
+     - +5.5 ps
+     - 0
+     - +3.8 ps fast
+     -
+     - 0
+     - 39,254
+   * - outer_budgets, build 5, hold stage on the sign-off extraction
+     - dint_top
+     - hold
+     - -16.8 ps
+     - -4,019 ps
+     - +6.3 ps fast
+     -
+     -
+     -
+   * - outer_budgets, build 6: decoder ports' window at placement, scan flop sizes (807e3c7), vt stage
+     - dint_top
+     - vt
+     - +10.7 ps
+     - 0
+     - +4.9 ps fast
+     -
+     - 0
+     -
+   * - outer_budgets, build 7: scan outputs' hold left to the hold stage (4f4befc), sign-off timing
+     - dint_top
+     - vt
+     - +18.6 ps
+     - 0
+     - +0.7 ps fast
+     -
+     - 0
+     - 77,616
+   * - outer_budgets, build 8: dec_ready ends padded for flat timing (07364e0), sign-off timing
+     - dint_top
+     - vt
+     - +18.6 ps
+     - 0
+     - +0.7 ps fast
+     -
+     - 0
+     - 77,617
 
 Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``,
 ``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``outer_budgets.rst``, ``top_ir.rst``,

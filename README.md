@@ -15,28 +15,28 @@ mesh: the eight partitions in grey, the collector's first stages A0 (red) and A1
 (purple), the relays (magenta), other cells in grey and the hand-placed clock trunk in white.
 
 **The layout of main is not signed off.** Main holds the counter crossing's mend for core resets
-and the partition's outer port budgets with the top's share in them, both levels laid out again from
-the tree of commit 7063981 (runs/outer_budgets.rst). The partition passes every sign-off check but
-one DRC marker of the router (rule V0.M1.AUX.3), and the top every check but `levels`, which needs
-the partition's own run to pass. Two of the project's own checks miss: the flat core skew on the
-sign-off command's SPEFs reads 127.9 ps against 120 ps, and the top spends 186.5 ps of the registered
-demapper inputs' window where their budget leaves 180 ps. These four items stand in
-`signoff/pending`. Release 1.2 (commit b05cbbf) is the last signed-off layout. The figures below are
-those of the build of commit 7063981.
+(commit 3653211) and the partition's outer port budgets with the top's share in them, laid out as build 8
+with the partition of commit 222e295 and the top of commit 07364e0 (runs/outer_budgets.rst). The
+partition's sign-off passes, and every one of the project's own checks passes. The top passes every
+sign-off check but `levels`: its GDS holds a copy of the partition's GDS that make wrote again from the
+same final DEF, and no partition run has judged that file. The item stands in `signoff/pending`.
+Build 7, one delay cell less, passed both levels' sign-off and missed only flat hold on the sign-off
+SPEFs, by 0.2 ps. The figures below are those of build 8, the power that of build 7. Release 1.2
+(commit b05cbbf) is the last signed-off release.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +9.9 ps at SS, hold +6.5 ps at TT and +4.1 ps at FF | runs/outer_budgets.rst | met |
-| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup +2.6 ps at SS, hold +9.6 ps at FF | runs/outer_budgets.rst | met |
-| Port registers within 5% of the period of the mean | 34.9 ps | partition 31.9 ps, top 20.6 ps (worst corner) | runs/outer_budgets.rst | met |
-| Insertion delay, block pin to every flop and SRAM | 650 ps | 559.3 ps flat through both levels at the slow corner (105,347 sinks), 409.6 ps at the fast one; 587.1 ps on the sign-off SPEFs | runs/insertion.rst | met |
-| Core skew, flat | 120 ps | 119.7 ps at the slow corner and 101.6 ps at the fast one on the router's extraction; 127.9 and 110.6 ps on the sign-off command's SPEFs | runs/outer_budgets.rst | not met on the sign-off SPEFs |
-| Flat timing across both levels, both modes | setup and hold at least 0 | setup +12.4 ps at the slow corner, hold +16.1 ps slow and +4.5 ps fast, on the router's extraction; on the sign-off SPEFs setup +6.2 ps and hold +13.7 and +3.0 ps | runs/flat_timing.rst | met |
-| Hold buffers | under 7% of cell area | spine 4.48%, whole block 3.80%, partition 3.66% | runs/outer_budgets.rst | met |
-| Idle standard-cell power | 15% of full load | block 9.61% (16.6 of 172.9 mW), partition 6.86% (1.15 of 16.7 mW) | runs/outer_budgets.rst | met |
-| SLVT share | 35% of cells | 21.9% of 393,369 cells in the final databases (partition 20.1% of 39,181) | `make check-slvt` | met |
-| Static IR drop | 3% per rail (1.5% a level) | partition 0.91%, top 0.73% (worst rail each) | runs/outer_budgets.rst | met |
-| DRC, no class beyond a stock block's | | partition 1 marker (V0.M1.AUX.3) on the 59 of 294 windows that the deck sampled; top none on 637 of 3,185 | runs/outer_budgets.rst | not met |
+| Core clock at SS, 0.63 V, 100 C, partition | 697.5 ps | sign-off setup +5.5 ps at SS, hold +5.4 ps at SS, +10.2 ps at TT and +3.8 ps at FF | runs/outer_budgets.rst | met |
+| Core clock at SS, 0.63 V, 100 C, top | 697.5 ps | sign-off setup +18.6 ps at SS, hold +14.8 ps at SS, +7.1 ps at TT and +0.7 ps at FF | runs/outer_budgets.rst | met |
+| Port registers within 5% of the period of the mean | 34.9 ps | partition 24.8 ps, top 26.7 ps (worst corner) | runs/outer_budgets.rst | met |
+| Insertion delay, block pin to every flop and SRAM | 650 ps | 550.8 ps flat through both levels at the slow corner (105,347 sinks), 396.7 ps at the fast one; 582.7 ps on the sign-off SPEFs | runs/insertion.rst | met |
+| Core skew, flat | 120 ps | 103.5 ps at the slow corner and 91.0 ps at the fast one on the router's extraction; 110.9 and 98.4 ps on the sign-off command's SPEFs | runs/flat_timing.rst | met |
+| Flat timing across both levels, both modes | setup and hold at least 0 | setup +14.8 ps at the slow corner, hold +3.8 ps slow and +5.3 ps fast, on the router's extraction; on the sign-off SPEFs setup +17.5 ps and hold +5.0 and +3.8 ps | runs/flat_timing.rst | met |
+| Hold buffers | under 7% of cell area | spine 4.16%, whole block 4.88%, partition 5.03% | runs/outer_budgets.rst | met |
+| Idle standard-cell power | 15% of full load | block 9.80% (16.7 of 170.9 mW), partition 7.01% (1.18 of 16.8 mW) | runs/outer_budgets.rst | met |
+| SLVT share | 35% of cells | 21.5% of 391,649 cells in the final databases (partition 19.4% of 39,254) | `make check-slvt` | met |
+| Static IR drop | 3% per rail (1.5% a level) | partition 0.90%, top 0.69% (worst rail each) | runs/outer_budgets.rst | met |
+| DRC, no class beyond a stock block's | | partition none on the 59 of 294 windows that the deck sampled; top none on 637 of 3,185 | runs/outer_budgets.rst | met |
 | Last soft bit to first decoder word | 14 cycles | 12 | bench run `latency` | met |
 | Throughput, eight channels | 7.9 subcarriers a cycle | 7.993 | bench run `workload` | met |
 | Codeword transfer | 225 cycles | 225 | bench runs with `dec_ready` high | met |
@@ -62,7 +62,9 @@ those of the build of commit 7063981.
 
 The test command is `make test`: the reference model's tests and the sign-off command's design, bench,
 mutant and coverage checks at both levels. `make ci-flow` runs both levels at full size through
-synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage, the top's hold
+synthesis, floorplan, power grid, scan, placement, clock tree, routing, the ECO stage (which at the
+partition also routes again the nets of the router's M1 jumpers across cell pins, listed by
+`scripts/m1_jumpers.py`), the top's hold
 stage (which reads the sign-off command's extraction of the ECO layout), the top's vt stage (which
 reads the extraction of the hold stage's layout and swaps RVT cells on paths within 15 ps of setup to
 their SLVT twins) and GDS, then the
