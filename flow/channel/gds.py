@@ -97,4 +97,8 @@ if unexpected:
     sys.exit(1)
 
 # RESULT
-layout.write(gds_file)
+# Written without the time stamps of the GDS header and structures, so that the same DEF and cell layouts
+# give the same file, whose SHA-256 the top's sign-off compares with the one that the partition's run judged.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
