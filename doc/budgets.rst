@@ -566,4 +566,5 @@ runs ``scripts/budgets.tcl`` on each level's final database in each mode at the 
 with the hand-off parasitics of ``make handoff``, and ``scripts/budgets.py`` writes the tables between
 the comments that mark them, here and in the Integration notes. The head of each table names the
 commit and the final databases that it comes from. The figures above come from build 8 of commit
-07364e0 (runs/outer_budgets.rst), which is not signed off (the top's ``levels`` check).
+07364e0, whose final databases build 9 of commit 1828068 has unchanged and which reads SIGNOFF PASS at
+both levels (runs/outer_budgets.rst).

@@ -7,10 +7,9 @@ the soft bits of eight channels at its west and east edges, hands codewords to f
 north edge, and has its clocks, resets, AHB-Lite port and scan control at the south end of its spine.
 Inside it stand eight copies of the partition ``dint_channel``. The ports and their behaviour are given
 in the Interface specification; these notes give what the chip needs to place, clock, power and time
-the block. The figures come from build 8 of commit 07364e0 (runs/outer_budgets.rst), its sign-off
-runs, ``make handoff`` and ``make budgets``. That layout is not signed off: the top's ``levels`` check
-stands in ``signoff/pending`` (see Open items). The last signed-off layout is release 1.2 (commit
-b05cbbf, runs/release_1_2.rst).
+the block. The figures come from build 9 of commit 1828068 (runs/outer_budgets.rst), which reads
+SIGNOFF PASS at both levels, its sign-off runs, ``make handoff`` and ``make budgets``. Its final
+databases are those of build 8 of commit 07364e0, on which the generated tables were made.
 
 
 Hand-off views
@@ -294,15 +293,15 @@ The specification's 3% static IR drop is shared as 1.5% for the partition and 1.
      - 0.80% on ``VDD``, 0.90% on ``VSS``
      - ``signoff run signoff/dint_channel.toml``
    * - IR drop, top
-     - 0.69% on ``VDD``, 0.67% on ``VSS`` (build 8)
+     - 0.69% on ``VDD``, 0.67% on ``VSS`` (build 9)
      - ``signoff run signoff/dint_top.toml``
    * - IR drop, both levels summed at a partition cell
      - at most 1.95% on ``VDD`` and 1.89% on ``VSS`` in build 5acdb6a, whose top read 1.04% and 1.13%
-       alone (runs/top_ir.rst); not summed again since. The two levels' worst figures of build 8 add
+       alone (runs/top_ir.rst); not summed again since. The two levels' worst figures of build 9 add
        up to 1.49% on ``VDD`` and 1.57% on ``VSS``
      - runs/top_ir.rst
    * - Power at full load, typical corner
-     - 533.1 mW, about 0.76 A, summed by the top's run of build 7 from the spine's cells and eight
+     - 533.1 mW, about 0.76 A, summed by the top's run of build 9 from the spine's cells and eight
        partitions of 62.97 mW, each of which holds about 50 mW of SRAM (estimate)
      - ``signoff run signoff/dint_top.toml``
    * - Standard cells at full load and idle, typical corner
@@ -326,8 +325,6 @@ M1 to M9 over the whole outline. Chip wires reach the signal pins at the die edg
 Open items
 ==========
 
-The top's sign-off of build 8 fails only ``levels``: the partition's GDS inside the top's GDS was
-written again from the same final DEF, and no partition run has judged that file. Every other check
-of both levels and every own check passes. The thinnest margin is the top's hold at the fast corner,
-+0.7 ps on a ``dec_ready`` branch into stage B. The hand-off SPEF is extracted the way the sign-off
+No sign-off item is open: both levels read SIGNOFF PASS and every own check passes. The thinnest
+margin is the top's hold at the fast corner, +0.7 ps on a ``dec_ready`` branch into stage B. The hand-off SPEF is extracted the way the sign-off
 command extracts, and the chip's timing should read it.

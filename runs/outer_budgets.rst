@@ -83,6 +83,9 @@ Builds
    * - 8
      - The hold stage pads ``dec_ready`` ends under 13 ps of hold at the slow corner (07364e0)
      - See section Build 8.
+   * - 9
+     - The GDS writer leaves out time stamps (1828068)
+     - See section Build 9.
 
 Build 2 showed that the top's share depends on the pin's role. The count and the data bits above the
 profile go straight into the head and skid registers, whose short paths the top pads for hold: 125 to
@@ -317,3 +320,49 @@ Own checks
 A CI rehearsal (``.ci/run`` on a clean clone of commit 4f4befc, with an empty HOME) passed in 50
 minutes beside the top's sign-off run of build 7. Its partition and top reached the same eco-stage
 figures as the working build.
+
+Build 9
+-------
+
+Build 9 is signed off: SIGNOFF PASS at both levels, and every own check passes. It was built in the
+working checkout at commit 1828068 from build 7's databases, which make kept where their inputs had
+not changed: the partition's stages and views were not run again, and the top ran again from its eco
+stage's sign-off extraction through the hold and vt stages to GDS. Its final databases have the same
+SHA-256 as build 8's (``dint_channel.odb`` 23cb16ba618f, ``dint_top.odb`` fedba86fda1c), so its
+layouts, timing and measured figures are those of build 8 above.
+
+Commit 1828068 writes the GDS without the time stamps of its header and structures. Written twice from
+the partition's final DEF, the file had the same SHA-256 both times (b9ea6741). Before it, a new
+checkout wrote the partition's GDS again from an unchanged DEF with another SHA-256, which is how build
+8's top merged a file that no partition run had judged.
+
+::
+
+  dint_channel: SIGNOFF PASS, 28 passed, on the GDS b9ea6741
+  dint_top:     SIGNOFF PASS, 29 passed
+
+The top's first run of build 9 read SIGNOFF FAIL on ``levels`` alone: the partition's GDS now matched
+the one its run had judged, and the check failed the row of build 8 that still stood in
+``signoff/pending``, as nothing failed under it. The row was taken out and the top's run repeated whole
+(``-j 12``; the partition's ran at ``-j 8``).
+
+.. list-table:: Sign-off figures of build 9 that build 8 did not have
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dint_channel``
+     - ``dint_top``
+   * - Power at full load, TT
+     - 63.0 mW
+     - 533.1 mW with the eight partitions
+   * - ``levels``
+     - not applicable (no hardened block)
+     - pass
+
+The other sign-off figures, the thin margins of release 1.2 and the own checks' results are those
+listed for build 8. The own checks were run again on build 9 and read the same figures:
+``check-port-registers``, ``check-floorplan-channel``, ``check-floorplan-top``, ``check-slvt``,
+``check-slack``, ``equiv-final``, ``handoff``, ``check-budgets``, ``check-reset``, ``check-scan``,
+``measure-channel`` and ``measure-top`` (flat timing on the router's extraction and on the sign-off
+SPEFs, hold buffers, idle power).

@@ -432,6 +432,24 @@ the slow corner, hold at the named corner. Placement slack is against ideal cloc
      -
      - 0
      - 77,617
+   * - outer_budgets, build 9: GDS without time stamps (1828068), partition sign-off timing
+     - dint_channel
+     - eco
+     - +5.5 ps
+     - 0
+     - +3.8 ps fast
+     -
+     - 0
+     - 39,254
+   * - outer_budgets, build 9, top sign-off timing
+     - dint_top
+     - vt
+     - +18.6 ps
+     - 0
+     - +0.7 ps fast
+     -
+     - 0
+     - 77,617
 
 Records: ``first_synthesis.rst``, ``input_port_registers.rst``, ``channel_placement.rst``,
 ``channel_route.rst``, ``channel_outline.rst``, ``top_closure.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``outer_budgets.rst``, ``top_ir.rst``,

@@ -29,7 +29,7 @@ dint_top,exceptions,14
 dint_top,hold_slack_ns,0.000695
 dint_top,max_delays_ns,10.6975
 dint_top,period_ns,0.6975
-dint_top,power_mw,29.3065
+dint_top,power_mw,533.093
 dint_top,setup_slack_ns,0.018615
 dint_top,synth_cells,52784
 dint_top,timed_endpoints,69440

@@ -2,99 +2,97 @@ Sign-off excerpts
 =================
 
 Lines from the sign-off command, notes and figure lines left out, in two sets of runs. The first is
-build 8 (runs/outer_budgets.rst): the partition's run of build 5, whose layout build 8 keeps, in the
-working checkout at commit 222e295 with the DRC row taken out of ``signoff/pending``, and the top's run
-in a second checkout of the tree of commit 07364e0 with a copy of build 7's databases. Both ran whole,
-with ``--record`` and the locked limits beside them. The second set is release 1.2, in a clean clone of
+build 9 (runs/outer_budgets.rst): both levels' runs in the working checkout at commit 1828068, each run
+whole with ``--record`` and the locked limits beside it; the top's is its second run, repeated once the
+row of build 8 was out of ``signoff/pending``. The second set is release 1.2, in a clean clone of
 commit 67e5107 built with ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
 (runs/release_1_2.rst); there the top's lines come from ``signoff run signoff/dint_top.toml -j 8
 --record`` in the same clone, run again after the first was killed for want of memory, and ``lock`` is
 not applicable, as a clean clone has no locked limits beside it.
 
-Partition, build 8
+Partition, build 9
 ------------------
 
 ::
 
     signoff 1.6d: dint_channel (block, asap7); logs in build/signoff/dint_channel
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 26 s
-    PASS  size         2 of 2 items passed, 29 s
-    PASS  structure    6 of 6 items passed, 34 s
-    PASS  grid         7 of 7 items passed, 40 s
-    PASS  design       14 of 14 items passed, 45 s
-    PASS  crossings    2 of 2 items passed, 118 s
-    PASS  equiv        6 of 6 items passed, 133 s
-    PASS  lvs          7 of 7 items passed, 227 s
-    PASS  rtl          6 of 6 items passed, 325 s
-    PASS  macros       7 of 7 items passed, 411 s
-    PASS  coverage     3 of 3 items passed, 472 s
-    PASS  electrical   13 of 13 items passed, 591 s
-    PASS  parasitics   3 of 3 items passed, 594 s
-    PASS  corners      11 of 11 items passed, 595 s
-    PASS  slack        36 of 36 items passed, 596 s
-    PASS  routing      6 of 6 items passed, 764 s
-    PASS  bench        15 of 15 items passed, 1099 s
-    PASS  exceptions   3 of 3 items passed, 1194 s
-    PASS  clocks       10 of 10 items passed, 1195 s
-    PASS  constrained  19 of 19 items passed, 1195 s
-    PASS  sdc          20 of 20 items passed, 1196 s
-    PASS  drc          3 of 3 items passed, 1878 s
-    PASS  gatesim      24 of 24 items passed, 1905 s
-    PASS  power        3 of 3 items passed, 1934 s
-    PASS  ir           2 of 2 items passed, 2044 s
-    PASS  mutants      2 of 2 items passed, 2066 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  grid         7 of 7 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 42 s
+    PASS  design       14 of 14 items passed, 55 s
+    PASS  equiv        6 of 6 items passed, 118 s
+    PASS  crossings    2 of 2 items passed, 137 s
+    PASS  lvs          7 of 7 items passed, 193 s
+    PASS  macros       7 of 7 items passed, 217 s
+    PASS  rtl          6 of 6 items passed, 301 s
+    PASS  coverage     3 of 3 items passed, 304 s
+    PASS  parasitics   3 of 3 items passed, 362 s
+    PASS  electrical   13 of 13 items passed, 363 s
+    PASS  slack        36 of 36 items passed, 364 s
+    PASS  corners      11 of 11 items passed, 364 s
+    PASS  bench        15 of 15 items passed, 395 s
+    PASS  exceptions   3 of 3 items passed, 872 s
+    PASS  constrained  19 of 19 items passed, 873 s
+    PASS  clocks       10 of 10 items passed, 873 s
+    PASS  sdc          20 of 20 items passed, 874 s
+    PASS  routing      6 of 6 items passed, 1067 s
+    PASS  drc          3 of 3 items passed, 1431 s
+    PASS  gatesim      24 of 24 items passed, 1567 s
+    PASS  power        3 of 3 items passed, 1572 s
+    PASS  mutants      2 of 2 items passed, 1691 s
+    PASS  ir           2 of 2 items passed, 1698 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS dint_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Top, build 8
+Top, build 9
 ------------
 
 ::
 
     signoff 1.6d: dint_top (block, asap7); logs in build/signoff/dint_top
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  size         2 of 2 items passed, 40 s
+    PASS  size         2 of 2 items passed, 37 s
     N/A   antenna      the kit has no antenna rules
-    PASS  structure    7 of 7 items passed, 56 s
-    PASS  design       14 of 14 items passed, 84 s
-    PASS  placement    4 of 4 items passed, 126 s
-    PASS  coverage     3 of 3 items passed, 129 s
-    PASS  crossings    5 of 5 items passed, 180 s
-    PASS  rtl          6 of 6 items passed, 283 s
-    PASS  bench        16 of 16 items passed, 307 s
-    PASS  grid         7 of 7 items passed, 446 s
-    PASS  equiv        6 of 6 items passed, 452 s
-    PASS  macros       7 of 7 items passed, 483 s
-    PASS  parasitics   3 of 3 items passed, 602 s
-    PASS  electrical   13 of 13 items passed, 603 s
-    PASS  slack        42 of 42 items passed, 615 s
-    PASS  corners      11 of 11 items passed, 615 s
-    PASS  power        4 of 4 items passed, 795 s
-    PASS  lvs          7 of 7 items passed, 973 s
-    PASS  gatesim      24 of 24 items passed, 1369 s
-    PASS  exceptions   3 of 3 items passed, 1608 s
-    PASS  clocks       16 of 16 items passed, 1608 s
-    PASS  constrained  19 of 19 items passed, 1609 s
-    PASS  sdc          21 of 21 items passed, 1613 s
-    PASS  routing      6 of 6 items passed, 1982 s
-    PASS  ir           2 of 2 items passed, 2314 s
-    PASS  mutants      2 of 2 items passed, 3688 s
-    PASS  drc          3 of 3 items passed, 4786 s
-    FAIL  levels       0 of 1 items passed, 0 s
-            fail dint_channel: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  placement    4 of 4 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 114 s
+    PASS  bench        16 of 16 items passed, 134 s
+    PASS  crossings    5 of 5 items passed, 153 s
+    PASS  equiv        6 of 6 items passed, 168 s
+    PASS  rtl          6 of 6 items passed, 207 s
+    PASS  parasitics   3 of 3 items passed, 496 s
+    PASS  electrical   13 of 13 items passed, 496 s
+    PASS  slack        42 of 42 items passed, 501 s
+    PASS  corners      11 of 11 items passed, 501 s
+    PASS  grid         7 of 7 items passed, 507 s
+    PASS  macros       7 of 7 items passed, 544 s
+    PASS  gatesim      24 of 24 items passed, 765 s
+    PASS  power        4 of 4 items passed, 812 s
+    PASS  lvs          7 of 7 items passed, 1100 s
+    PASS  exceptions   3 of 3 items passed, 1789 s
+    PASS  clocks       16 of 16 items passed, 1790 s
+    PASS  constrained  19 of 19 items passed, 1791 s
+    PASS  sdc          21 of 21 items passed, 1794 s
+    PASS  routing      6 of 6 items passed, 2113 s
+    PASS  ir           2 of 2 items passed, 2284 s
+    PASS  mutants      2 of 2 items passed, 3217 s
+    PASS  drc          3 of 3 items passed, 4087 s
+    PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL dint_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dint_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Release 1.2, partition
 ----------------------

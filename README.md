@@ -14,15 +14,12 @@ mesh: the eight partitions in grey, the collector's first stages A0 (red) and A1
 (green), the arbiter and collector control (cyan), the register file and crossings (blue), the counters
 (purple), the relays (magenta), other cells in grey and the hand-placed clock trunk in white.
 
-**The layout of main is not signed off.** Main holds the counter crossing's mend for core resets
-(commit 3653211) and the partition's outer port budgets with the top's share in them, laid out as build 8
-with the partition of commit 222e295 and the top of commit 07364e0 (runs/outer_budgets.rst). The
-partition's sign-off passes, and every one of the project's own checks passes. The top passes every
-sign-off check but `levels`: its GDS holds a copy of the partition's GDS that make wrote again from the
-same final DEF, and no partition run has judged that file. The item stands in `signoff/pending`.
-Build 7, one delay cell less, passed both levels' sign-off and missed only flat hold on the sign-off
-SPEFs, by 0.2 ps. The figures below are those of build 8, the power that of build 7. Release 1.2
-(commit b05cbbf) is the last signed-off release.
+**The layout of main is signed off.** Main holds the counter crossing's mend for core resets
+(commit 3653211) and the partition's outer port budgets with the top's share in them, laid out as
+build 9 of commit 1828068 (runs/outer_budgets.rst): SIGNOFF PASS at both levels, and every one of the
+project's own checks passes. Build 9's final databases are those of build 8 (the partition of commit
+222e295, the top of commit 07364e0); its GDS files are written without time stamps. The figures below
+are those of build 9. Release 1.2 (commit b05cbbf) is the last release.
 
 | Target (specification) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
