@@ -366,3 +366,7 @@ listed for build 8. The own checks were run again on build 9 and read the same f
 ``check-slack``, ``equiv-final``, ``handoff``, ``check-budgets``, ``check-reset``, ``check-scan``,
 ``measure-channel`` and ``measure-top`` (flat timing on the router's extraction and on the sign-off
 SPEFs, hold buffers, idle power).
+
+A CI rehearsal (``.ci/run`` on a clean clone of commit fd6e2bb, with an empty HOME) passed in 57
+minutes. Its flow wrote a partition GDS and a top GDS with the same SHA-256 as build 9's signed-off
+files (b9ea6741 and 1f5c680d), so the signed-off layout rebuilds from the committed files.
